@@ -1,0 +1,167 @@
+BVH key and sort engine: design review
+======================================
+
+Before design work the plan was reviewed by reviewers who had no part in it and saw only the requirements and the plan.
+They worked concrete cases through it, recomputed its budgets and reported only faults they could show. The plan was
+then fixed as below. The cycle figures in the first table come from small queue models written for the review, not
+from the project's cycle model.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With four 4-entry queues per slice and 4-entry bank write queues, the worst pass took 651 cycles on a 64 x 32
+       torus and 703 on the UV sphere. Mesh digits send more than a quarter of the entries to one slice for long
+       stretches, and a destination takes only two a cycle.
+     - serious
+     - One 32-slot store shared by a slice's four queues, and 8-entry write queues, sized on both meshes by the cycle
+       model.
+     - cycle model's per-pass table on both meshes, ``workload`` (``pass_cycles`` at most 640)
+   * - O2
+     - The allocator saw only each queue's head bank, so a queue gave one entry a cycle. A build of 1,000 primitives
+       all in slice 0 took about 1,000 cycles a pass, and mesh passes reached 858.
+     - serious
+     - The slice reports each entry's bank as it is queued. The allocator keeps a copy, counts grants in flight
+       and grants two entries of one queue a cycle.
+     - cycle model with the RTL's loop latency, ``counts`` (1,000 primitives in slice 0 moving two a cycle)
+   * - O3
+     - With two IDs interleaved, even and odd slots collided in the two single-port buffer macros and the bounds phase
+       fell to 1.57 to 1.85 centroids a cycle.
+     - minor
+     - The bounds tree takes beats straight from the read channel under a total order. The buffer serves only the key
+       read.
+     - ``axi`` (interleaved IDs, bounds-phase cycles, equal bounds for two return orders)
+   * - O4
+     - An extra stage on the far banks only brought positions 8k+6 and 8k+7 to the offset table with 8k+8 and 8k+9,
+       so an entry could take a lower position than an earlier entry of its digit.
+     - serious
+     - All banks' return paths have the same latency.
+     - ``counts`` (8k+6 and 8k+8 sharing a digit), local-order assertion on the offset table in every run
+   * - L1
+     - A core reset with 70 beats in flight withdrew a pending ARVALID and forgot the beats. The next build on the same
+       IDs took stale beats into new slots.
+     - serious
+     - A presented address stays valid, outstanding beats are taken and dropped, and the core stays in reset until
+       none remain. Only both resets together clear the tracking.
+     - ``core_reset`` (at cycle 1,000 of the bounds read and in each cycle of an AR handshake, then a build on another
+       array), ``resets_random``, ``l2_read`` model
+   * - L2
+     - A START during a long core reset stalled PREADY or started a build after release. A core reset between
+       acknowledge and its return started a second build. An APB reset alone could send a command with reset data.
+     - serious
+     - Each domain sees the other's reset through a synchronizer, a START during core reset gets PSLVERR at once, the
+       handshake is four-phase, and ``rst_n`` has a minimum length of 60 ns.
+     - ``core_reset`` and ``apb_reset`` (a reset in each apb_clk cycle of the handshake, at the minimum length and
+       at 10 us), ``apb`` (an access in the first cycle after each reset), ``resets_random``
+   * - L3
+     - Fixed 16-beat bursts from a base of 0x...0F00 crossed a 4 KB boundary, and a count of 3 read 464 bytes past the
+       array.
+     - serious
+     - ARLEN is the least of 15, the beats left less one and the beats to the 4 KB boundary less one. An odd count's
+       last upper centroid is ignored.
+     - ``axi`` (protocol checker, DECERR outside the array, N = 1, 3, 31, 33, 4,095 and 4,096 at an aligned base and
+       at 0x...0F20)
+   * - L4
+     - In B0, a valid centroid at the maximum of every axis also got the all-ones key, and the stable sort put a NaN
+       entry ahead of it (N = 3 with P0 NaN, P1 at the origin, P2 at (1, 1, 1)).
+     - serious (B0)
+     - Valid centroids quantize to at most 2^b - 2 on every axis, leaving all ones to inactive primitives.
+     - ``special`` (saturation at 2^b - 2), and in the B0 testbench and model that case and 4,096 equal centroids with
+       5 NaN in the last five places
+   * - L5
+     - A build of 3 right after a build of 4 sent position 3 of the earlier build. A core reset under back-pressure
+       merged two builds at the emitter.
+     - serious
+     - Lane-valid and first-beat flags in each lane. A core reset ends the stream without ``emit_last``, and the
+       emitter discards the partial build.
+     - ``counts`` (1, 3 and 4,095 right after 4,096, counting entries), ``backpressure`` (``emit_ready`` low for 1,000
+       cycles, a ``rst_n`` pulse, a new build)
+   * - L6
+     - The 11th digit of a 63-bit key at 6 bits reads bits 64 and 65, which are X in four-state simulation.
+     - minor
+     - The key is zero-extended.
+     - ``keys63`` in Icarus at ``DIGIT_BITS`` 5, 6 and 7, no X on the histogram index
+   * - L7
+     - A flop behind a clock gate whose enable was low during reset kept its value (``emit_valid`` stayed 1 through a
+       reset under back-pressure).
+     - minor
+     - A clock gate's enable is forced on during reset.
+     - four-state Icarus reset run, ``backpressure``, ``core_reset``
+   * - B1
+     - With 4-entry queues and 4 credits per bank, first read to last write averaged 644 cycles on random digits and
+       reached 646 on a torus, against 604. Read literally, one credit per bank capped a slice at one entry a cycle.
+     - serious
+     - As O1 and O2, with one credit per write-queue entry.
+     - cycle model, first read to last write at most 604 on both meshes
+   * - B2
+     - A 256 x 102 um slice at 46% left 3,585 um2 for cells. Its 7,232 flops took 2,636 um2, leaving 0.056 um2 for each
+       other cell, less than a NAND2xp5.
+     - serious
+     - The outline follows the flop count, about 276 x 112 um, with a top of about 568 x 284 um and the keep-out moved
+       to match. This first cut still leaves only about 0.076 um2 a cell (Specification, Floorplan), so the first
+       synthesis sets the outline.
+     - area of the first synthesis with scan, floorplan check script, placement area (not yet measured)
+   * - B3
+     - A clock tree balanced to the slices put the port registers near 435 ps at SS, missing the ``l2_*`` output
+       budget by about 190 ps and ``emit_*`` by about 95 ps.
+     - serious
+     - Port registers at 250 ps or less and slice-facing registers balanced to the slices, with one register stage
+       between them in the L2 front end and the emit stage and hold budgeted at FF. The slice's clock pin is at the
+       middle of its spine edge.
+     - latency at port registers and slice pins after the clock tree, sign-off timing at SS and hold at FF, flat
+       timing script
+   * - B4
+     - Moving 8 offsets a cycle at 128 bins made the turnaround 31 cycles against 24.
+     - minor
+     - Both transfers move ``BINS``/8 values a cycle, so they take 8 cycles at any width.
+     - cycle model and ``workload`` at ``DIGIT_BITS`` = 7, printing the turnaround
+
+One point was not taken. The plan's remark that fakeram7_64x256 ships no model was read as wrong, because its Liberty
+exists. The kit's Verilog for it is an empty stub, so the project still writes its simulation model.
+
+A second review of the settled plan, done the same way, worked four more cases. Each holds for the plan as first
+written and is settled in the Specification.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Settled
+     - Covered by
+   * - S1
+     - An APB reset or a register write during a build could change the settings that the build uses.
+     - serious
+     - The core copies all settings when it takes the start request. Later writes and an APB reset alone leave a
+       running build alone, and a START while busy gets PSLVERR with no effect.
+     - ``apb`` (each setting written during a build, START while busy), ``apb_reset``, ``resets_random``
+   * - S2
+     - The top's IR budget left out the slices' current, though each slice draws 8 x 3 + 8 x 2 = 40 mW in macros
+       before its cells.
+     - serious
+     - The top's IR analysis carries a ``sort_slice`` load equal to the slice's signed-off power, spread over its M6
+       supply pins. The locked top limits name a load only for fakeram7_64x256, so this stays open in the top's
+       sign-off configuration until the slice's sign-off run gives its power.
+     - the top's IR check in sign-off, with the slice's power (open, figure pending the slice's sign-off run)
+   * - S3
+     - Finite centroids whose extent or scale overflows FP32, such as x from -2^127 to 2^127, or an extent of 2^-110
+       at b = 21, where 2^21 / 2^-110 is out of range.
+     - serious
+     - The integer arithmetic of the Specification (Keys): fix aligned at the larger bound's exponent with 26 guard
+       bits and R from the bit length of X. It cannot overflow, and both cases land on q = 2^20. Infinity decodes as
+       2^128 and NaN as a number, whose key is undefined in the base revision while the build completes.
+     - ``special`` against the reference model (both cases, infinities, NaN, -0, denormals, a flat axis)
+   * - S4
+     - The result of a build after an L2 read error was undefined.
+     - serious
+     - Any response other than OKAY sets ERROR, stops new reads and drains every outstanding beat, and the build ends
+       with no output at all (no emit beat).
+     - ``errors`` (an error in the bounds read and in the key read), ``axi``
