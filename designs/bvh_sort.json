@@ -57,6 +57,10 @@
   "bench": {
     "top": "bvh_sort_tb",
     "files": [
+      "tb/l2_memory_model.sv",
+      "tb/axi_read_checker.sv",
+      "tb/emit_checker.sv",
+      "tb/apb_master.sv",
       "tb/bvh_sort_tb.sv"
     ],
     "inc": [],

@@ -45,6 +45,10 @@
       "rtl/emit_stage.sv",
       "rtl/build_control.sv",
       "rtl/bvh_sort.sv",
+      "tb/l2_memory_model.sv",
+      "tb/axi_read_checker.sv",
+      "tb/emit_checker.sv",
+      "tb/apb_master.sv",
       "tb/bvh_sort_tb.sv"
     ],
     "inc": [],

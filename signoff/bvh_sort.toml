@@ -1,0 +1,37 @@
+include = "signoff/bvh_sort.limits.toml"
+design = "designs/bvh_sort.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bvh_sort_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bvh_sort_shift.sdc"]
+
+[files]
+synth = "build/bvh_sort/1_synth.v"
+odb = "build/bvh_sort/6_final.odb"
+gds = "build/bvh_sort/6_final.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "sort_slice"
+lef = "build/sort_slice/sort_slice.lef"
+gds = "build/sort_slice/6_final.gds"
+lib = { slow = "build/sort_slice/sort_slice_slow.lib", typical = "build/sort_slice/sort_slice_typ.lib", fast = "build/sort_slice/sort_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after synthesis"

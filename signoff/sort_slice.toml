@@ -1,0 +1,43 @@
+include = "signoff/sort_slice.limits.toml"
+design = "designs/sort_slice.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sort_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sort_slice_shift.sdc"]
+
+# Port budgets of the partition: every port is registered on both sides, and the period
+# is split between the slice and the top.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# Scan data is timed against the tester's budget while shifting.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[files]
+synth = "build/sort_slice/1_synth.v"
+odb = "build/sort_slice/6_final.odb"
+gds = "build/sort_slice/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched after synthesis"

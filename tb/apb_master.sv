@@ -1,0 +1,126 @@
+`timescale 1ns/1ps
+
+// APB3 master with zero-wait and reset checks
+module apb_master (
+  input  logic        apb_clk,
+  input  logic        apb_rst_n,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [7:0]  paddr,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+
+  localparam int MAX_REPORTS = 12;
+  localparam int MAX_WAITS = 40;
+  // apb_clk edges after apb_rst_n rises before PREADY must be 1 again
+  localparam int RELEASE_EDGES = 4;
+
+  localparam int PHASE_IDLE = 0;
+  localparam int PHASE_SETUP = 1;
+  localparam int PHASE_ACCESS = 2;
+
+  bit checks_on = 0;
+  int fails = 0;
+
+  int high_edges = 0;
+  int low_edges = 0;
+  int waits = 0;
+  int accesses = 0;
+
+  // request from the testbench
+  bit          request = 1'b0;
+  bit          done = 1'b0;
+  bit          request_write;
+  logic [7:0]  request_addr;
+  logic [31:0] request_wdata;
+  logic [31:0] reply_data;
+  logic        reply_slverr;
+  int          phase = PHASE_IDLE;
+
+  function automatic void fail(string text);
+    fails++;
+    if (fails <= MAX_REPORTS)
+      $display("BENCH FAIL apb @%0.3f ns: %s", $realtime, text);
+  endfunction
+
+  initial begin
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+  end
+
+  // The bus is driven like a register, so PREADY and PRDATA are taken as they
+  // stood before the edge.
+  always @(posedge apb_clk) begin
+    if (checks_on && low_edges >= 2 && pready)
+      fail("PREADY high while apb_rst_n is low");
+
+    case (phase)
+      PHASE_SETUP: begin
+        penable <= 1'b1;
+        waits = 0;
+        phase = PHASE_ACCESS;
+      end
+      PHASE_ACCESS: begin
+        if (pready || waits >= MAX_WAITS) begin
+          if (!pready)
+            fail($sformatf("PREADY stuck low on %s of %h", request_write ? "write" : "read", request_addr));
+          reply_data = prdata;
+          reply_slverr = pslverr;
+          accesses++;
+          psel <= 1'b0;
+          penable <= 1'b0;
+          phase = PHASE_IDLE;
+          request = 1'b0;
+          done = 1'b1;
+        end else begin
+          if (checks_on && high_edges > RELEASE_EDGES + 1 && waits == 0)
+            fail($sformatf("wait state on %s of %h out of reset", request_write ? "write" : "read", request_addr));
+          waits++;
+        end
+      end
+      default: begin
+        if (request && !done) begin
+          psel <= 1'b1;
+          penable <= 1'b0;
+          pwrite <= request_write;
+          paddr <= request_addr;
+          pwdata <= request_wdata;
+          phase = PHASE_SETUP;
+        end
+      end
+    endcase
+
+    high_edges = apb_rst_n ? high_edges + 1 : 0;
+    low_edges = apb_rst_n ? 0 : low_edges + 1;
+  end
+
+  // One transfer, from the next apb_clk edge on.
+  task automatic access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                        output logic [31:0] rdata, output logic slverr);
+    request_write = write;
+    request_addr = addr;
+    request_wdata = wdata;
+    done = 1'b0;
+    request = 1'b1;
+    wait (done);
+    rdata = reply_data;
+    slverr = reply_slverr;
+  endtask
+
+  task automatic write(input logic [7:0] addr, input logic [31:0] data, output logic slverr);
+    logic [31:0] unused;
+    access(1'b1, addr, data, unused, slverr);
+  endtask
+
+  task automatic read(input logic [7:0] addr, output logic [31:0] data, output logic slverr);
+    access(1'b0, addr, 32'h0, data, slverr);
+  endtask
+
+endmodule

@@ -1,0 +1,1111 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of bvh_sort, one scenario per +test= run
+module bvh_sort_tb;
+
+  // register map
+  localparam logic [7:0] REG_CTRL = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_ADDR_LO = 8'h08;
+  localparam logic [7:0] REG_ADDR_HI = 8'h0C;
+  localparam logic [7:0] REG_COUNT = 8'h10;
+  localparam logic [7:0] REG_ID_BASE = 8'h14;
+  localparam logic [7:0] REG_CONFIG = 8'h18;
+  localparam logic [7:0] REG_PASS_CYCLES = 8'h1C;
+  localparam logic [7:0] REG_XLO = 8'h20;
+  localparam logic [7:0] REG_CONFLICTS = 8'h38;
+
+  localparam int BUSY = 0;
+  localparam int DONE = 1;
+  localparam int ERROR = 2;
+  localparam int CORE_RESET = 3;
+
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // Minimum reset lengths: rst_n 64 clk and 6 apb_clk cycles, apb_rst_n 4 apb_clk cycles.
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real CORE_RESET_NS = 60.0;
+  localparam real APB_RESET_NS = 40.0;
+
+  localparam int MAX_REPORTS = 20;
+
+  // array bases (the second crosses a 4 KB boundary after 7 beats)
+  localparam logic [39:0] BASE_A = 40'h80_1234_0000;
+  localparam logic [39:0] BASE_B = 40'h3A_0000_0F20;
+  localparam logic [39:0] BASE_C = 40'h00_7FFF_E000;
+  localparam logic [39:0] BASE_D = 40'hC5_0102_2F20;
+
+  typedef struct {
+    string            name;
+    int               count;
+    bit               key63;
+    logic [31:0]      id_base;
+    logic [5:0][31:0] bounds;
+    int               passes;
+    int               region;
+    logic [39:0]      base;
+  } case_t;
+
+  // clocks, resets and ports
+  real clk_period_ns = 0.9375;
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  logic         l2_arvalid;
+  logic         l2_arready;
+  logic [3:0]   l2_arid;
+  logic [39:0]  l2_araddr;
+  logic [7:0]   l2_arlen;
+  logic [2:0]   l2_arsize;
+  logic [1:0]   l2_arburst;
+  logic         l2_rvalid;
+  logic         l2_rready;
+  logic [255:0] l2_rdata;
+  logic [3:0]   l2_rid;
+  logic [1:0]   l2_rresp;
+  logic         l2_rlast;
+  logic         emit_valid;
+  logic         emit_ready;
+  logic [255:0] emit_data;
+  logic         emit_last;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [7:0]   apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [19:0]  scan_out;
+
+  bvh_sort dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .apb_clk     (apb_clk),
+    .apb_rst_n   (apb_rst_n),
+    .l2_arvalid  (l2_arvalid),
+    .l2_arready  (l2_arready),
+    .l2_arid     (l2_arid),
+    .l2_araddr   (l2_araddr),
+    .l2_arlen    (l2_arlen),
+    .l2_arsize   (l2_arsize),
+    .l2_arburst  (l2_arburst),
+    .l2_rvalid   (l2_rvalid),
+    .l2_rready   (l2_rready),
+    .l2_rdata    (l2_rdata),
+    .l2_rid      (l2_rid),
+    .l2_rresp    (l2_rresp),
+    .l2_rlast    (l2_rlast),
+    .emit_valid  (emit_valid),
+    .emit_ready  (emit_ready),
+    .emit_data   (emit_data),
+    .emit_last   (emit_last),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (20'h0),
+    .scan_out    (scan_out)
+  );
+
+  l2_memory_model u_l2 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .apb_rst_n (apb_rst_n),
+    .arvalid   (l2_arvalid),
+    .arready   (l2_arready),
+    .arid      (l2_arid),
+    .araddr    (l2_araddr),
+    .arlen     (l2_arlen),
+    .arsize    (l2_arsize),
+    .arburst   (l2_arburst),
+    .rvalid    (l2_rvalid),
+    .rready    (l2_rready),
+    .rdata     (l2_rdata),
+    .rid       (l2_rid),
+    .rresp     (l2_rresp),
+    .rlast     (l2_rlast)
+  );
+
+  axi_read_checker u_axi (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .apb_rst_n (apb_rst_n),
+    .arvalid   (l2_arvalid),
+    .arready   (l2_arready),
+    .arid      (l2_arid),
+    .araddr    (l2_araddr),
+    .arlen     (l2_arlen),
+    .arsize    (l2_arsize),
+    .arburst   (l2_arburst),
+    .rvalid    (l2_rvalid),
+    .rready    (l2_rready),
+    .rid       (l2_rid),
+    .rresp     (l2_rresp),
+    .rlast     (l2_rlast)
+  );
+
+  emit_checker u_emit (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .emit_valid (emit_valid),
+    .emit_ready (emit_ready),
+    .emit_data  (emit_data),
+    .emit_last  (emit_last)
+  );
+
+  apb_master u_apb (
+    .apb_clk   (apb_clk),
+    .apb_rst_n (apb_rst_n),
+    .psel      (apb_psel),
+    .penable   (apb_penable),
+    .pwrite    (apb_pwrite),
+    .paddr     (apb_paddr),
+    .pwdata    (apb_pwdata),
+    .prdata    (apb_prdata),
+    .pready    (apb_pready),
+    .pslverr   (apb_pslverr)
+  );
+
+  // clocks
+  initial begin
+    real edge_ns;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    edge_ns = 0.0;
+    forever begin
+      edge_ns += clk_period_ns / 2.0;
+      #(edge_ns - $realtime) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk) cycle++;
+
+  // failures
+  int fails = 0;
+  string test_name = "workload";
+
+  function automatic void fail(string text);
+    fails++;
+    if (fails <= MAX_REPORTS)
+      $display("BENCH FAIL %s @%0.3f ns: %s", test_name, $realtime, text);
+  endfunction
+
+  function automatic int total_fails();
+    return fails + u_l2.fails + u_axi.fails + u_emit.fails + u_apb.fails;
+  endfunction
+
+  // waits
+  task automatic clocks(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic apb_clocks(input int count);
+    repeat (count) @(posedge apb_clk);
+  endtask
+
+  // APB access helpers
+  task automatic reg_write(input logic [7:0] addr, input logic [31:0] data);
+    logic slverr;
+    logic [31:0] unused;
+    u_apb.access(1'b1, addr, data, unused, slverr);
+    if (slverr)
+      fail($sformatf("PSLVERR on write of %h to %h", data, addr));
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] data);
+    logic slverr;
+    u_apb.access(1'b0, addr, 32'h0, data, slverr);
+    if (slverr)
+      fail($sformatf("PSLVERR on read of %h", addr));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] addr, input logic [31:0] want, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== want)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, want));
+  endtask
+
+  task automatic start_write(output logic refused);
+    logic [31:0] unused;
+    u_apb.access(1'b1, REG_CTRL, 32'h1, unused, refused);
+  endtask
+
+  // cases
+  task automatic do_load_case(input string name, input int region, input logic [39:0] base, output case_t c);
+    logic [31:0] info [0:9];
+    for (int i = 0; i < 10; i++)
+      info[i] = '0;
+    $readmemh($sformatf("tests/cases/%s.info.hex", name), info);
+    c.name = name;
+    c.count = int'(info[0]);
+    c.key63 = info[1][0];
+    c.id_base = info[2];
+    for (int i = 0; i < 6; i++)
+      c.bounds[i] = info[3 + i];
+    c.passes = int'(info[9]);
+    c.region = region;
+    c.base = base;
+    if (c.count < 1 || c.count > 4096)
+      fail($sformatf("case %s has count %0d", name, c.count));
+    u_l2.load_region(region, name, base, c.count);
+  endtask
+
+  task automatic program_case(input case_t c);
+    reg_write(REG_ADDR_LO, c.base[31:0]);
+    reg_write(REG_ADDR_HI, {24'h0, c.base[39:32]});
+    reg_write(REG_COUNT, c.count);
+    reg_write(REG_ID_BASE, c.id_base);
+    reg_write(REG_CONFIG, {31'h0, c.key63});
+  endtask
+
+  function automatic int build_limit(case_t c);
+    return 2 * (6 * c.count + c.passes * (c.count / 2 + 400) + 4000);
+  endfunction
+
+  // Arms the checkers, programs and starts a build, and checks that START
+  // was taken and that STATUS shows it at once.
+  task automatic do_begin_build(input case_t c, input bit output_expected = 1'b1);
+    logic refused;
+    logic [31:0] status;
+    u_axi.expect_build(c.base, c.count);
+    u_l2.new_build();
+    if (output_expected)
+      u_emit.expect_build(c.name, c.count);
+    else
+      u_emit.expect_none();
+    program_case(c);
+    start_write(refused);
+    if (refused)
+      fail($sformatf("%s: START answered with PSLVERR", c.name));
+    reg_read(REG_STATUS, status);
+    if (!status[BUSY] || status[DONE])
+      fail($sformatf("%s: STATUS %h just after START, expected BUSY and not DONE", c.name, status));
+  endtask
+
+  // Polls STATUS until the build is over; returns the last value read.
+  task automatic wait_idle(input int limit_cycles, input string what, output logic [31:0] status, output bit timed_out);
+    longint deadline;
+    deadline = cycle + limit_cycles;
+    timed_out = 1'b0;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[BUSY] && !status[CORE_RESET])
+        break;
+      if (cycle > deadline) begin
+        fail($sformatf("%s: still busy after %0d cycles (STATUS %h, %0d bursts, %0d beats, %0d output beats)",
+                       what, limit_cycles, status, u_axi.bursts_accepted, u_l2.beats_returned, u_emit.beats));
+        timed_out = 1'b1;
+        break;
+      end
+      #100;
+    end
+  endtask
+
+  // Waits for the end of a clean build and checks output, STATUS, bounds and PASS_CYCLES.
+  task automatic do_finish_build(input case_t c, output int pass_cycles);
+    logic [31:0] status;
+    logic [31:0] data;
+    bit timed_out;
+    longint deadline;
+    int lower;
+    wait_idle(build_limit(c), c.name, status, timed_out);
+    if (timed_out) begin
+      recover();
+      pass_cycles = 0;
+      return;
+    end
+    deadline = cycle + 2000 + u_emit.hold_cycles;
+    while (!u_emit.complete && cycle < deadline)
+      @(posedge clk);
+    if (!u_emit.complete)
+      fail($sformatf("%s: build ended with %0d of %0d entries sent", c.name, u_emit.entries, c.count));
+    reg_read(REG_STATUS, status);
+    if (status[3:0] != 4'b0010)
+      fail($sformatf("%s: STATUS %h after the build, expected DONE only", c.name, status));
+    for (int i = 0; i < 6; i++)
+      reg_expect(REG_XLO + 8'(4 * i), c.bounds[i], $sformatf("%s bound %0d", c.name, i));
+    reg_expect(REG_CONFLICTS, 32'h0, "CONFLICTS");
+    reg_read(REG_PASS_CYCLES, data);
+    pass_cycles = int'(data);
+    // reading a slice's share two entries a cycle bounds a pass from below
+    lower = ((c.count < 1024 ? c.count : 1024) + 1) / 2;
+    if (pass_cycles < lower || data[31:16] != 0)
+      fail($sformatf("%s: PASS_CYCLES %0d below %0d", c.name, pass_cycles, lower));
+    if (u_l2.bursts_open != 0 || u_axi.beats_outstanding != 0)
+      fail($sformatf("%s: %0d L2 bursts still open after the build", c.name, u_l2.bursts_open));
+    $display("%s: %0d entries, pass_cycles %0d, ended at %0.1f ns", c.name, c.count, pass_cycles, $realtime);
+  endtask
+
+  // An errored build ends with ERROR, no output and every beat taken.
+  task automatic do_error_build(input case_t c, input int error_beat, input logic [1:0] resp);
+    logic [31:0] status;
+    bit timed_out;
+    u_l2.inject(error_beat, resp);
+    do_begin_build(c, 1'b0);
+    wait_idle(build_limit(c), $sformatf("%s with error", c.name), status, timed_out);
+    if (timed_out) begin
+      recover();
+      return;
+    end
+    if (status[3:0] != 4'b0110)
+      fail($sformatf("%s: STATUS %h after an error response, expected DONE and ERROR", c.name, status));
+    if (u_l2.beats_errored == 0)
+      fail($sformatf("%s: error beat %0d was never read", c.name, error_beat));
+    if (!u_l2.quiet() || u_axi.beats_outstanding != 0)
+      fail($sformatf("%s: %0d bursts outstanding after the errored build", c.name, u_l2.bursts_open));
+    if (u_emit.beats != 0)
+      fail($sformatf("%s: %0d output beats in an errored build", c.name, u_emit.beats));
+    $display("%s: error %0d at beat %0d, build ended at %0.1f ns after %0d beats", c.name, resp, error_beat,
+             $realtime, u_l2.beats_returned);
+    u_l2.inject(-1, 2'b00);
+  endtask
+
+  // Build steps are served by one process. Verilator copies a task into every
+  // caller, so this keeps the generated scenario code small.
+  typedef enum int {
+    STEP_LOAD,
+    STEP_BEGIN,
+    STEP_FINISH,
+    STEP_BUILD,
+    STEP_ERROR,
+    STEP_BACK
+  } step_t;
+
+  bit          step_request = 1'b0;
+  bit          step_served = 1'b0;
+  step_t       step_kind;
+  case_t       step_case;
+  string       step_name;
+  int          step_region;
+  logic [39:0] step_base;
+  bit          step_flag;
+  int          step_number;
+  logic [1:0]  step_resp;
+  int          step_result;
+
+  initial begin
+    forever begin
+      wait (step_request);
+      case (step_kind)
+        STEP_LOAD:   do_load_case(step_name, step_region, step_base, step_case);
+        STEP_BEGIN:  do_begin_build(step_case, step_flag);
+        STEP_FINISH: do_finish_build(step_case, step_result);
+        STEP_ERROR:  do_error_build(step_case, step_number, step_resp);
+        STEP_BACK:   do_wait_core_back(step_name);
+        default: begin
+          do_load_case(step_name, step_region, step_base, step_case);
+          do_begin_build(step_case, 1'b1);
+          do_finish_build(step_case, step_result);
+        end
+      endcase
+      step_request = 1'b0;
+      step_served = 1'b1;
+    end
+  end
+
+  task automatic serve_step(input step_t kind);
+    step_kind = kind;
+    step_served = 1'b0;
+    step_request = 1'b1;
+    wait (step_served);
+  endtask
+
+  task automatic load_case(input string name, input int region, input logic [39:0] base, output case_t c);
+    step_name = name;
+    step_region = region;
+    step_base = base;
+    serve_step(STEP_LOAD);
+    c = step_case;
+  endtask
+
+  task automatic begin_build(input case_t c, input bit output_expected = 1'b1);
+    step_case = c;
+    step_flag = output_expected;
+    serve_step(STEP_BEGIN);
+  endtask
+
+  task automatic finish_build(input case_t c, output int pass_cycles);
+    step_case = c;
+    serve_step(STEP_FINISH);
+    pass_cycles = step_result;
+  endtask
+
+  task automatic full_build(input case_t c, output int pass_cycles);
+    begin_build(c);
+    finish_build(c, pass_cycles);
+  endtask
+
+  task automatic build_named(input string name, input int region, input logic [39:0] base, output int pass_cycles);
+    step_name = name;
+    step_region = region;
+    step_base = base;
+    serve_step(STEP_BUILD);
+    pass_cycles = step_result;
+  endtask
+
+  task automatic error_build(input case_t c, input int error_beat, input logic [1:0] resp);
+    step_case = c;
+    step_number = error_beat;
+    step_resp = resp;
+    serve_step(STEP_ERROR);
+  endtask
+
+  task automatic wait_core_back(input string what);
+    step_name = what;
+    serve_step(STEP_BACK);
+  endtask
+
+  // resets
+  task automatic core_reset_begins();
+    if (u_axi.reads_started > 0)
+      u_axi.forbid_reads();
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset(input real length_ns = CORE_RESET_NS);
+    core_reset_begins();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input real length_ns = APB_RESET_NS);
+    apb_rst_n = 1'b0;
+    #(length_ns);
+    apb_rst_n = 1'b1;
+  endtask
+
+  task automatic both_resets(input real length_ns = CORE_RESET_NS);
+    u_axi.forbid_reads();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    apb_rst_n = 1'b1;
+  endtask
+
+  // After a reset the L2 port must drain and the engine go idle. A build that
+  // the reset left running, or that may still start, must then finish whole.
+  task automatic do_wait_core_back(input string what);
+    longint deadline;
+    logic [31:0] status;
+    bit timed_out;
+    deadline = cycle + 4000;
+    while (!u_l2.quiet() && cycle < deadline)
+      @(posedge clk);
+    if (!u_l2.quiet())
+      fail($sformatf("%s: %0d L2 bursts still open %0d cycles after the reset", what, u_l2.bursts_open, 4000));
+    clocks(64);
+    apb_clocks(6);
+    wait_idle(40000, what, status, timed_out);
+    if (timed_out) begin
+      recover();
+      return;
+    end
+    if (u_emit.active && u_axi.reads_started != 0) begin
+      deadline = cycle + 2 * (6 * u_emit.expected_count + 11 * (u_emit.expected_count / 2 + 400) + 4000);
+      while (!u_emit.complete && cycle < deadline)
+        @(posedge clk);
+      wait_idle(40000, what, status, timed_out);
+      if (timed_out)
+        recover();
+    end
+  endtask
+
+  // Last resort after a hung build, so that the run can go on counting.
+  task automatic recover();
+    $display("recovering with both resets at %0.1f ns", $realtime);
+    both_resets(100.0);
+    u_emit.expect_none();
+    clocks(200);
+  endtask
+
+  task automatic settle_checks_on();
+    u_apb.checks_on = 1'b1;
+    u_axi.checks_on = 1'b1;
+    u_emit.checks_on = 1'b1;
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #200;
+    apb_rst_n = 1'b1;
+    rst_n = 1'b1;
+    clocks(100);
+    settle_checks_on();
+    apb_clocks(4);
+  endtask
+
+  // workload: sphere, torus and shuffled sphere
+  task automatic test_workload();
+    int pass_cycles;
+    u_l2.set_timing(u_l2.ORDER_SHUFFLE, 8, 24, 100, 100);
+    build_named("sphere30", 0, BASE_A, pass_cycles);
+    $display("FIGURE pass_cycles %0d", pass_cycles);
+    build_named("torus30", 1, BASE_C, pass_cycles);
+    $display("FIGURE torus_pass_cycles %0d", pass_cycles);
+    build_named("sphere30_shuffled", 0, BASE_B, pass_cycles);
+    $display("FIGURE shuffled_pass_cycles %0d", pass_cycles);
+  endtask
+
+  // 63-bit keys and bank order
+  task automatic test_keys63();
+    int pass_cycles;
+    u_l2.set_timing(u_l2.ORDER_SHUFFLE, 4, 40, 90, 100);
+    build_named("sphere63", 0, BASE_D, pass_cycles);
+    build_named("tiny_extent", 1, BASE_A, pass_cycles);
+
+    // entries 8k+8 and 8k+9 repeat 8k+6 and 8k+7 across the far banks
+    build_named("o4_digits", 0, BASE_B, pass_cycles);
+  endtask
+
+  // counts, stale lanes after larger builds, stability, two grants a cycle
+  task automatic test_counts();
+    int pass_cycles;
+    u_l2.set_timing(u_l2.ORDER_SHUFFLE, 4, 30, 90, 90);
+    build_named("equal4096", 0, BASE_A, pass_cycles);
+    build_named("n4095", 1, BASE_C, pass_cycles);
+    build_named("n3", 0, BASE_B, pass_cycles);
+    build_named("n1", 1, BASE_D, pass_cycles);
+    build_named("n31", 0, BASE_A, pass_cycles);
+    build_named("n33", 1, BASE_B, pass_cycles);
+
+    // All 1,000 entries stay in slice 0, so one grant a cycle would need over 1,000 cycles a pass.
+    build_named("n1000", 0, BASE_C, pass_cycles);
+    if (pass_cycles > 640)
+      fail($sformatf("n1000: PASS_CYCLES %0d, over 640, so slice 0 does not move two entries a cycle", pass_cycles));
+  endtask
+
+  // emit_ready patterns, a long stall and a core reset under back-pressure
+  task automatic test_backpressure();
+    int pass_cycles;
+    case_t c;
+    longint deadline;
+    u_l2.set_timing(u_l2.ORDER_SHUFFLE, 4, 20, 100, 100);
+
+    u_emit.set_ready(u_emit.READY_RANDOM, 40);
+    build_named("n1000", 0, BASE_A, pass_cycles);
+
+    u_emit.set_ready(u_emit.READY_PERIODIC, 0, 3, 1);
+    u_emit.hold_ready(100, 1000);
+    build_named("n1000", 1, BASE_B, pass_cycles);
+
+    // ready held low for 1,000 cycles, then rst_n in the middle of the stream
+    u_emit.set_ready(u_emit.READY_RANDOM, 50);
+    load_case("n1000", 0, BASE_C, c);
+    begin_build(c);
+    deadline = cycle + build_limit(c);
+    while (u_emit.beats < 150 && cycle < deadline)
+      @(posedge clk);
+    if (u_emit.beats < 150)
+      fail("n1000: output did not reach beat 150");
+    u_emit.hold_ready(u_emit.beats + 1, 1000);
+    wait (u_emit.hold_left > 0);
+    clocks(1000);
+    #0.2;
+    core_reset();
+    if (u_emit.complete || !u_emit.aborted)
+      fail("n1000: build cut by rst_n was not left open");
+    wait_core_back("reset under back-pressure");
+    u_emit.set_ready(u_emit.READY_ALWAYS, 100);
+    build_named("n33", 1, BASE_D, pass_cycles);
+    build_named("n3", 0, BASE_A, pass_cycles);
+  endtask
+
+  // interleaved and reordered returns, 4 KB crossings, counts at two bases
+  task automatic test_axi();
+    int pass_cycles;
+    case_t c;
+    logic [31:0] first_bounds [6];
+    logic [31:0] data;
+    string names [4] = '{"n1", "n3", "n31", "n33"};
+    int bounds_cycles;
+
+    foreach (names[i]) begin
+      u_l2.set_timing(u_l2.ORDER_INTERLEAVE, 4, 64, 70, 80);
+      build_named(names[i], 0, BASE_A, pass_cycles);
+      u_l2.set_timing(u_l2.ORDER_YOUNGEST, 4, 64, 70, 80);
+      build_named(names[i], 1, BASE_B, pass_cycles);
+    end
+    u_l2.set_timing(u_l2.ORDER_INTERLEAVE, 4, 64, 70, 80);
+    u_l2.set_timing(u_l2.ORDER_SHUFFLE, 2, 96, 60, 90);
+    build_named("n4095", 0, BASE_D, pass_cycles);
+
+    // bounds must not depend on return order
+    load_case("n1000", 0, BASE_C, c);
+    u_l2.set_timing(u_l2.ORDER_IN_ORDER, 24, 24, 100, 100);
+    u_l2.mark((c.count + 1) / 2);
+    full_build(c, pass_cycles);
+    bounds_cycles = int'(u_l2.mark_cycle - u_axi.first_ar_cycle);
+    $display("FIGURE bounds_cycles_in_order %0d", bounds_cycles);
+    for (int i = 0; i < 6; i++)
+      reg_read(REG_XLO + 8'(4 * i), first_bounds[i]);
+
+    u_l2.set_timing(u_l2.ORDER_INTERLEAVE, 8, 40, 100, 100);
+    u_l2.mark((c.count + 1) / 2);
+    full_build(c, pass_cycles);
+    bounds_cycles = int'(u_l2.mark_cycle - u_axi.first_ar_cycle);
+    $display("FIGURE bounds_cycles_interleaved %0d", bounds_cycles);
+    for (int i = 0; i < 6; i++) begin
+      reg_read(REG_XLO + 8'(4 * i), data);
+      if (data !== first_bounds[i])
+        fail($sformatf("bound %0d is %h in order and %h interleaved", i, first_bounds[i], data));
+    end
+
+  endtask
+
+  // L2 error responses in both reads
+  task automatic test_errors();
+    int pass_cycles;
+    case_t c;
+    case_t short_image;
+    u_l2.set_timing(u_l2.ORDER_INTERLEAVE, 20, 80, 100, 100);
+    load_case("n1000", 0, BASE_A, c);
+
+    error_build(c, 7, SLVERR);
+    build_named("n33", 1, BASE_B, pass_cycles);
+
+    error_build(c, 500 + 150, DECERR);
+    build_named("n31", 1, BASE_C, pass_cycles);
+
+    error_build(c, 500 + 499, SLVERR);
+    build_named("n3", 1, BASE_D, pass_cycles);
+
+    u_l2.set_timing(u_l2.ORDER_SHUFFLE, 4, 30, 100, 100);
+    error_build(c, 0, DECERR);
+    build_named("random3", 1, BASE_A, pass_cycles);
+
+    error_build(c, 499, SLVERR);
+    build_named("n1", 1, BASE_B, pass_cycles);
+
+    // An image shorter than COUNT gets DECERR from the model past its end.
+    load_case("n33", 1, BASE_D, short_image);
+    short_image.count = 1000;
+    error_build(short_image, -1, 2'b00);
+
+    build_named("n1000", 0, BASE_C, pass_cycles);
+  endtask
+
+  // rst_n alone: bounds read, AR handshake, mid-pass, mid-output
+  task automatic test_core_reset();
+    int pass_cycles;
+    case_t c;
+    longint start;
+    longint keys_end;
+    longint first_beat;
+    longint deadline;
+    logic [31:0] data;
+    logic slverr;
+    bit taken;
+
+    // cycle 1,000 of the bounds read, with many beats in flight
+    u_l2.set_timing(u_l2.ORDER_INTERLEAVE, 40, 120, 100, 100);
+    load_case("sphere30", 0, BASE_A, c);
+    begin_build(c);
+    wait (u_axi.first_ar_cycle >= 0);
+    wait (cycle == u_axi.first_ar_cycle + 1000);
+    #0.3;
+    $display("core reset at bounds cycle 1000 with %0d beats outstanding", u_axi.beats_outstanding);
+    core_reset();
+    u_apb.read(REG_STATUS, data, slverr);
+    if (slverr)
+      fail("PSLVERR on STATUS in the first cycle after rst_n");
+    wait_core_back("reset in the bounds read");
+    build_named("n33", 1, BASE_B, pass_cycles);
+
+    // each cycle of an AR handshake held by ARREADY
+    u_l2.set_timing(u_l2.ORDER_SHUFFLE, 30, 60, 100, 100);
+    u_l2.ar_stall = 4;
+    for (int j = 0; j <= 5; j++) begin
+      load_case("n33", 0, BASE_C, c);
+      begin_build(c);
+      @(posedge clk iff l2_arvalid);
+      clocks(j);
+      #0.25;
+      core_reset();
+      wait_core_back($sformatf("reset %0d cycles into an AR handshake", j));
+      build_named(j % 2 ? "n31" : "random0", 1, BASE_D, pass_cycles);
+    end
+    u_l2.ar_stall = 0;
+
+    // mid-pass, placed from a first build of the same case
+    u_l2.set_timing(u_l2.ORDER_SHUFFLE, 8, 16, 100, 100);
+    load_case("n1000", 0, BASE_A, c);
+    begin_build(c);
+    start = cycle;
+    finish_build(c, pass_cycles);
+    keys_end = u_l2.last_beat_cycle - start;
+    first_beat = u_emit.first_beat_cycle - start;
+    begin_build(c);
+    start = cycle;
+    wait (cycle == start + (keys_end + first_beat) / 2);
+    #0.4;
+    core_reset();
+    if (u_emit.beats != 0)
+      fail($sformatf("reset meant for mid-pass came after %0d output beats", u_emit.beats));
+    wait_core_back("reset mid-pass");
+    build_named("random4", 1, BASE_B, pass_cycles);
+
+    // mid-output under back-pressure
+    u_emit.set_ready(u_emit.READY_RANDOM, 50);
+    load_case("n1000", 0, BASE_C, c);
+    begin_build(c);
+    deadline = cycle + build_limit(c);
+    while (u_emit.beats < 100 && cycle < deadline)
+      @(posedge clk);
+    #0.1;
+    core_reset();
+    if (u_emit.complete)
+      fail("build cut mid-output reported complete");
+    wait_core_back("reset mid-output");
+    u_emit.set_ready(u_emit.READY_ALWAYS, 100);
+    build_named("n33", 1, BASE_D, pass_cycles);
+
+    // START in the first apb_clk cycle after rst_n rises: refused, or a whole build
+    load_case("n31", 0, BASE_A, c);
+    program_case(c);
+    u_axi.expect_build(c.base, c.count);
+    core_reset();
+    u_emit.expect_build(c.name, c.count, 1'b1);
+    start_write(slverr);
+    taken = !slverr;
+    if (taken)
+      $display("START right after rst_n was taken");
+    else
+      $display("START right after rst_n was refused");
+    wait_core_back("START right after rst_n");
+    if (taken && !u_emit.complete)
+      fail("START taken right after rst_n, but no whole build followed");
+    if (!taken && u_axi.reads_started != 0)
+      fail("START refused right after rst_n, but a build started");
+    build_named("n3", 1, BASE_B, pass_cycles);
+  endtask
+
+  // apb_rst_n alone: running build, handshake sweep, writes mid-build, both resets
+  task automatic test_apb_reset();
+    int pass_cycles;
+    case_t c;
+    logic [31:0] status;
+    bit timed_out;
+    logic refused;
+    string outcome;
+
+    u_l2.set_timing(u_l2.ORDER_SHUFFLE, 4, 30, 100, 100);
+
+    // a running build completes unaffected
+    load_case("n1000", 0, BASE_A, c);
+    begin_build(c);
+    clocks(800);
+    #0.3;
+    apb_reset();
+    reg_expect(REG_ADDR_LO, 32'h0, "ADDR_LO in the first cycle after apb_rst_n");
+    reg_expect(REG_COUNT, 32'h0, "COUNT after apb_rst_n");
+    reg_expect(REG_ID_BASE, 32'h0, "ID_BASE after apb_rst_n");
+    reg_read(REG_STATUS, status);
+    if (!status[BUSY] || status[DONE])
+      fail($sformatf("STATUS %h after apb_rst_n during a build, expected BUSY only", status));
+
+    // settings written during the build do not change it
+    reg_write(REG_ADDR_LO, BASE_B[31:0]);
+    reg_write(REG_ADDR_HI, {24'h0, BASE_B[39:32]});
+    reg_write(REG_COUNT, 33);
+    reg_write(REG_ID_BASE, 32'h1234_5678);
+    reg_write(REG_CONFIG, 32'h1);
+    reg_expect(REG_COUNT, 33, "COUNT written during a build");
+    finish_build(c, pass_cycles);
+
+    // each apb_clk cycle of the START handshake
+    for (int k = 0; k <= 5; k++) begin
+      load_case("n33", k % 2, k % 2 ? BASE_C : BASE_D, c);
+      u_axi.expect_build(c.base, c.count);
+      u_emit.expect_build(c.name, c.count, 1'b1);
+      program_case(c);
+      start_write(refused);
+      if (refused)
+        fail("START refused before the handshake sweep");
+      apb_clocks(k);
+      #(0.7 + 1.1 * k);
+      apb_reset();
+      wait_core_back($sformatf("apb_rst_n %0d cycles after START", k));
+      if (u_axi.reads_started != 0 && !u_emit.complete)
+        fail($sformatf("apb_rst_n %0d cycles after START: build started and did not finish", k));
+      if (u_axi.reads_started == 0 && u_emit.beats != 0)
+        fail($sformatf("apb_rst_n %0d cycles after START: output with no read", k));
+      outcome = u_axi.reads_started != 0 ? "ran" : "dropped";
+      $display("apb_rst_n %0d cycles after START: build %s", k, outcome);
+      build_named("n31", (k + 1) % 2, BASE_A, pass_cycles);
+    end
+
+    // both resets together with beats in flight
+    u_l2.set_timing(u_l2.ORDER_INTERLEAVE, 40, 100, 100, 100);
+    load_case("n1000", 0, BASE_C, c);
+    begin_build(c);
+    wait (u_axi.first_ar_cycle >= 0);
+    clocks(200);
+    #0.6;
+    both_resets();
+    u_emit.expect_none();
+    reg_expect(REG_ADDR_LO, 32'h0, "ADDR_LO after both resets");
+    wait_core_back("both resets");
+    build_named("n33", 1, BASE_D, pass_cycles);
+  endtask
+
+  // register map and refused STARTs
+  task automatic test_apb();
+    int pass_cycles;
+    case_t c;
+    logic [31:0] data;
+    logic refused;
+    logic [7:0] read_only [12] = '{8'h00, 8'h04, 8'h1C, 8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34, 8'h38, 8'h3C, 8'h40};
+    logic [7:0] unmapped [4] = '{8'h3C, 8'h40, 8'h80, 8'hFC};
+    int bad_counts [3] = '{0, 4097, 8191};
+
+    // reset values
+    for (int a = 0; a <= 8'h3C; a += 4)
+      reg_expect(8'(a), 32'h0, "after reset");
+    foreach (unmapped[i])
+      reg_expect(unmapped[i], 32'h0, "unmapped");
+
+    // fields
+    reg_write(REG_ADDR_LO, 32'hFFFF_FFFF);
+    reg_write(REG_ADDR_HI, 32'hFFFF_FFFF);
+    reg_write(REG_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_ID_BASE, 32'hFFFF_FFFF);
+    reg_write(REG_CONFIG, 32'hFFFF_FFFF);
+    reg_expect(REG_ADDR_LO, 32'hFFFF_FFE0, "ADDR_LO field");
+    reg_expect(REG_ADDR_HI, 32'h0000_00FF, "ADDR_HI field");
+    reg_expect(REG_COUNT, 32'h0000_1FFF, "COUNT field");
+    reg_expect(REG_ID_BASE, 32'hFFFF_FFFF, "ID_BASE field");
+    reg_expect(REG_CONFIG, 32'h0000_0001, "CONFIG field");
+    reg_write(REG_ADDR_LO, 32'hA5A5_A5A5);
+    reg_write(REG_ADDR_HI, 32'h5A5A_5A5A);
+    reg_write(REG_COUNT, 32'h0000_0A5A);
+    reg_write(REG_ID_BASE, 32'h5A5A_A5A5);
+    reg_write(REG_CONFIG, 32'h0000_0000);
+    reg_expect(REG_ADDR_LO, 32'hA5A5_A5A0, "ADDR_LO pattern");
+    reg_expect(REG_ADDR_HI, 32'h0000_005A, "ADDR_HI pattern");
+    reg_expect(REG_COUNT, 32'h0000_0A5A, "COUNT pattern");
+    reg_expect(REG_ID_BASE, 32'h5A5A_A5A5, "ID_BASE pattern");
+    reg_expect(REG_CONFIG, 32'h0000_0000, "CONFIG pattern");
+
+    // read-only and reserved addresses ignore writes
+    foreach (read_only[i])
+      if (read_only[i] != REG_CTRL)
+        reg_write(read_only[i], 32'hFFFF_FFFF);
+    foreach (read_only[i])
+      reg_expect(read_only[i], 32'h0, "read-only after write");
+    reg_expect(REG_ADDR_LO, 32'hA5A5_A5A0, "ADDR_LO after other writes");
+
+    // CTRL with bit 0 clear starts nothing
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    clocks(300);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after CTRL write without START");
+
+    // COUNT 0 and over 4,096
+    load_case("n31", 0, BASE_A, c);
+    u_axi.expect_build(c.base, c.count);
+    u_axi.forbid_reads();
+    u_emit.expect_none();
+    program_case(c);
+    foreach (bad_counts[i]) begin
+      reg_write(REG_COUNT, bad_counts[i]);
+      start_write(refused);
+      if (!refused)
+        fail($sformatf("START with COUNT %0d was not refused", bad_counts[i]));
+      clocks(300);
+      reg_expect(REG_STATUS, 32'h0, "STATUS after refused START");
+    end
+
+    // START during the handshake and while busy
+    load_case("n1000", 0, BASE_A, c);
+    begin_build(c);
+    start_write(refused);
+    if (!refused)
+      fail("second START during the handshake was not refused");
+    clocks(1000);
+    start_write(refused);
+    if (!refused)
+      fail("START while BUSY was not refused");
+    finish_build(c, pass_cycles);
+
+    // START during core reset is refused in its first access cycle
+    load_case("n33", 1, BASE_B, c);
+    program_case(c);
+    core_reset_begins();
+    apb_clocks(4);
+    reg_read(REG_STATUS, data);
+    if (!data[CORE_RESET] || data[BUSY])
+      fail($sformatf("STATUS %h during core reset, expected CORE_RESET only", data));
+    u_axi.forbid_reads();
+    u_emit.expect_none();
+    start_write(refused);
+    if (!refused)
+      fail("START during core reset was not refused");
+    if (u_apb.waits != 0)
+      fail("START during core reset took wait states");
+    #2000;
+    rst_n = 1'b1;
+    wait_core_back("long core reset");
+    full_build(c, pass_cycles);
+
+    // PREADY is 0 while apb_rst_n is low
+    apb_rst_n = 1'b0;
+    fork
+      u_apb.read(REG_ID_BASE, data, refused);
+      begin
+        apb_clocks(5);
+        #1.0;
+        apb_rst_n = 1'b1;
+      end
+    join
+    if (u_apb.waits < 4)
+      fail($sformatf("access during apb_rst_n saw only %0d wait states", u_apb.waits));
+    if (data !== 32'h0)
+      fail($sformatf("ID_BASE reads %h after apb_rst_n", data));
+
+    // ERROR and DONE follow the last build
+    build_named("n3", 0, BASE_C, pass_cycles);
+  endtask
+
+  // special values
+  task automatic test_special();
+    int pass_cycles;
+    string names [11] = '{"signed_zero", "huge_extent", "infinities", "random0", "random1", "random2",
+                          "random3", "random4", "random5", "random6", "random7"};
+    u_l2.set_timing(u_l2.ORDER_INTERLEAVE, 2, 20, 80, 90);
+    u_emit.set_ready(u_emit.READY_RANDOM, 80);
+    foreach (names[i])
+      build_named(names[i], i % 2, i % 3 == 0 ? BASE_B : i % 3 == 1 ? BASE_C : BASE_A, pass_cycles);
+  endtask
+
+  // resets at minimum length, alone and together, across the clock crossings
+  task automatic test_resets_random();
+    int pass_cycles;
+    case_t c;
+    string names [10] = '{"n3", "n31", "n33", "random0", "random1", "random2", "random5", "random7",
+                          "signed_zero", "infinities"};
+    logic [39:0] bases [4] = '{BASE_A, BASE_B, BASE_C, BASE_D};
+    real delay_ns;
+    int step;
+
+    u_l2.set_timing(u_l2.ORDER_INTERLEAVE, 4, 40, 80, 90);
+
+    // Each reset sweeps the START handshake (about 50 ns) in 6 ns steps, which walks
+    // through every apb_clk cycle of it at changing clk phases.
+    step = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int point = 0; point < 9; point++) begin
+        load_case(names[$urandom_range(9)], step % 2, bases[$urandom_range(3)], c);
+        reset_in_build(c, kind, 6.0 * point + 0.3 * kind, $sformatf("sweep %0d", step));
+        step++;
+      end
+      build_named(names[$urandom_range(9)], step % 2, bases[$urandom_range(3)], pass_cycles);
+    end
+
+    // random points of a build, with random back-pressure
+    for (int i = 0; i < 4; i++) begin
+      load_case(names[$urandom_range(9)], i % 2, bases[$urandom_range(3)], c);
+      u_emit.set_ready(u_emit.READY_RANDOM, i % 2 ? 30 : 100);
+      delay_ns = real'($urandom_range(1500, 0)) + 0.1 * i;
+      reset_in_build(c, $urandom_range(2), delay_ns, $sformatf("random %0d", i));
+      u_emit.set_ready(u_emit.READY_ALWAYS, 100);
+      build_named(names[$urandom_range(9)], (i + 1) % 2, bases[$urandom_range(3)], pass_cycles);
+    end
+  endtask
+
+  // Starts a build of c, applies one reset kind after delay_ns and checks the outcome.
+  // A core reset cuts a running build, but one that has not read yet may still run once.
+  task automatic reset_in_build(input case_t c, input int kind, input real delay_ns, input string label);
+    string reset_name [3] = '{"rst_n", "apb_rst_n", "both resets"};
+    logic refused;
+    bit started;
+    string what;
+    u_axi.expect_build(c.base, c.count);
+    u_l2.new_build();
+    u_emit.expect_build(c.name, c.count, 1'b1);
+    program_case(c);
+    start_write(refused);
+    if (refused)
+      fail($sformatf("%s: START refused", label));
+    #(delay_ns);
+    what = $sformatf("%s: %s, %s after %0.1f ns", label, reset_name[kind], c.name, delay_ns);
+    case (kind)
+      0: core_reset();
+      1: apb_reset();
+      default: both_resets();
+    endcase
+    started = u_axi.reads_started != 0;
+    if (kind == 0 && started)
+      u_axi.forbid_reads();
+    if (kind == 0 && !started)
+      u_emit.expect_build(c.name, c.count, 1'b1);
+    if (kind == 2)
+      u_emit.expect_none();
+    wait_core_back(what);
+    if (u_axi.reads_started != 0 && kind != 2 && (kind == 1 || !started) && !u_emit.complete)
+      fail($sformatf("%s: build started and did not finish", what));
+    $display("%s: %0d reads, %0d output beats", what, u_axi.reads_started, u_emit.beats);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":      test_workload();
+      "keys63":        test_keys63();
+      "counts":        test_counts();
+      "backpressure":  test_backpressure();
+      "axi":           test_axi();
+      "errors":        test_errors();
+      "core_reset":    test_core_reset();
+      "apb_reset":     test_apb_reset();
+      "apb":           test_apb();
+      "special":       test_special();
+      "resets_random": test_resets_random();
+      default:         fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_us;
+    limit_us = 2000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL %s: watchdog after %0.1f us", test_name, limit_us);
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s seed %0d clk %0.4f ns", test_name, seed, clk_period_ns);
+    power_on();
+    run_test(test_name);
+    clocks(50);
+    $display("%s: %0d failures, %0d APB accesses, %0.1f us", test_name, total_fails(), u_apb.accesses, $realtime / 1000.0);
+    if (total_fails() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failed checks", test_name, total_fails());
+    $finish;
+  end
+
+endmodule
