@@ -2,12 +2,8 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci early check-floorplan signoff signoff-slice signoff-top
+.PHONY: all
 
-all:
+all: flow-place
 
 include $(wildcard mk/*.mk)
-
-# per-landing checks
-ci:
-	.ci/run

@@ -106,7 +106,9 @@ from the project's cycle model.
      - The outline follows the flop count, about 276 x 112 um, with a top of about 568 x 284 um and the keep-out moved
        to match. This first cut still leaves only about 0.076 um2 a cell (Specification, Floorplan), so the first
        synthesis sets the outline.
-     - area of the first synthesis with scan, floorplan check script, placement area (not yet measured)
+     - area of the first synthesis with scan, floorplan check script, placement area (71,528 cells and 10,655 um2
+       of cells at commit af83a7e, so the outline became 320.544 x 133.920 um, and 46.7% after placement, in
+       run 2026-12-24 slice-place-1)
    * - B3
      - A clock tree balanced to the slices put the port registers near 435 ps at SS, missing the ``l2_*`` output
        budget by about 190 ps and ``emit_*`` by about 95 ps.
@@ -121,6 +123,38 @@ from the project's cycle model.
      - minor
      - Both transfers move ``BINS``/8 values a cycle, so they take 8 cycles at any width.
      - cycle model and ``workload`` at ``DIGIT_BITS`` = 7, printing the turnaround
+
+The fixes measure as follows. The cycle model's figures are from run 2026-12-24 model-1 and the testbench's from run
+2026-12-24 bench-1, on the RTL of commit af83a7e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - ID
+     - Figure
+     - Source
+   * - O1
+     - worst pass 601 on the sphere and 570 on the torus
+     - cycle model
+   * - O1
+     - ``pass_cycles`` 642 on the sphere (over the limit of 640, open), 618 on the torus
+     - testbench, ``workload``
+   * - O2
+     - 1,000 primitives in slice 0 take 535 cycles a pass
+     - cycle model
+   * - O2
+     - PASS_CYCLES 545 for the same build
+     - testbench
+   * - O3
+     - bounds read of 1,000 centroids in 524 cycles in order and 512 to 550 interleaved, equal bounds
+     - testbench, ``axi``
+   * - B1
+     - first read to last write at most 596 on both meshes
+     - cycle model
+   * - B4
+     - turnaround 19 cycles at ``DIGIT_BITS`` 5, 6 and 7
+     - cycle model
 
 One point was not taken. The plan's remark that fakeram7_64x256 ships no model was read as wrong, because its Liberty
 exists. The kit's Verilog for it is an empty stub, so the project still writes its simulation model.

@@ -212,7 +212,8 @@ A pass
 
 A pass reads each slice's entries in local order, two a cycle (local indices 2c and 2c+1 from banks (2c)%8 and
 (2c)%8+1, row c/4), so 1,024 entries take 512 cycles and each bank is read one cycle in four. All banks have the same
-read latency, because stability depends on entries of one digit reaching the offset table in local order.
+read latency, because stability depends on entries of one digit reaching the offset table in local order. In the RTL
+(commit af83a7e) an entry reaches the offset table 5 cycles after its read is issued, from every bank.
 
 The offset table holds the next free global position of each bin. Per cycle it resolves up to two entries, the add and
 the write-back included: ``pos_a = T[d_a]``, ``pos_b = T[d_b] + (d_a == d_b)``, and both bins advance by the number of
@@ -230,9 +231,11 @@ The allocator and the crossbar
 order, and the occupancy), pushed from the slices' ``enq_*`` outputs as entries are queued and popped by its grants.
 It also holds one credit per free write-queue entry of each destination bank, 8 per bank at the start of a pass,
 spent on a grant and returned on ``credit_return``. Each cycle it pairs source slices with destination slices, one
-queue per source and one source per destination, round robin. It grants the first one or two entries of queue
+queue per source and one source per destination, round robin, and a queue that can give two entries is served
+before one that can give only one. It grants the first one or two entries of queue
 q(s, d) when their banks have credit. Because it knows the banks of the entries behind the head, it can grant two from
-one queue in a cycle and grant again in the next, without waiting for the slice boundary.
+one queue in a cycle and grant again in the next, without waiting for the slice boundary. The granted entries leave
+on the slice's ``out_*`` ports 3 cycles after the grant reaches its grant port.
 
 ``scatter_crossbar`` routes each source's two lanes to the destination named by ``out_pos[11:10]``, registered. A
 destination takes two entries a cycle, which is the average rate of a pass, so the queue store absorbs the stretches in
@@ -284,7 +287,43 @@ The requirement is 640 cycles for a 4,096-entry pass on the mesh workload.
 The turnaround holds the histogram transfer and the offset load (8 cycles each, overlapped with the three-cycle scan)
 and four boundary crossings. It stays near 23 cycles at any ``DIGIT_BITS``, because both transfers move ``BINS``/8 values a
 cycle. Queue estimates made for the plan gave worst passes of 576 (torus) and 609 (sphere) cycles with the first-cut
-sizes. The project's cycle model and the testbench's workload run give the measured figures, which are not yet measured.
+sizes.
+
+The cycle model's figures below are from run 2026-12-24 model-1 (``make -f mk/model.mk pass-cycles``, kept in
+``model/pass_cycles.txt``). The testbench's are from run 2026-12-24 bench-1, ``make bench`` on the RTL of commit
+af83a7e, whose 11 runs all pass.
+Fill is first read to last write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh
+     - Cycle model, passes 0 to 4
+     - Cycle model, worst pass
+     - Cycle model, fill
+     - Testbench, ``pass_cycles``
+   * - sphere
+     - 567, 577, 584, 575, 601
+     - 601
+     - 596
+     - 642
+   * - torus
+     - 565, 566, 569, 570, 560
+     - 570
+     - 555
+     - 618
+   * - sphere, shuffled
+     - 567, 575, 584, 576, 601
+     - 601
+     - 596
+     - 645
+
+The RTL's sphere figure is 2 cycles over the 640-cycle limit, which stays an open item. The turnaround is 19 cycles in
+the cycle model at ``DIGIT_BITS`` 5, 6 and 7. The sphere's worst pass is 701 cycles at 5 and 734 at 7, because those
+digits are not aligned to the 3-bit groups of the Morton key, so 6 is the only width that meets 640. With plain round
+robin in place of serving pairs first the sphere's worst pass is 649, and four queues of 4 entries with 4 credits per
+bank take about 2,200 cycles a pass, because the read path keeps 8 entries in flight. A build of 1,000 entries all in
+slice 0 takes 535 cycles a pass in the cycle model, and the testbench reads PASS_CYCLES 545 for it.
 
 The workload is a closed UV sphere of radius 1 about the origin, with the z axis through the poles, in 32 rows of 64
 quads. Vertex (i, j) for i = 0 to 32 is ``(sin t cos u, sin t sin u, cos t)`` with t = pi i / 32 and u = 2 pi j / 64,
@@ -301,7 +340,9 @@ Build time
 ~~~~~~~~~~
 
 From the rates above, a 4,096-entry build takes the cycles below, plus the L2's latency on both reads and the grid
-setup's divider. These are estimates, not measured figures.
+setup's divider. These are estimates, not measured figures. In run 2026-12-24 bench-1 the bounds read of 1,000 centroids (500 beats)
+took 524 cycles from the first address to the last beat with returns in order, and 512 to 550 cycles with IDs
+interleaved.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +675,9 @@ at the middle of the spine edge, apart from the port group, to halve the inserti
      - 1,164, about 0.076 a cell
 
 A NAND2xp5 is 0.058 um2, so the first cut leaves almost no room for logic, and the first synthesis is expected to widen
-the outline. The figures that will replace these are not yet measured.
+the outline. The first synthesis of commit af83a7e (ORFS, corner WC, ``ABC_AREA=1``, ``-noabc``, RVT and SLVT) gives
+the figures below, for the slice in run 2026-12-24 slice-place-1, which also places it, and for the top in run
+2026-12-24 top-synth-1. The outline is derived from the slice's synthesis in ``flow/floorplan_sizes.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -642,18 +685,34 @@ the outline. The figures that will replace these are not yet measured.
    * - Figure
      - Slice
      - Top
+   * - cells, first synthesis
+     - 71,528 with the 16 macros
+     - 82,864 of its own logic
    * - cell area with scan, first synthesis
-     - not yet measured
-     - not yet measured
+     - 10,655 um2, 17,768 um2 with the macros
+     - about 10,300 um2 of its own logic
    * - flop count
-     - not yet measured
-     - not yet measured
+     - 15,674, and 104 clock gates
+     - 11,790
    * - utilization after global placement
-     - not yet measured
+     - 46.7%
      - not yet measured
    * - outline from the first synthesis
-     - not yet measured
-     - not yet measured
+     - 320.544 x 133.920 um, core 318.384 x 131.760 um at 46%
+     - 657.396 x 328.698 um (2:1)
+
+The top is two slices across with 12 um between them and two high with a spine of 56.43 um, and the margins are
+1.08 um in the slice and 2.16 um at the top's edge. The coordinates of the keep-out and the pins given above are those
+of the first-cut outline.
+
+The top's count includes 11,095 inverters, because every flop maps to DFFHQNx1, whose QN output needs one. The
+requirements estimate 22,000 cells for the slice and 18,000 for the top, and the locked limits plan 44,000 and 36,000
+with 1.5 times that allowed at synthesis in sign-off, so both levels are above their planned size. The slice has
+15,674 flops against the 12,700 of the first cut because of the equal-latency two-stage bank return (1,536 flops), the
+lane and offset stages, the boundary registers and the queue slot lists. ``DIGIT_BITS`` changes only the offset table
+and the histogram, about 2,300 flops together at 6, and 5 or 7 miss the pass budget, so no width brings the slice near
+22,000 cells. Neither function was padded or cut. At SS the placed slice of run 2026-12-24 slice-place-1 has a WNS of -39.6 ps and a TNS of -826.9 ps,
+with scan flops, clock gates, 5% OCV and uncertainty, against a target of no worse than -47 ps.
 
 Power and IR drop
 -----------------
@@ -722,8 +781,36 @@ beat of one build lands in a later build's slot, that a presented address is not
 drained without deadlock. The ``allocator`` model runs the allocator cycle by cycle with its queue copies, credits and
 grants in flight, across a registered boundary each way, for two source slices, two destination slices and two banks.
 It checks that no write queue overflows, that each queue leaves in FIFO order and that each queued entry is written.
-Neither model holds data values or the key path. Their results are not yet recorded, and each counterexample becomes a
-testbench case.
+Neither model holds data values or the key path. Each counterexample becomes a testbench case.
+
+In run 2026-12-24 model-1 (commit e509eb2, whose models are unchanged at af83a7e) ``make model`` takes 93 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Result
+   * - ``l2_read``
+     - 33,348
+     - no error, liveness proved
+   * - ``allocator``
+     - 438,744 (51 s)
+     - no error, with a progress bound of 41 cycles in place of the full liveness proof, which ran past five minutes
+
+Variants of the models gave counterexamples for the following faults:
+
+* an ID freed at its last beat before the beat was read out, so a key-read ID is now reused only after its last slot
+  is read out
+* the read tracking forgotten at a core reset
+* a withdrawn ARVALID
+* a core reset released before the L2 port is quiet
+* an error ending the read before the outstanding beats are drained
+* an error not recorded in the key read
+* a two-entry grant that checks the credits of each bank separately
+* a queue store overflow when the reads in flight are not counted
+* a pass ended from the busy flags alone, so a pass now ends when the allocator has granted every entry and holds every
+  credit
 
 Integration notes
 -----------------
@@ -750,5 +837,6 @@ Open items
 ----------
 
 * The top's IR analysis needs the slice's signed-off power as its ``sort_slice`` load.
-* The figures marked not yet measured above, the pass cycles on the workload among them.
+* The sphere workload's worst pass is 642 cycles on the RTL, against the limit of 640.
+* The figures still marked not yet measured above.
 * The key of a NaN centroid is undefined until the B0 revision.

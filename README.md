@@ -1,0 +1,52 @@
+# Huntsville-BVH key and sort engine
+
+The engine is the Morton-key and radix-sort stage of a GPU ray-tracing BVH builder, for ASAP7 at 1.067 GHz
+(0.9375 ns). It reads up to 4,096 FP32 centroids from L2 over a 256-bit AXI4 port, finds their bounds, quantizes each
+centroid to a 30-bit or 63-bit Morton key, sorts the (key, primitive ID) entries with an LSD radix sort over four
+hardened sort slices, and streams the sorted entries to the hierarchy emitter over a 256-bit valid/ready port. APB3
+registers on their own clock start a build and read its status. The design has two levels: the partition
+`sort_slice` (placed four times, 16 SRAM macros each) and the top `bvh_sort` (two SRAM macros of its own).
+
+![sort_slice after placement](doc/images/sort_slice_place.png)
+
+*sort_slice after placement (run slice-place-1): eight banks along the outer edge, the port group at the east end
+of the spine edge, the clock pin at its middle.*
+
+**Status: not signed off.** The RTL and testbench are complete at full size, and the slice is placed. The top is
+not placed yet, and no level has a clock tree, routing or a sign-off run.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 642 (open) | bench-1, commit af83a7e |
+| same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
+| turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
+| slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | -39.6 ps | slice-place-1, commit af83a7e |
+| top placed WNS at SS | -47 ps or better | not yet measured | |
+| slice utilization | 46% | 46.7% | slice-place-1 |
+| SLVT share | 35% at most | 20.4% (slice) | slice-place-1 |
+| slice cells | 22,000 (estimate), 44,000 planned | 71,528 at synthesis | slice-place-1 |
+| top's own cells | 18,000 (estimate), 36,000 planned | 82,864 at synthesis | top-synth-1 |
+| sign-off verdict | SIGNOFF PASS | not run | |
+
+Run records are in runs/. The open items stand in signoff/pending.
+
+## Needed tools
+
+- `signoff`, the machine's sign-off command, which judges every level (only SIGNOFF PASS is signed off).
+- OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Yosys with read_slang, Verilator 5,
+  Python 3, and `rumur` (Debian) for `make model`.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci-checks` | the test command, which `.ci/run` calls on every landing: bench on both levels, mutants, the slice through global placement with the floorplan check, and the early sign-off of both levels |
+| `make bench` | the eleven testbench runs on the RTL with Verilator |
+| `make model` | the two Murphi models (outside CI) |
+| `make vectors` | regenerates tests/cases from the reference model |
+| `make sort_slice-place`, `make bvh_sort-place` | synthesis, floorplan, scan, power grid and placement of a level |
+| `make flow-place` | both levels placed, with pictures and the floorplan checks |
+
+The documents are in doc/: the specification, the interface, and the design review table.
