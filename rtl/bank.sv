@@ -1,8 +1,9 @@
 // One bank of the slice: a key macro and an ID macro at one address, fed by a
 // small write queue. A read from the sequencer always takes the macros, and the
-// write queue retires its head in any cycle without a read. Read data is
-// registered at the macro and once more on the way back, so every bank returns
-// it four cycles after the request reaches the bank's input.
+// write queue retires its head in any cycle without a read. The read request
+// and address arrive from registers and drive the macros directly. Read data
+// is registered at the macro and once more on the way back, so every bank
+// returns it three cycles after the request reaches the bank's input.
 module bank
   import bvh_pkg::*;
 (
@@ -23,20 +24,14 @@ module bank
   localparam int QUEUE_BITS = $clog2(WQ_DEPTH);
   localparam int WORD_BITS = 1 + ROW_BITS + ENTRY_BITS;
 
-  // read request
-  logic read_req_q;
-  logic [ROW_BITS:0] read_addr_q;
+  // read in the macro
   logic read_pending;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      read_req_q <= 1'b0;
-      read_addr_q <= '0;
       read_pending <= 1'b0;
     end else begin
-      read_req_q <= read_req;
-      read_addr_q <= read_addr;
-      read_pending <= read_req_q;
+      read_pending <= read_req;
     end
   end
 
@@ -86,7 +81,7 @@ module bank
   logic retire;
   logic [1:0] pushes;
 
-  assign retire = (queue_count != '0) && !read_req_q;
+  assign retire = (queue_count != '0) && !read_req;
   assign pushes = 2'(push_valid[0]) + 2'(push_valid[1]);
 
   always_ff @(posedge clk) begin
@@ -109,8 +104,8 @@ module bank
   logic [ID_BITS-1:0] id_out;
 
   assign head_word = queue_word[queue_head];
-  assign macro_ce = read_req_q || retire;
-  assign macro_addr = read_req_q ? read_addr_q : head_word[WORD_BITS-1 -: ROW_BITS + 1];
+  assign macro_ce = read_req || retire;
+  assign macro_addr = read_req ? read_addr : head_word[WORD_BITS-1 -: ROW_BITS + 1];
 
   sram_256x64 u_key_ram (
     .clk(clk),

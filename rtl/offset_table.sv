@@ -5,6 +5,9 @@
 // lane takes the next position. In DRAIN the position is the local index.
 module offset_table
   import bvh_pkg::*;
+#(
+  parameter int PAIR_COPIES = LANES
+)
 (
   input  logic clk,
   input  logic reset_n,
@@ -15,7 +18,7 @@ module offset_table
   input  logic offset_valid,
   input  logic [HIST_PER_CYCLE-1:0][OFFSET_BITS-1:0] offset_data,
   input  logic [LANES-1:0] return_valid,
-  input  logic [$clog2(BANKS / LANES)-1:0] return_pair,
+  input  logic [PAIR_COPIES-1:0][$clog2(BANKS / LANES)-1:0] return_pair,
   input  logic [BANKS-1:0][ENTRY_BITS-1:0] bank_data,
   output logic [LANES-1:0] sorted_valid,
   output logic [LANES-1:0][ENTRY_BITS-1:0] sorted_entry,
@@ -25,6 +28,8 @@ module offset_table
 
   localparam int TRANSFER_CYCLES = BINS / HIST_PER_CYCLE;
   localparam int GROUP_BITS = $clog2(TRANSFER_CYCLES);
+  localparam int LANE_COPIES = PAIR_COPIES / LANES;
+  localparam int SELECT_WIDTH = ENTRY_BITS / LANE_COPIES;
 
   // The digit window may run past bit 63, where the key reads as zero.
   function automatic logic [DIGIT_BITS-1:0] select_digit(
@@ -50,17 +55,23 @@ module offset_table
   end
 
   // lane select and digit decode
-  logic [$clog2(BANKS)-1:0] first_bank;
-  logic [$clog2(BANKS)-1:0] second_bank;
   logic [ENTRY_BITS-1:0] first_entry;
   logic [ENTRY_BITS-1:0] second_entry;
   logic [DIGIT_BITS-1:0] first_digit;
   logic [DIGIT_BITS-1:0] second_digit;
 
-  assign first_bank = {return_pair, 1'b0};
-  assign second_bank = {return_pair, 1'b1};
-  assign first_entry = bank_data[first_bank];
-  assign second_entry = bank_data[second_bank];
+  // Each group of bits takes its own copy of the pair select. Copies
+  // 0 .. LANE_COPIES-1 serve the first lane and the rest the second.
+  for (genvar group = 0; group < LANE_COPIES; group++) begin : g_select
+    logic [$clog2(BANKS)-1:0] first_bank;
+    logic [$clog2(BANKS)-1:0] second_bank;
+
+    assign first_bank = {return_pair[group], 1'b0};
+    assign second_bank = {return_pair[LANE_COPIES + group], 1'b1};
+    assign first_entry[group * SELECT_WIDTH +: SELECT_WIDTH] = bank_data[first_bank][group * SELECT_WIDTH +: SELECT_WIDTH];
+    assign second_entry[group * SELECT_WIDTH +: SELECT_WIDTH] = bank_data[second_bank][group * SELECT_WIDTH +: SELECT_WIDTH];
+  end
+
   assign first_digit = select_digit(first_entry[ENTRY_BITS-1 -: KEY_BITS], shift_select);
   assign second_digit = select_digit(second_entry[ENTRY_BITS-1 -: KEY_BITS], shift_select);
 

@@ -6,6 +6,9 @@
 // before any entry read after that can reach the store.
 module read_sequencer
   import bvh_pkg::*;
+#(
+  parameter int PAIR_COPIES = LANES
+)
 (
   input  logic clk,
   input  logic reset_n,
@@ -14,16 +17,16 @@ module read_sequencer
   input  logic source_half,
   input  logic [LANES-1:0] entries_granted,
   output logic [BANKS-1:0] read_req,
-  output logic [ROW_BITS:0] read_addr,
+  output logic [BANKS-1:0][ROW_BITS:0] read_addr,
   output logic [LANES-1:0] return_valid,
-  output logic [$clog2(BANKS / LANES)-1:0] return_pair,
+  output logic [PAIR_COPIES-1:0][$clog2(BANKS / LANES)-1:0] return_pair,
   output logic busy
 );
 
   localparam int PAIR_BITS = $clog2(BANKS / LANES);
   localparam int INDEX_BITS = LOCAL_POS_BITS - 1;
   localparam int CREDIT_BITS = $clog2(QUEUE_SLOTS) + 1;
-  localparam int RETURN_DELAY = 4;
+  localparam int RETURN_DELAY = 3;
 
   logic active;
   logic [COUNT_BITS-1:0] remaining;
@@ -72,23 +75,37 @@ module read_sequencer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_req <= '0;
-      read_addr <= '0;
       issue_lanes <= '0;
       issue_pair <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         read_req[b] <= issue && (b % LANES == 0 || second_lane) && (pair_index[PAIR_BITS-1:0] == PAIR_BITS'(b / LANES));
       end
-      read_addr <= {source_half, pair_index[INDEX_BITS-1:PAIR_BITS]};
       issue_lanes <= {issue && second_lane, issue};
       issue_pair <= pair_index[PAIR_BITS-1:0];
     end
   end
 
+  // The issue register drives the macros with no bank register in between,
+  // so every bank gets its own copy of the address to be placed beside it.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_addr
+    (* keep *) logic [ROW_BITS:0] bank_addr;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        bank_addr <= '0;
+      end else begin
+        bank_addr <= {source_half, pair_index[INDEX_BITS-1:PAIR_BITS]};
+      end
+    end
+
+    assign read_addr[b] = bank_addr;
+  end
+
   // Lane valids and pair follow the data through the banks, so they reach
   // the offset table together with the returned entries.
   logic [RETURN_DELAY-1:0][LANES-1:0] delay_lanes;
-  logic [RETURN_DELAY-1:0][PAIR_BITS-1:0] delay_pair;
+  logic [RETURN_DELAY-2:0][PAIR_BITS-1:0] delay_pair;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -96,12 +113,28 @@ module read_sequencer
       delay_pair <= '0;
     end else begin
       delay_lanes <= {delay_lanes[RETURN_DELAY-2:0], issue_lanes};
-      delay_pair <= {delay_pair[RETURN_DELAY-2:0], issue_pair};
+      delay_pair <= {delay_pair[RETURN_DELAY-3:0], issue_pair};
     end
   end
 
+  // The last pair stage selects every returned bit of both lanes, so it is
+  // built as separate copies that each serve one group of bits. The keep
+  // attributes stop synthesis from merging the copies into one register.
+  for (genvar copy = 0; copy < PAIR_COPIES; copy++) begin : g_pair_copy
+    (* keep *) logic [PAIR_BITS-1:0] pair_copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        pair_copy <= '0;
+      end else begin
+        pair_copy <= delay_pair[RETURN_DELAY-2];
+      end
+    end
+
+    assign return_pair[copy] = pair_copy;
+  end
+
   assign return_valid = delay_lanes[RETURN_DELAY-1];
-  assign return_pair = delay_pair[RETURN_DELAY-1];
   assign busy = active || (issue_lanes != '0) || (delay_lanes != '0);
 
 endmodule

@@ -45,6 +45,9 @@ module sort_slice
   localparam int PAIR_BITS = $clog2(BANKS / LANES);
   localparam int LEVEL_BITS = $clog2(QUEUE_SLOTS) + 1;
 
+  // One pair select copy for every 16 returned bits of a lane
+  localparam int PAIR_COPIES = LANES * ENTRY_BITS / 16;
+
   // Scan is stitched after synthesis, so the chain ports are only placeholders
   // here and test_mode has no use inside the slice.
   assign scan_out = '0;
@@ -127,13 +130,15 @@ module sort_slice
 
   // read sequencer
   logic [BANKS-1:0] read_req;
-  logic [ROW_BITS:0] read_addr;
+  logic [BANKS-1:0][ROW_BITS:0] read_addr;
   logic [LANES-1:0] return_valid;
-  logic [PAIR_BITS-1:0] return_pair;
+  logic [PAIR_COPIES-1:0][PAIR_BITS-1:0] return_pair;
   logic [LANES-1:0] grant_taken;
   logic sequencer_busy;
 
-  read_sequencer u_read_sequencer (
+  read_sequencer #(
+    .PAIR_COPIES(PAIR_COPIES)
+  ) u_read_sequencer (
     .clk(clk),
     .reset_n(reset_n),
     .start(read_start),
@@ -167,7 +172,7 @@ module sort_slice
       .reset_n(reset_n),
       .scan_en(scan_en),
       .read_req(read_req[b]),
-      .read_addr(read_addr),
+      .read_addr(read_addr[b]),
       .push_valid(push_valid),
       .push_entry(in_entry_q),
       .push_row(in_row),
@@ -184,7 +189,9 @@ module sort_slice
   logic [LANES-1:0][POS_BITS-1:0] sorted_pos;
   logic table_busy;
 
-  offset_table u_offset_table (
+  offset_table #(
+    .PAIR_COPIES(PAIR_COPIES)
+  ) u_offset_table (
     .clk(clk),
     .reset_n(reset_n),
     .sort_mode(sort_mode),
