@@ -112,7 +112,7 @@ proc quadrant_check {} {
   }
   set boxes {}
   foreach inst $slices {
-    regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index
+    regexp {u_slice(\d)} [$inst getName] -> index
     lassign [dict get $expected $index] column row orientation
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -362,7 +362,7 @@ foreach bterm [$block getBTerms] {
       # a slice's own chain, which its own check holds
       set slice [$object getInst]
       regexp {scan_in\[(\d+)\]} [[$object getMTerm] getName] -> inner
-      regexp {g_slice\\?\[(\d+)\\?\]} [$slice getName] -> index
+      regexp {u_slice(\d)} [$slice getName] -> index
       if {$number != $index * 4 + $inner} {
         fail "chain $number enters slice $index on its chain $inner"
       }

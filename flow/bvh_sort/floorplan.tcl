@@ -36,7 +36,7 @@ set quadrants {
 }
 set slices 0
 foreach inst [instances_of sort_slice] {
-  if {![regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+  if {![regexp {u_slice(\d)} [$inst getName] -> index]} {
     error "slice [$inst getName] has no index"
   }
   lassign [dict get $quadrants $index] column row orientation
