@@ -45,6 +45,7 @@ module bvh_sort_tb;
     int               passes;
     int               region;
     logic [39:0]      base;
+    bit               written;
   } case_t;
 
   // clocks, resets and ports
@@ -261,6 +262,7 @@ module bvh_sort_tb;
     c.passes = int'(info[9]);
     c.region = region;
     c.base = base;
+    c.written = 1'b0;
     if (c.count < 1 || c.count > 4096)
       fail($sformatf("case %s has count %0d", name, c.count));
     u_l2.load_region(region, name, base, c.count);
@@ -285,7 +287,9 @@ module bvh_sort_tb;
     logic [31:0] status;
     u_axi.expect_build(c.base, c.count);
     u_l2.new_build();
-    if (output_expected)
+    if (output_expected && c.written)
+      u_emit.expect_written(c.name, c.count);
+    else if (output_expected)
       u_emit.expect_build(c.name, c.count);
     else
       u_emit.expect_none();
@@ -564,11 +568,116 @@ module bvh_sort_tb;
     $display("FIGURE shuffled_pass_cycles %0d", pass_cycles);
   endtask
 
+  // Bank pile: 4,096 entries on a grid of 0.0 to 3.0 in each axis, one entry at (1022, 1022, 1022). The
+  // bounds map each small coordinate onto itself, so pass 0 sees all 64 digits in turn, each with 16 entries
+  // per slice. The k-th entry of every digit lands in bank k % 8 of its slice, so every source sends runs of
+  // 16 entries to one bank of each destination and the bank credits bind for the whole pass.
+  task automatic make_bank_pile(input int region, input logic [39:0] base, output case_t c);
+    logic [31:0] coordinate [4] = '{32'h0000_0000, 32'h3F80_0000, 32'h4000_0000, 32'h4040_0000};
+    logic [31:0] far;
+    logic [9:0] qx;
+    logic [9:0] qy;
+    logic [9:0] qz;
+    logic [63:0] keys [4096];
+    logic [63:0] levels [$];
+    logic [127:0] centroid;
+    bit known;
+    int placed;
+
+    far = 32'h447F_8000;
+    c.name = "bank_pile";
+    c.count = 4096;
+    c.key63 = 1'b0;
+    c.id_base = 32'h0051_0000;
+    c.bounds = {far, 32'h0000_0000, far, 32'h0000_0000, far, 32'h0000_0000};
+    c.passes = 5;
+    c.region = region;
+    c.base = base;
+    c.written = 1'b1;
+    u_l2.place_region(region, base, c.count);
+
+    for (int i = 0; i < c.count; i++) begin
+      if (i == c.count - 1) begin
+        centroid = {32'h0, far, far, far};
+        qx = 10'd1022;
+        qy = 10'd1022;
+        qz = 10'd1022;
+      end else begin
+        qx = 10'(i % 4);
+        qy = 10'((i / 4) % 4);
+        qz = 10'((i / 16) % 4);
+        centroid = {32'h0, coordinate[qz], coordinate[qy], coordinate[qx]};
+      end
+      u_l2.image[region * u_l2.REGION_BEATS + i / 2][128 * (i % 2) +: 128] = centroid;
+      keys[i] = '0;
+      for (int b = 0; b < 10; b++) begin
+        keys[i][3 * b + 2] = qx[b];
+        keys[i][3 * b + 1] = qy[b];
+        keys[i][3 * b] = qz[b];
+      end
+      known = 1'b0;
+      foreach (levels[l])
+        known |= levels[l] == keys[i];
+      if (!known)
+        levels.push_back(keys[i]);
+    end
+
+    // stable order: every key level in turn, entries in index order
+    levels.sort();
+    placed = 0;
+    foreach (levels[l])
+      for (int i = 0; i < c.count; i++)
+        if (keys[i] == levels[l]) begin
+          u_emit.expected[placed] = {keys[i], c.id_base + 32'(i)};
+          placed++;
+        end
+  endtask
+
+  // Swaps the two centroids of one beat in the L2 image of c.
+  task automatic swap_centroids(input case_t c, input int beat);
+    logic [255:0] data;
+    data = u_l2.image[c.region * u_l2.REGION_BEATS + beat];
+    u_l2.image[c.region * u_l2.REGION_BEATS + beat] = {data[127:0], data[255:128]};
+  endtask
+
+  // The swapped entries trade IDs in the expected output. Equal keys keep it as it is.
+  task automatic swap_expected_ids(input case_t c, input int beat);
+    logic [31:0] id_even;
+    logic [31:0] id_odd;
+    int even_at;
+    int odd_at;
+    id_even = c.id_base + 32'(2 * beat);
+    id_odd = id_even + 32'd1;
+    even_at = -1;
+    odd_at = -1;
+    for (int i = 0; i < c.count; i++) begin
+      if (u_emit.expected[i][31:0] == id_even)
+        even_at = i;
+      if (u_emit.expected[i][31:0] == id_odd)
+        odd_at = i;
+    end
+    if (even_at < 0 || odd_at < 0) begin
+      fail($sformatf("%s: IDs of beat %0d missing from the expected output", c.name, beat));
+      return;
+    end
+    if (u_emit.expected[even_at][95:32] != u_emit.expected[odd_at][95:32]) begin
+      u_emit.expected[even_at][31:0] = id_odd;
+      u_emit.expected[odd_at][31:0] = id_even;
+    end
+  endtask
+
   // 63-bit keys and bank order
   task automatic test_keys63();
     int pass_cycles;
+    case_t c;
     u_l2.set_timing(u_l2.ORDER_SHUFFLE, 4, 40, 90, 100);
-    build_named("sphere63", 0, BASE_D, pass_cycles);
+    // Beat 1055 is read with its two centroids swapped, which puts the x minimum in an
+    // upper centroid whose partner agrees with it in the top magnitude bits.
+    load_case("sphere63", 0, BASE_D, c);
+    swap_centroids(c, 1055);
+    begin_build(c);
+    swap_expected_ids(c, 1055);
+    finish_build(c, pass_cycles);
     build_named("tiny_extent", 1, BASE_A, pass_cycles);
 
     // entries 8k+8 and 8k+9 repeat 8k+6 and 8k+7 across the far banks
@@ -578,13 +687,35 @@ module bvh_sort_tb;
   // counts, stale lanes after larger builds, stability, two grants a cycle
   task automatic test_counts();
     int pass_cycles;
+    int long_pass_cycles;
+    longint sort_span [2];
+    case_t c;
     u_l2.set_timing(u_l2.ORDER_SHUFFLE, 4, 30, 90, 90);
     build_named("equal4096", 0, BASE_A, pass_cycles);
     build_named("n4095", 1, BASE_C, pass_cycles);
     build_named("n3", 0, BASE_B, pass_cycles);
     build_named("n1", 1, BASE_D, pass_cycles);
+
+    // A single entry takes every pass in the same time, so the six more passes of 63-bit
+    // keys lengthen the build by six whole passes. PASS_CYCLES must cover one of them (with
+    // a cycle of slack each), which the last pass alone does not, as it has no turnaround.
+    load_case("n1", 1, BASE_D, c);
+    sort_span[0] = u_emit.first_beat_cycle - u_l2.last_beat_cycle;
+    c.key63 = 1'b1;
+    c.passes = 11;
+    full_build(c, long_pass_cycles);
+    sort_span[1] = u_emit.first_beat_cycle - u_l2.last_beat_cycle;
+    if (long_pass_cycles != pass_cycles)
+      fail($sformatf("n1: PASS_CYCLES %0d with 63-bit keys and %0d with 30-bit keys", long_pass_cycles, pass_cycles));
+    $display("n1: six more passes took %0d cycles", sort_span[1] - sort_span[0]);
+    if (6 * longint'(long_pass_cycles) + 6 < sort_span[1] - sort_span[0])
+      fail($sformatf("n1: six more passes took %0d cycles, PASS_CYCLES is %0d", sort_span[1] - sort_span[0],
+                     long_pass_cycles));
     build_named("n31", 0, BASE_A, pass_cycles);
     build_named("n33", 1, BASE_B, pass_cycles);
+
+    make_bank_pile(1, BASE_D, c);
+    full_build(c, pass_cycles);
 
     // All 1,000 entries stay in slice 0, so one grant a cycle would need over 1,000 cycles a pass.
     build_named("n1000", 0, BASE_C, pass_cycles);

@@ -72,6 +72,11 @@ module emit_checker (
     for (int i = 0; i < MAX_ENTRIES; i++)
       expected[i] = 'x;
     $readmemh($sformatf("tests/cases/%s.sorted.hex", name), expected, 0, count - 1);
+    expect_written(name, count, optional_output);
+  endfunction
+
+  // expected entries already written by the testbench
+  function automatic void expect_written(string name, int count, bit optional_output = 1'b0);
     expected_name = name;
     expected_count = count;
     optional_build = optional_output;

@@ -72,8 +72,13 @@ module l2_memory_model (
   longint mark_cycle = -1;
 
   function automatic void load_region(int region, string name, logic [39:0] base, int count);
-    string path;
-    path = $sformatf("tests/cases/%s.beats.hex", name);
+    place_region(region, base, count);
+    $readmemh($sformatf("tests/cases/%s.beats.hex", name), image, region * REGION_BEATS,
+              region * REGION_BEATS + region_beats[region] - 1);
+  endfunction
+
+  // Clears a region for an image that the testbench writes beat by beat.
+  function automatic void place_region(int region, logic [39:0] base, int count);
     region_base[region] = base;
     region_beats[region] = (count + 1) / 2;
     // an older image under the new one is dropped
@@ -83,7 +88,6 @@ module l2_memory_model (
         region_beats[r] = 0;
     for (int i = 0; i < REGION_BEATS; i++)
       image[region * REGION_BEATS + i] = '0;
-    $readmemh(path, image, region * REGION_BEATS, region * REGION_BEATS + region_beats[region] - 1);
   endfunction
 
   // Images that are not loaded must answer DECERR, so both start empty.
