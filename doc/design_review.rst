@@ -138,7 +138,7 @@ The fixes measure as follows. The cycle model's figures are from run 2026-12-24 
      - worst pass 601 on the sphere and 570 on the torus
      - cycle model
    * - O1
-     - ``pass_cycles`` 642 on the sphere (over the limit of 640, open), 618 on the torus
+     - ``pass_cycles`` 640 on the sphere (the limit, met with no margin), 619 on the torus (run bench-2)
      - testbench, ``workload``
    * - O2
      - 1,000 primitives in slice 0 take 535 cycles a pass

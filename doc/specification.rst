@@ -306,19 +306,19 @@ Fill is first read to last write.
      - 567, 577, 584, 575, 601
      - 601
      - 596
-     - 642
+     - 640
    * - torus
      - 565, 566, 569, 570, 560
      - 570
      - 555
-     - 618
+     - 619
    * - sphere, shuffled
      - 567, 575, 584, 576, 601
      - 601
      - 596
-     - 645
+     - 636
 
-The RTL's sphere figure is 2 cycles over the 640-cycle limit, which stays an open item. The turnaround is 19 cycles in
+The RTL's sphere figure meets the 640-cycle limit exactly, with no margin (testbench run bench-2). It was 642 before the bank request register was removed from the slice's read path (bench-1). The turnaround is 19 cycles in
 the cycle model at ``DIGIT_BITS`` 5, 6 and 7. The sphere's worst pass is 701 cycles at 5 and 734 at 7, because those
 digits are not aligned to the 3-bit groups of the Morton key, so 6 is the only width that meets 640. With plain round
 robin in place of serving pairs first the sphere's worst pass is 649, and four queues of 4 entries with 4 credits per
@@ -837,6 +837,6 @@ Open items
 ----------
 
 * The top's IR analysis needs the slice's signed-off power as its ``sort_slice`` load.
-* The sphere workload's worst pass is 642 cycles on the RTL, against the limit of 640.
+* The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
 * The figures still marked not yet measured above.
 * The key of a NaN centroid is undefined until the B0 revision.

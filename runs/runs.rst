@@ -58,3 +58,13 @@ run's name.
      - 
      - 
      - 82,864 cells of its own
+   * - bench-2
+     - d99ddf5
+     - bvh_sort RTL
+     - 11 bench runs, all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass_cycles 640

@@ -19,7 +19,7 @@ not placed yet, and no level has a clock tree, routing or a sign-off run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 642 (open) | bench-1, commit af83a7e |
+| pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-2, commit d99ddf5 |
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
 | slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | -39.6 ps | slice-place-1, commit af83a7e |
