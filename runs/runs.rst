@@ -68,3 +68,13 @@ run's name.
      - 
      - 
      - pass_cycles 640
+   * - slice-place-2
+     - 9e11948
+     - sort_slice
+     - global and detailed placement, floorplan check
+     - -10.0
+     - -29.6
+     - not run
+     - not run
+     - not run
+     - 73,341 cells, 46.6% utilization
