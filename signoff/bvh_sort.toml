@@ -9,6 +9,39 @@ sdc = ["constraints/bvh_sort_func.sdc"]
 name = "shift"
 sdc = ["constraints/bvh_sort_shift.sdc"]
 
+# Scan data is timed against the tester's budget while shifting; in functional mode the chain
+# ports take the core ports' budget.
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# The functional ports keep their functional budgets while shifting.
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "emit_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [files]
 synth = "build/bvh_sort/1_synth.v"
 odb = "build/bvh_sort/6_final.odb"
