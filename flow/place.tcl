@@ -24,6 +24,10 @@ source flow/$level/pins.tcl
 
 # scan chains
 stitch_level $chains
+
+# Port buffers go in before global placement, which puts them on rows. At the top many pins lie
+# over a slice, where no row is near enough for the detailed placer to move a buffer.
+buffer_ports -inputs -outputs
 global_connect
 
 # global placement
@@ -35,7 +39,6 @@ step_done "flow checks"
 
 # repair
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
 repair_design
 step_done "repair_design"
 
