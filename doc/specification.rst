@@ -838,5 +838,7 @@ Open items
 
 * The top's IR analysis needs the slice's signed-off power as its ``sort_slice`` load.
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
+* The top's first placement (run top-place-2) has WNS -220.9 ps at SS, on scan inputs that reach a slice's scan
+  pins in the functional mode with a 470 ps budget on each side; its own paths are not yet read.
 * The figures still marked not yet measured above.
 * The key of a NaN centroid is undefined until the B0 revision.

@@ -78,3 +78,23 @@ run's name.
      - not run
      - not run
      - 73,341 cells, 46.6% utilization
+   * - top-place-1
+     - 6bebaf9
+     - bvh_sort
+     - failed in detailed placement (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - top-place-2
+     - 6bebaf9 with the flow change of the next commit
+     - bvh_sort
+     - global and detailed placement
+     - -220.9
+     - -53,011
+     - not run
+     - not run
+     - not run
+     - 86,150 cells, 88.1% with the slices

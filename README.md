@@ -7,13 +7,13 @@ hardened sort slices, and streams the sorted entries to the hierarchy emitter ov
 registers on their own clock start a build and read its status. The design has two levels: the partition
 `sort_slice` (placed four times, 16 SRAM macros each) and the top `bvh_sort` (two SRAM macros of its own).
 
-![sort_slice after placement](doc/images/sort_slice_place.png)
+![bvh_sort after placement](doc/images/bvh_sort_place.png)
 
-*sort_slice after placement (run slice-place-1): eight banks along the outer edge, the port group at the east end
-of the spine edge, the clock pin at its middle.*
+*bvh_sort after placement (run top-place-2): the slices in the four quadrants, the spine between them with the two
+reorder buffer macros at its west end, and the keep-out a third in from the east edge.*
 
-**Status: not signed off.** The RTL and testbench are complete at full size, and the slice is placed. The top is
-not placed yet, and no level has a clock tree, routing or a sign-off run.
+**Status: not signed off.** The RTL and testbench are complete at full size and both levels are placed. The top
+misses its placement timing target, and no level has a clock tree, routing or a sign-off run.
 
 ## Targets and results
 
@@ -23,7 +23,7 @@ not placed yet, and no level has a clock tree, routing or a sign-off run.
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
 | slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | -10.0 ps | slice-place-2, commit 9e11948 |
-| top placed WNS at SS | -47 ps or better | not yet measured | |
+| top placed WNS at SS | -47 ps or better | -220.9 ps (scan inputs into the slices) | top-place-2 |
 | slice utilization | 46% | 46.6% | slice-place-2 |
 | SLVT share | 35% at most | 22.7% (slice) | slice-place-2 |
 | slice cells | 22,000 (estimate), 44,000 planned | 70,873 at synthesis | slice-place-2 |
