@@ -98,3 +98,13 @@ run's name.
      - not run
      - not run
      - 86,150 cells, 88.1% with the slices
+   * - slice-place-3
+     - 687baa3
+     - sort_slice
+     - global and detailed placement, floorplan check
+     - -21.6
+     - -7,543
+     - not run
+     - not run
+     - not run
+     - 73,175 cells, 46.5% utilization

@@ -40,3 +40,9 @@ of fanout 10 to 12::
 
 The floorplan check passed with four chains of 3,933 flops each, ending on scan_out[0] to scan_out[3]. Placement took
 436 s and 1.1 GB. Clock tree, routing and hold were not run.
+
+slice-place-3 repeats the run at commit 687baa3, whose flow buffers the ports before global placement (the fix of
+top-place-1). The same queue store paths are worst, now at WNS -21.6 ps and TNS -7,543 ps, with 73,175 cells,
+22.9% SLVT and 46.5% utilization. The slice's ports sit in one group, so their buffers now take part in global
+placement and crowd the port end, next to the queue store. The floorplan check passed again with four chains of
+3,933 flops.

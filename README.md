@@ -22,10 +22,10 @@ misses its placement timing target, and no level has a clock tree, routing or a 
 | pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-2, commit d99ddf5 |
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
-| slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | -10.0 ps | slice-place-2, commit 9e11948 |
+| slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | -21.6 ps (-10.0 ps in slice-place-2) | slice-place-3, commit 687baa3 |
 | top placed WNS at SS | -47 ps or better | -220.9 ps (scan inputs into the slices) | top-place-2 |
-| slice utilization | 46% | 46.6% | slice-place-2 |
-| SLVT share | 35% at most | 22.7% (slice) | slice-place-2 |
+| slice utilization | 46% | 46.5% | slice-place-3 |
+| SLVT share | 35% at most | 22.9% (slice), 25.6% (top) | slice-place-3, top-place-2 |
 | slice cells | 22,000 (estimate), 44,000 planned | 70,873 at synthesis | slice-place-2 |
 | top's own cells | 18,000 (estimate), 36,000 planned | 82,864 at synthesis | top-synth-1 |
 | sign-off verdict | SIGNOFF PASS | not run | |
