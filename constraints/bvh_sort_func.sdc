@@ -58,16 +58,17 @@ set_output_delay {*}$apb -min 0 $apb_out
 
 # scan chains
 # The chain ports carry shift data only, which the shift mode times against the tester's budget.
-# Here they take the budget of the other ports of their clock (chains 0 to 18 on clk, 19 on apb_clk).
+# Here the core chains keep 100 ps outside the block, because a slice's chain port lies some 330 um
+# from the west edge, and chain 19 takes the APB budget (chains 0 to 18 on clk, 19 on apb_clk).
 set core_scan_in [get_ports {scan_in[*]}]
 set core_scan_out [get_ports {scan_out[*]}]
 set apb_scan_in [get_ports {scan_in[19]}]
 set apb_scan_out [get_ports {scan_out[19]}]
 set core_scan_in [delete_from_list $core_scan_in $apb_scan_in]
 set core_scan_out [delete_from_list $core_scan_out $apb_scan_out]
-set_input_delay {*}$core -max 470 $core_scan_in
+set_input_delay {*}$core -max 100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 470 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max 4000 $apb_scan_in
 set_input_delay {*}$apb -min 0 $apb_scan_in

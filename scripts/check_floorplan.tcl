@@ -389,7 +389,11 @@ foreach bterm [$block getBTerms] {
       fail "chain $number ends on a synchronizer's first stage $last"
     }
   }
-  puts "scan chain $number: $flops flops to $end"
+  if {$last eq "slice"} {
+    puts "scan chain $number: through a slice to $end"
+  } else {
+    puts "scan chain $number: $flops flops to $end"
+  }
 }
 foreach inst [$block getInsts] {
   if {[is_scan_flop $inst] && ![dict exists $on_chain [$inst getName]]} {

@@ -10,7 +10,7 @@ name = "shift"
 sdc = ["constraints/bvh_sort_shift.sdc"]
 
 # Scan data is timed against the tester's budget while shifting; in functional mode the chain
-# ports take the core ports' budget.
+# ports keep a small budget, since they carry no functional data.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
@@ -20,8 +20,8 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 # The functional ports keep their functional budgets while shifting.
 [[timing.port]]
