@@ -741,7 +741,24 @@ The RTL drives ``scan_out`` to 0, and the chains are stitched after synthesis. A
 (an estimate from the first cut), so a load takes about 32 us.
 
 Clock gates are ``clock_gate`` wrappers around ICGx1_ASAP7_75t_R with SE on ``scan_en``, so the gates are open in
-shift. The caller ORs its reset into the enable.
+shift. The caller ORs its reset into the enable. In the slice the enables come straight from flops, because the
+clock tree delivers a gate's clock earlier than the flops' (see Clock tree below). A bank registers its reset term for
+the gates, and the queue store registers each slot's write enable together with the two enqueued words, so the store is
+written one cycle after the enqueue. That cycle is hidden: the allocator learns of an entry only from the slice's
+registered ``enq_*`` outputs, and its grant comes back through registers on both sides, so a slot is read no earlier
+than three cycles after its enqueue. The gates are then forced open from the second cycle of a reset, which the
+minimum reset length covers.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the flow's own clock stage in three steps. The SRAM clock pins are first taken off the clock net,
+because the tree builder otherwise puts every macro on a shallow tree of its own. The tree builder then builds the
+register tree and a branch below each clock gate. Left where the builder puts them, the gates hang on a shallow tree of
+their own: in the first slice run they were clocked at 155 ps at SS and the free flops at 453 ps, which took 300 ps
+from every gate's enable and put the gated flops 150 ps ahead of the free ones. Each gate is therefore moved, with its
+branch, onto the register tree two buffer levels above the leaves near it, and the old gate tree is removed. Each SRAM
+clock pin goes on the leaf net of the nearest free flop. Repair for setup and hold follows, with both corners loaded.
 
 ECO provisions
 --------------

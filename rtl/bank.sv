@@ -35,6 +35,14 @@ module bank
     end
   end
 
+  // Reset forces the clock gates open from its second cycle on, so that their enables come from
+  // flops and not from the slice's reset tree.
+  logic gate_reset;
+
+  always_ff @(posedge clk) begin
+    gate_reset <= !reset_n;
+  end
+
   // write queue storage
   logic [QUEUE_BITS-1:0] queue_head;
   logic [QUEUE_BITS-1:0] queue_tail;
@@ -65,7 +73,7 @@ module bank
 
     clock_gate u_slot_gate (
       .clk(clk),
-      .enable(write_first || write_second || !reset_n),
+      .enable(write_first || write_second || gate_reset),
       .scan_en(scan_en),
       .gclk(slot_clk)
     );
@@ -132,7 +140,7 @@ module bank
 
   clock_gate u_data_gate (
     .clk(clk),
-    .enable(read_pending || !reset_n),
+    .enable(read_pending || gate_reset),
     .scan_en(scan_en),
     .gclk(data_clk)
   );

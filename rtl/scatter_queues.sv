@@ -64,11 +64,22 @@ module scatter_queues
   end
 
   // entry store
+  // The store is written one cycle after the enqueue, from registered enables and words, so that
+  // every slot's clock gate takes its enable straight from a flop. A slot is read no earlier than
+  // three cycles after its enqueue, because the allocator learns of an entry from this slice's
+  // registered enq outputs and its grant returns through registers on both sides.
   logic [LANES-1:0][WORD_BITS-1:0] enq_word;
+  logic [LANES-1:0][WORD_BITS-1:0] write_word;
+  logic [QUEUE_SLOTS-1:0] write_enable;
+  logic [QUEUE_SLOTS-1:0] write_lane;
   logic [QUEUE_SLOTS-1:0][WORD_BITS-1:0] store_word;
 
   assign enq_word[0] = {enq_entry[0], enq_pos[0]};
   assign enq_word[1] = {enq_entry[1], enq_pos[1]};
+
+  always_ff @(posedge clk) begin
+    write_word <= enq_word;
+  end
 
   for (genvar slot = 0; slot < QUEUE_SLOTS; slot++) begin : g_slot
     logic write_first;
@@ -79,15 +90,20 @@ module scatter_queues
     assign write_first = enq_valid[0] && (alloc_slot[0] == SLOT_BITS'(slot));
     assign write_second = enq_valid[1] && (alloc_slot[1] == SLOT_BITS'(slot));
 
+    always_ff @(posedge clk) begin
+      write_enable[slot] <= write_first || write_second || !reset_n;
+      write_lane[slot] <= !write_first;
+    end
+
     clock_gate u_slot_gate (
       .clk(clk),
-      .enable(write_first || write_second || !reset_n),
+      .enable(write_enable[slot]),
       .scan_en(scan_en),
       .gclk(slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      word <= write_first ? enq_word[0] : enq_word[1];
+      word <= write_word[write_lane[slot]];
     end
 
     assign store_word[slot] = word;
