@@ -68,3 +68,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and chains stitched after synthesis"
+
+[[coverage.exclude]]
+module = "build_control"
+text = ["default: begin"]
+reason = "unreachable default: the state register holds ten states in a 4-bit code, every one of them handled, and no input leads to the six unused codes"

@@ -562,6 +562,8 @@ module bvh_sort_tb;
     u_l2.set_timing(u_l2.ORDER_SHUFFLE, 8, 24, 100, 100);
     build_named("sphere30", 0, BASE_A, pass_cycles);
     $display("FIGURE pass_cycles %0d", pass_cycles);
+    if (pass_cycles > 640)
+      fail($sformatf("sphere30: PASS_CYCLES %0d, over the 640 cycles a pass may take", pass_cycles));
     build_named("torus30", 1, BASE_C, pass_cycles);
     $display("FIGURE torus_pass_cycles %0d", pass_cycles);
     build_named("sphere30_shuffled", 0, BASE_B, pass_cycles);
