@@ -1,18 +1,34 @@
-# Views of the placed slice for the top: abstract LEF and one corner's Liberty
+# Hand-off views of a level: one corner's Liberty, and the abstract LEF at the slow corner
 
 source flow/common.tcl
+source flow/corners.tcl
 set corner $::env(FLOW_VIEW_CORNER)
 set view [dict get {SS slow TT typ FF fast} $corner]
-open_stage $build/3_place.odb $corner
-set_wire_models
 
 # Only one corner is loaded, because with several the fast view takes the slow clock-to-output.
+set stage 6_final
+if {[info exists ::env(FLOW_VIEW_STAGE)]} {
+  set stage $::env(FLOW_VIEW_STAGE)
+}
+open_stage_corners $build/$stage.odb [list $corner]
+set_wire_models
+# The SDCs leave the driver off the clock ports in a session that writes views.
 set ::slice_views 1
-read_constraints constraints/sort_slice_func.sdc
-estimate_parasitics -placement
-write_timing_model -library_name sort_slice_$view -cell_name sort_slice $build/sort_slice_$view.lib
+set ::views_session 1
 
-# The abstract blocks every layer that the slice uses, so the top routes over it on M7 only.
+# Before the tree the clocks stay ideal, and wires are estimated from the placement.
+if {$stage eq "3_place"} {
+  read_constraints constraints/${level}_func.sdc
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_constraints constraints/${level}_func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $build/$stage.spef
+}
+write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
+
+# The abstract blocks every layer that the level uses, so the next level routes over it above.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/sort_slice.lef
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
 }

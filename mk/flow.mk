@@ -88,13 +88,18 @@ endef
 $(eval $(call flow_level,sort_slice,))
 $(eval $(call flow_level,bvh_sort,$(SLICE_VIEWS)))
 
-# views of the placed slice for the top, one corner a session
-build/sort_slice/stamps/views.hash: FORCE_HASH build/sort_slice/3_place.odb
-	$(call flow_stamp,build/sort_slice/3_place.odb flow/sort_slice/views.tcl constraints/sort_slice_func.sdc $(FLOW_COMMON))
+# views of the routed slice for the top, one corner a session
+# CI's early check of the top takes them from the placed slice instead (SLICE_VIEW_STAGE=3_place).
+SLICE_VIEW_STAGE ?= 6_final
+slice_view_inputs = build/sort_slice/$(SLICE_VIEW_STAGE).odb $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),build/sort_slice/6_final.spef)
+build/sort_slice/stamps/views.hash: FORCE_HASH $(slice_view_inputs)
+	@mkdir -p $(@D)
+	@{ echo $(SLICE_VIEW_STAGE); sha256sum $(slice_view_inputs) flow/views.tcl flow/corners.tcl constraints/sort_slice_func.sdc $(FLOW_COMMON); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(SLICE_VIEWS) &: build/sort_slice/stamps/views.hash
-	FLOW_VIEW_CORNER=SS $(FLOW_STAGE) sort_slice views_slow flow/sort_slice/views.tcl
-	FLOW_VIEW_CORNER=TT $(FLOW_STAGE) sort_slice views_typ flow/sort_slice/views.tcl
-	FLOW_VIEW_CORNER=FF $(FLOW_STAGE) sort_slice views_fast flow/sort_slice/views.tcl
+	FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_VIEW_CORNER=SS $(FLOW_STAGE) sort_slice views_slow flow/views.tcl
+	FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_VIEW_CORNER=TT $(FLOW_STAGE) sort_slice views_typ flow/views.tcl
+	FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_VIEW_CORNER=FF $(FLOW_STAGE) sort_slice views_fast flow/views.tcl
 
 .PHONY: sort_slice-views flow-place flow-ci
 sort_slice-views: $(SLICE_VIEWS)

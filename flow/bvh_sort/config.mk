@@ -30,7 +30,7 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = RVT SLVT
 
-# The slice is a hard macro here, from the views that its own flow writes after placement, so
+# The slice is a hard macro here, from the views that its own flow writes after routing, so
 # its RTL is left out and its ports come from the Liberty view.
 export SYNTH_BLACKBOXES = sort_slice
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \

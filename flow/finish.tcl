@@ -1,0 +1,54 @@
+# Final database: fill, netlist, DEF, extracted parasitics and the final timing at each corner
+
+source flow/common.tcl
+source flow/corners.tcl
+open_stage_corners $build/5_route.odb
+file mkdir $build/reports
+
+# fill every free site
+filler_placement [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt \
+  DECAPx1_ASAP7_75t_$primary_vt DECAPx2_ASAP7_75t_$primary_vt DECAPx4_ASAP7_75t_$primary_vt \
+  DECAPx6_ASAP7_75t_$primary_vt DECAPx10_ASAP7_75t_$primary_vt]
+global_connect
+check_placement -verbose -report_file_name $build/reports/check_placement_final.rpt
+step_done "fill"
+
+# The database and DEF are written before extraction, which drops the router's patches.
+write_stage $build/6_final.odb
+write_def $build/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]
+        || [string match TAPCELL* [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+# extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+step_done "extraction"
+
+# final timing, functional mode
+set_wire_models
+set ::clock_tree_built 1
+read_constraints constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner SS $build/6_final.spef
+read_spef -corner FF $build/6_final.spef
+set out [open $build/reports/final_summary.rpt w]
+puts $out [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (func, extracted, worst of SS and FF)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+close $out
+puts [read [open $build/reports/final_summary.rpt]]
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build/reports/final_timing.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $build/reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_drv.rpt
+report_cell_usage -verbose -file $build/reports/final_cells.rpt
+step_done "final timing"

@@ -1,0 +1,72 @@
+# Routing: global route, repair on its parasitics, detailed route
+
+source flow/common.tcl
+source flow/corners.tcl
+open_stage_corners $build/4_cts.odb
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+set_wire_models
+set ::clock_tree_built 1
+read_constraints constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+platform_dont_use
+keep_primary_vt
+set top_layer [config_value MAX_ROUTING_LAYER]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# scan enable tree
+# Case analysis holds the scan enable in functional mode, so buffer_ports and repair_design leave it
+# alone, and it reached every scan flop straight from the port. It is released here, given a
+# buffer at the port and repaired, so that shift gets a tree.
+set scan_enable [$block findBTerm scan_en]
+set pin_box [$scan_enable getBBox]
+unset_case_analysis [get_ports scan_en]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [get_nets scan_en] \
+  -location [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]] -buffer_name scan_en_port_buffer
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_connect
+step_done "scan enable tree"
+
+# global route
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+step_done "global route"
+
+# repair on global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+step_done "repair at global route"
+
+set out [open $build/reports/grt_summary.rpt w]
+puts $out [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (func, global-route parasitics, worst of SS and FF)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+close $out
+puts [read [open $build/reports/grt_summary.rpt]]
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $build/reports/grt_timing.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $build/reports/grt_hold.rpt
+write_stage $build/5_1_grt.odb
+
+# detailed route
+# ASAP7 has no antenna rules, so check_antennas runs after routing and no repair is needed.
+set_thread_count $::env(FLOW_THREADS)
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+step_done "detailed route"
+check_antennas -report_file $build/reports/antenna.rpt
+
+write_stage $build/5_route.odb

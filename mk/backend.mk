@@ -1,0 +1,70 @@
+# Physical flow after placement: clock tree, routing, final database, GDS and views
+
+BACKEND_COMMON = flow/common.tcl flow/corners.tcl mk/backend.mk flow/run_stage.sh
+KIT = $(FLOW_HOME)/platforms/asap7
+
+# GDS of each level: the kit's cells, and for the top the routed slice. The SRAMs have no layout.
+gds_cells = $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds_lefs = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+gds_sort_slice = $(gds_cells)
+lefs_sort_slice = $(gds_lefs) $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x32.lef
+gds_bvh_sort = $(gds_cells) build/sort_slice/6_final.gds
+lefs_bvh_sort = $(gds_lefs) $(KIT)/lef/fakeram7_64x256.lef build/sort_slice/sort_slice.lef
+
+define backend_level
+build/$(1)/stamps/cts.hash: FORCE_HASH build/$(1)/3_place.odb
+	$$(call flow_stamp,build/$(1)/3_place.odb flow/cts.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON) $(2))
+build/$(1)/4_cts.odb: build/$(1)/stamps/cts.hash
+	$$(FLOW_STAGE) $(1) 4_cts flow/cts.tcl
+
+build/$(1)/stamps/route.hash: FORCE_HASH build/$(1)/4_cts.odb
+	$$(call flow_stamp,build/$(1)/4_cts.odb flow/route.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON))
+build/$(1)/5_route.odb: build/$(1)/stamps/route.hash
+	$$(FLOW_STAGE) $(1) 5_route flow/route.tcl
+
+build/$(1)/stamps/finish.hash: FORCE_HASH build/$(1)/5_route.odb
+	$$(call flow_stamp,build/$(1)/5_route.odb flow/finish.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON))
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/stamps/finish.hash
+	$$(FLOW_STAGE) $(1) 6_final flow/finish.tcl
+
+# The layer file finds its LEFs relative to the DEF's folder.
+build/$(1)/stamps/gds.hash: FORCE_HASH build/$(1)/6_final.def
+	$$(call flow_stamp,build/$(1)/6_final.def $$(gds_$(1)) $$(lefs_$(1)) mk/backend.mk)
+build/$(1)/6_final.gds: build/$(1)/stamps/gds.hash
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(KIT)/KLayout/asap7.lyt \
+	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) --lef-files $$(lefs_$(1))
+	klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def -rd in_files="$$(gds_$(1))" \
+	  -rd seal_file= -rd out_file=$$@.new -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	  -rd allow_empty='fakeram.*' -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 build/$(1)/logs/6_gds.log; exit 1; }
+	mv $$@.new $$@
+
+build/$(1)/stamps/final-image.hash: FORCE_HASH build/$(1)/6_final.odb
+	$$(call flow_stamp,build/$(1)/6_final.odb flow/save_image.tcl)
+build/$(1)/final.png: build/$(1)/stamps/final-image.hash
+	FLOW_IMAGE_STAGE=6_final $$(FLOW_STAGE) $(1) final-image flow/save_image.tcl
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.odb build/$(1)/final.png
+$(1)-gds: build/$(1)/6_final.gds
+endef
+
+$(eval $(call backend_level,sort_slice,))
+$(eval $(call backend_level,bvh_sort,build/sort_slice/sort_slice.lef build/sort_slice/sort_slice_slow.lib build/sort_slice/sort_slice_fast.lib))
+
+# hand-off views of the top, one corner a session (the slice's are made for the top in mk/flow.mk)
+TOP_VIEWS = build/bvh_sort/bvh_sort.lef build/bvh_sort/bvh_sort_slow.lib build/bvh_sort/bvh_sort_typ.lib \
+  build/bvh_sort/bvh_sort_fast.lib
+build/bvh_sort/stamps/views.hash: FORCE_HASH build/bvh_sort/6_final.odb build/bvh_sort/6_final.spef
+	$(call flow_stamp,build/bvh_sort/6_final.odb build/bvh_sort/6_final.spef flow/views.tcl constraints/bvh_sort_func.sdc $(BACKEND_COMMON))
+$(TOP_VIEWS) &: build/bvh_sort/stamps/views.hash
+	FLOW_VIEW_CORNER=SS $(FLOW_STAGE) bvh_sort views_slow flow/views.tcl
+	FLOW_VIEW_CORNER=TT $(FLOW_STAGE) bvh_sort views_typ flow/views.tcl
+	FLOW_VIEW_CORNER=FF $(FLOW_STAGE) bvh_sort views_fast flow/views.tcl
+
+.PHONY: views layout
+views: $(SLICE_VIEWS) $(TOP_VIEWS)
+layout: sort_slice-gds bvh_sort-gds sort_slice-final bvh_sort-final views
