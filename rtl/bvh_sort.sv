@@ -397,8 +397,6 @@ module bvh_sort
 
   logic [SLICES-1:0] hist_valid;
   logic [SLICES-1:0][HIST_PER_CYCLE*COUNT_BITS-1:0] hist_data;
-  logic [SLICES-1:0][LANES-1:0] enq_valid;
-  logic [SLICES-1:0][LANES-1:0][DEST_BITS-1:0] enq_dest;
   logic [SLICES-1:0][LANES-1:0] out_valid;
   logic [SLICES-1:0][LANES-1:0][ENTRY_BITS-1:0] out_entry;
   logic [SLICES-1:0][LANES-1:0][POS_BITS-1:0] out_pos;
@@ -555,20 +553,16 @@ module bvh_sort
   );
 
   for (genvar s = 0; s < SLICES; s++) begin : g_boundary
-    // boundary registers, slice to top
+    // boundary registers, slice to top (enq_* are registered in the allocator)
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         hist_valid[s] <= 1'b0;
-        enq_valid[s] <= '0;
-        enq_dest[s] <= '0;
         out_valid[s] <= '0;
         credit_return[s] <= '0;
         slice_busy[s] <= 1'b0;
         store_level[s] <= '0;
       end else begin
         hist_valid[s] <= slice_hist_valid[s];
-        enq_valid[s] <= slice_enq_valid[s];
-        enq_dest[s] <= slice_enq_dest[s];
         out_valid[s] <= slice_out_valid[s];
         credit_return[s] <= slice_credit_return[s];
         slice_busy[s] <= slice_busy_pin[s];
@@ -628,8 +622,8 @@ module bvh_sort
     .scan_en       (scan_en),
     .enable        (allocate),
     .pass_begin    (allocate_begin),
-    .enq_valid     (enq_valid),
-    .enq_dest      (enq_dest),
+    .enq_valid     (slice_enq_valid),
+    .enq_dest      (slice_enq_dest),
     .credit_return (credit_return),
     .drain_valid   (drain_valid),
     .drain_two     (drain_two),

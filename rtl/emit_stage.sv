@@ -188,16 +188,19 @@ module emit_stage
     end
   end
 
-  // Skid and port registers. emit_ready is the load enable of the port registers and of nothing else, because a
-  // beat accepted in a cycle must be replaced at the next edge. Everything before them sees only skid_valid.
+  // Skid and port registers. emit_ready reaches only the port registers, through their clock gates, and
+  // skid_valid. The skid register takes every beat that leaves the buffer, because it only matters when the port
+  // registers could not take the beat in the same cycle.
   logic skid_valid;
   beat_t skid_beat;
   beat_t port_beat;
   logic port_load;
+  logic port_fill;
   logic [2*128-1:0] port_data_next;
 
   assign beat_taken = (buffer_count != '0) && !skid_valid;
   assign port_load = !emit_valid || emit_ready;
+  assign port_fill = skid_valid || beat_taken;
   assign port_beat = skid_valid ? skid_beat : head_beat;
 
   always_comb begin
@@ -224,7 +227,7 @@ module emit_stage
   end
 
   always_ff @(posedge clk) begin
-    if (!port_load && beat_taken) begin
+    if (beat_taken) begin
       skid_beat <= head_beat;
     end
   end
@@ -233,12 +236,31 @@ module emit_stage
     if (!rst_n) begin
       emit_valid <= 1'b0;
       emit_last <= 1'b0;
-      emit_data <= '0;
     end else if (port_load) begin
-      emit_valid <= skid_valid || beat_taken;
-      emit_last <= (skid_valid || beat_taken) && port_beat[BEAT_BITS-1];
-      if (skid_valid || beat_taken) begin
-        emit_data <= port_data_next;
+      emit_valid <= port_fill;
+      emit_last <= port_fill && port_beat[BEAT_BITS-1];
+    end
+  end
+
+  // port data, one clock gate per lane
+  for (genvar j = 0; j < LANES; j++) begin : g_port_lane
+    logic lane_clock;
+    logic [127:0] lane_data;
+
+    assign emit_data[j * 128 +: 128] = lane_data;
+
+    clock_gate u_lane_gate (
+      .clk     (clk),
+      .enable  ((port_load && port_fill) || !rst_n),
+      .scan_en (scan_en),
+      .gclk    (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      if (!rst_n) begin
+        lane_data <= '0;
+      end else begin
+        lane_data <= port_data_next[j * 128 +: 128];
       end
     end
   end

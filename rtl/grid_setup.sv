@@ -82,16 +82,27 @@ module grid_setup (
     endcase
   end
 
+  // E of every axis, formed from the bounds before the axis picks one
+  function automatic logic [7:0] exponent(input logic [31:0] value);
+    return (value[30:23] == 8'd0) ? 8'd1 : value[30:23];
+  endfunction
+
+  function automatic logic [7:0] larger(input logic [7:0] first, input logic [7:0] second);
+    return (first > second) ? first : second;
+  endfunction
+
+  logic [2:0][7:0] axis_exp_max;
+
+  assign axis_exp_max[0] = larger(exponent(lo_x), exponent(hi_x));
+  assign axis_exp_max[1] = larger(exponent(lo_y), exponent(hi_y));
+  assign axis_exp_max[2] = larger(exponent(lo_z), exponent(hi_z));
+
   // decode; the bound to fix is registered one state ahead
   logic [31:0] fix_source;
-  logic [7:0]  lo_exp;
-  logic [7:0]  hi_exp;
   logic [7:0]  source_exp;
   logic [23:0] source_mant;
 
-  assign lo_exp = (axis_lo[30:23] == 8'd0) ? 8'd1 : axis_lo[30:23];
-  assign hi_exp = (axis_hi[30:23] == 8'd0) ? 8'd1 : axis_hi[30:23];
-  assign source_exp = (fix_source[30:23] == 8'd0) ? 8'd1 : fix_source[30:23];
+  assign source_exp = exponent(fix_source);
   assign source_mant = {fix_source[30:23] != 8'd0, fix_source[22:0]};
 
   // shift amount saturates at 63, which leaves only sign bits
@@ -202,7 +213,7 @@ module grid_setup (
   always_ff @(posedge clk) begin
     case (state)
       LOAD: begin
-        exp_max <= (lo_exp > hi_exp) ? lo_exp : hi_exp;
+        exp_max <= axis_exp_max[axis];
         fix_source <= axis_lo;
       end
       FIX_LO, FIX_HI: begin

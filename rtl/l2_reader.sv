@@ -211,7 +211,6 @@ module l2_reader (
 
   // beats outstanding per ID
   logic [7:0] outstanding_next;
-  logic       address_pending_next;
 
   always_comb begin
     outstanding_next = outstanding;
@@ -223,15 +222,15 @@ module l2_reader (
     end
   end
 
-  assign address_pending_next = issue || (l2_arvalid && !l2_arready);
-
+  // l2_arready stays out of l2_quiet, so that the port reaches only the address register. A presented address
+  // always has its ID outstanding until the last beat of its burst, so the registered ARVALID is enough here.
   always_ff @(posedge clk) begin
     if (!rst_both_n) begin
       outstanding <= '0;
       l2_quiet <= 1'b1;
     end else begin
       outstanding <= outstanding_next;
-      l2_quiet <= !address_pending_next && (outstanding_next == '0);
+      l2_quiet <= !issue && !l2_arvalid && (outstanding_next == '0);
     end
   end
 

@@ -3,9 +3,9 @@
 // credit count per destination bank. A copy keeps its first four entries in registers and the rest in a small
 // circular store. A grant is applied to the copies and credits in the cycle after it is made, and in that cycle the
 // requests for the next cycle are formed in five variants, one for each thing the grant being made can do to the
-// queue or to its destination's credits. The registered grant then picks the variant, and a wrapped wavefront with a
-// rotating first diagonal matches sources to destinations, queues that can give two entries first. The grant
-// leaves through the top's grant registers, which are in here.
+// queue or to its destination's credits. A one-hot register per queue, loaded with the grant, then picks the
+// variant, and a wrapped wavefront with a rotating first diagonal matches sources to destinations, queues that can
+// give two entries first. The top's boundary registers of enq_* and grant_* are in here.
 module lane_allocator
   import bvh_pkg::*;
 (
@@ -34,6 +34,7 @@ module lane_allocator
   localparam int HEAD_COUNT_BITS = $clog2(LOOK + 1);
 
   typedef logic [BANK_BITS-1:0] bank_t;
+  typedef logic [BANKS-1:0] bank_hot_t;
 
   // store pointer steps by zero, one or two slots
   function automatic logic [STORE_BITS-1:0] store_step(input logic [STORE_BITS-1:0] pointer, input logic [1:0] step);
@@ -62,7 +63,7 @@ module lane_allocator
   // The entries after the first skip fit when their banks have credit for them, for the skipped entries in the same
   // bank, and for the guard. The guard stands for entries of the same destination taken from another queue in the
   // cycle before, whose banks are not looked at.
-  function automatic logic entries_fit(input bank_t [LOOK-1:0] banks,
+  function automatic logic entries_fit(input bank_hot_t [LOOK-1:0] banks,
                                        input logic [LOOK-1:0][LOOK-1:0] threshold,
                                        input logic [LOOK-1:0] present,
                                        input int skip,
@@ -74,7 +75,7 @@ module lane_allocator
       int need;
       need = guard;
       for (int m = 0; m < skip + entries; m++) begin
-        if (banks[m] == banks[j]) begin
+        if ((banks[m] & banks[j]) != '0) begin
           need = need + 1;
         end
       end
@@ -83,33 +84,50 @@ module lane_allocator
     return fit;
   endfunction
 
+  // Local copy of the reset. The core reset reaches every flop of the top, so we take it through one register here
+  // and our own flops see it one cycle late on both edges, which no pass can notice.
+  logic reset;
+
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
+
   // registered grant, applied to the copies and credits this cycle
   logic [SLICES-1:0][SLICES-1:0] applied_one;
   logic [SLICES-1:0][SLICES-1:0] applied_two;
-  logic [SLICES-1:0] column_granted;
-  logic [SLICES-1:0] column_two;
 
-  // enqueue reports split by queue, queue q = source * SLICES + destination
+  // Enqueue reports, split by queue (q = source * SLICES + destination) before the boundary registers, so that the
+  // queue copies start from registered push counts and banks.
   logic [QUEUES-1:0][1:0] push_count;
+  logic [QUEUES-1:0] push_any;
   bank_t [QUEUES-1:0][1:0] push_bank;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int q = 0; q < QUEUES; q++) begin
       logic lane0_hit;
       logic lane1_hit;
       lane0_hit = enq_valid[q / SLICES][0] && (enq_dest[q / SLICES][0][BANK_BITS +: SLICE_BITS] == SLICE_BITS'(q % SLICES));
       lane1_hit = enq_valid[q / SLICES][1] && (enq_dest[q / SLICES][1][BANK_BITS +: SLICE_BITS] == SLICE_BITS'(q % SLICES));
-      push_count[q] = 2'(lane0_hit) + 2'(lane1_hit);
-      push_bank[q][0] = lane0_hit ? enq_dest[q / SLICES][0][BANK_BITS-1:0] : enq_dest[q / SLICES][1][BANK_BITS-1:0];
-      push_bank[q][1] = enq_dest[q / SLICES][1][BANK_BITS-1:0];
+      if (reset) begin
+        push_count[q] <= '0;
+        push_any[q] <= 1'b0;
+        push_bank[q] <= '0;
+      end else begin
+        push_count[q] <= 2'(lane0_hit) + 2'(lane1_hit);
+        push_any[q] <= lane0_hit || lane1_hit;
+        push_bank[q][0] <= lane0_hit ? enq_dest[q / SLICES][0][BANK_BITS-1:0] : enq_dest[q / SLICES][1][BANK_BITS-1:0];
+        push_bank[q][1] <= enq_dest[q / SLICES][1][BANK_BITS-1:0];
+      end
     end
   end
 
   // Queue copies. Whenever the store holds entries the head registers are full, so the head registers always hold
-  // the first entries of the queue, and the first two store entries are kept ready in registers as well.
-  bank_t [QUEUES-1:0][LOOK-1:0] head;
-  bank_t [QUEUES-1:0][LOOK-1:0] head_next;
+  // the first entries of the queue, and the first two store entries are kept ready in registers as well. The head
+  // registers hold their banks one-hot, so that the credit lookups of stage A need no decoder after the refill mux.
+  bank_hot_t [QUEUES-1:0][LOOK-1:0] head;
+  bank_hot_t [QUEUES-1:0][LOOK-1:0] head_next;
   logic [QUEUES-1:0][HEAD_COUNT_BITS-1:0] head_count_next;
+  logic [QUEUES-1:0][LOOK-1:0] present_next;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     localparam int SOURCE = q / SLICES;
@@ -124,8 +142,11 @@ module lane_allocator
 
     // next head registers for each pop count, picked by the applied grant
     logic [2:0] pop_select;
-    bank_t [2:0][LOOK-1:0] head_after;
+    bank_hot_t [2:0][LOOK-1:0] head_after;
+    bank_hot_t [1:0] store_first_hot;
+    bank_hot_t [1:0] push_hot;
     logic [2:0][HEAD_COUNT_BITS-1:0] head_count_after;
+    logic [2:0][LOOK-1:0] present_after;
     logic [2:0][1:0] store_taken;
     logic [2:0][1:0] store_added;
     logic [2:0] store_second_only;
@@ -134,29 +155,40 @@ module lane_allocator
     assign pop_select[1] = applied_one[SOURCE][DESTINATION];
     assign pop_select[2] = applied_two[SOURCE][DESTINATION];
 
+    assign store_first_hot[0] = BANKS'(1) << store_first[0];
+    assign store_first_hot[1] = BANKS'(1) << store_first[1];
+    assign push_hot[0] = BANKS'(1) << push_bank[q][0];
+    assign push_hot[1] = BANKS'(1) << push_bank[q][1];
+
     // Refill from the store first, then from this cycle's pushes. The head fill and the store level (empty, one,
     // two, more) are kept decoded, and every case below is a constant, so each head entry is an AND-OR of five
-    // possible sources.
+    // possible sources. The counts of each case depend only on the registered pushes, so they are ready before
+    // the case is known, and the entries present come out of the same AND-OR with no adder.
     always_comb begin
       for (int k = 0; k < 3; k++) begin
         logic [LOOK-1:0][4:0] source;
-        logic [HEAD_COUNT_BITS-1:0] filled;
-        logic [HEAD_COUNT_BITS-1:0] room_left;
-        logic empties;
-        logic [1:0] from_push;
         source = '0;
-        filled = '0;
-        room_left = '0;
-        empties = 1'b0;
         store_taken[k] = '0;
+        store_added[k] = '0;
+        store_second_only[k] = 1'b0;
+        head_count_after[k] = '0;
+        present_after[k] = '0;
         for (int kept = 0; kept + k <= LOOK; kept++) begin
           for (int level = 0; level < 4; level++) begin
             int room;
             int from_store;
             logic here;
+            logic [1:0] from_push;
             here = head_fill[kept + k] && store_level[level];
             room = LOOK - kept;
             from_store = (level >= 2) ? ((room < 2) ? room : 2) : ((room < level) ? room : level);
+            if ((level == 3) || (from_store != level)) begin
+              from_push = 2'd0;
+            end else if (32'(push_count[q]) <= room - from_store) begin
+              from_push = push_count[q];
+            end else begin
+              from_push = 2'(room - from_store);
+            end
             for (int i = 0; i < LOOK; i++) begin
               if (i < kept) begin
                 source[i][0] = source[i][0] || here;
@@ -168,30 +200,26 @@ module lane_allocator
                 source[i][4] = source[i][4] || here;
               end
             end
-            filled = filled | (HEAD_COUNT_BITS'(kept + from_store) & {HEAD_COUNT_BITS{here}});
-            room_left = room_left | (HEAD_COUNT_BITS'(room - from_store) & {HEAD_COUNT_BITS{here}});
             store_taken[k] = store_taken[k] | (2'(from_store) & {2{here}});
-            if ((level < 3) && (from_store == level)) begin
-              empties = empties || here;
+            store_added[k] = store_added[k] | ((push_count[q] - from_push) & {2{here}});
+            store_second_only[k] = store_second_only[k] || (here && (from_push != 2'd0));
+            head_count_after[k] = head_count_after[k]
+                                | ((HEAD_COUNT_BITS'(kept + from_store) + HEAD_COUNT_BITS'(from_push)) & {HEAD_COUNT_BITS{here}});
+            for (int i = 0; i < LOOK; i++) begin
+              if (i < kept + from_store) begin
+                present_after[k][i] = present_after[k][i] || here;
+              end else if (i < kept + from_store + 2) begin
+                present_after[k][i] = present_after[k][i] || (here && (32'(from_push) > i - kept - from_store));
+              end
             end
           end
         end
-        if (!empties) begin
-          from_push = 2'd0;
-        end else if (HEAD_COUNT_BITS'(push_count[q]) <= room_left) begin
-          from_push = push_count[q];
-        end else begin
-          from_push = 2'(room_left);
-        end
-        head_count_after[k] = filled + HEAD_COUNT_BITS'(from_push);
-        store_added[k] = push_count[q] - from_push;
-        store_second_only[k] = from_push != 2'd0;
         for (int i = 0; i < LOOK; i++) begin
-          head_after[k][i] = (head[q][(i + k) % LOOK] & {BANK_BITS{source[i][0]}})
-                           | (store_first[0] & {BANK_BITS{source[i][1]}})
-                           | (store_first[1] & {BANK_BITS{source[i][2]}})
-                           | (push_bank[q][0] & {BANK_BITS{source[i][3]}})
-                           | (push_bank[q][1] & {BANK_BITS{source[i][4]}});
+          head_after[k][i] = (head[q][(i + k) % LOOK] & {BANKS{source[i][0]}})
+                           | (store_first_hot[0] & {BANKS{source[i][1]}})
+                           | (store_first_hot[1] & {BANKS{source[i][2]}})
+                           | (push_hot[0] & {BANKS{source[i][3]}})
+                           | (push_hot[1] & {BANKS{source[i][4]}});
         end
       end
     end
@@ -203,12 +231,14 @@ module lane_allocator
     always_comb begin
       head_next[q] = '0;
       head_count_next[q] = '0;
+      present_next[q] = '0;
       from_store = '0;
       to_store = '0;
       second_only = 1'b0;
       for (int k = 0; k < 3; k++) begin
-        head_next[q] = head_next[q] | (head_after[k] & {(LOOK * BANK_BITS){pop_select[k]}});
+        head_next[q] = head_next[q] | (head_after[k] & {(LOOK * BANKS){pop_select[k]}});
         head_count_next[q] = head_count_next[q] | (head_count_after[k] & {HEAD_COUNT_BITS{pop_select[k]}});
+        present_next[q] = present_next[q] | (present_after[k] & {LOOK{pop_select[k]}});
         from_store = from_store | (store_taken[k] & {2{pop_select[k]}});
         to_store = to_store | (store_added[k] & {2{pop_select[k]}});
         second_only = second_only || (store_second_only[k] && pop_select[k]);
@@ -227,7 +257,7 @@ module lane_allocator
 
     clock_gate u_store_gate (
       .clk     (clk),
-      .enable  ((push_count[q] != '0) || !rst_n),
+      .enable  (push_any[q] || reset),
       .scan_en (scan_en),
       .gclk    (store_clock)
     );
@@ -276,8 +306,27 @@ module lane_allocator
 
     assign store_count_next = store_count - STORE_COUNT_BITS'(from_store) + STORE_COUNT_BITS'(to_store);
 
+    // The next store level is picked from the levels of the five counts the store can move to, which are formed
+    // from the registered count, so that no adder sits between the grant and the level.
+    logic [3:0] store_level_next;
+
+    always_comb begin
+      logic [4:0][3:0] level_at;
+      for (int step = 0; step < 5; step++) begin
+        logic [STORE_COUNT_BITS-1:0] moved;
+        moved = store_count + STORE_COUNT_BITS'(step) - STORE_COUNT_BITS'(2);
+        level_at[step] = {moved > STORE_COUNT_BITS'(2), moved == STORE_COUNT_BITS'(2), moved == STORE_COUNT_BITS'(1), moved == '0};
+      end
+      store_level_next = '0;
+      for (int taken = 0; taken < 3; taken++) begin
+        for (int added = 0; added < 3; added++) begin
+          store_level_next = store_level_next | (level_at[added - taken + 2] & {4{(from_store == 2'(taken)) && (to_store == 2'(added))}});
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
-      if (!rst_n || pass_begin) begin
+      if (reset || pass_begin) begin
         head_fill <= (LOOK + 1)'(1);
         store_read <= '0;
         store_write <= '0;
@@ -288,10 +337,7 @@ module lane_allocator
         store_read <= store_step(store_read, from_store);
         store_write <= store_step(store_write, to_store);
         store_count <= store_count_next;
-        store_level[0] <= store_count_next == '0;
-        store_level[1] <= store_count_next == STORE_COUNT_BITS'(1);
-        store_level[2] <= store_count_next == STORE_COUNT_BITS'(2);
-        store_level[3] <= store_count_next > STORE_COUNT_BITS'(2);
+        store_level <= store_level_next;
       end
     end
 
@@ -320,8 +366,8 @@ module lane_allocator
         take_first = 1'b0;
         take_second = 1'b0;
         for (int s = 0; s < SLICES; s++) begin
-          take_first = take_first || ((applied_one[s][d] || applied_two[s][d]) && (head[s * SLICES + d][0] == BANK_BITS'(b)));
-          take_second = take_second || (applied_two[s][d] && (head[s * SLICES + d][1] == BANK_BITS'(b)));
+          take_first = take_first || ((applied_one[s][d] || applied_two[s][d]) && head[s * SLICES + d][0][b]);
+          take_second = take_second || (applied_two[s][d] && head[s * SLICES + d][1][b]);
         end
         up = credit_return[d][b] && !take_first && !take_second;
         down_two = !credit_return[d][b] && take_first && take_second;
@@ -338,7 +384,7 @@ module lane_allocator
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || pass_begin) begin
+    if (reset || pass_begin) begin
       credit <= '1;
     end else begin
       credit <= credit_next;
@@ -364,13 +410,11 @@ module lane_allocator
     for (int q = 0; q < QUEUES; q++) begin
       logic [LOOK-1:0][LOOK-1:0] threshold;
       logic [LOOK-1:0] present;
+      present = present_next[q];
       for (int j = 0; j < LOOK; j++) begin
-        logic [BANKS-1:0] bank_hot;
-        present[j] = head_count_next[q] > HEAD_COUNT_BITS'(j);
-        bank_hot = BANKS'(1) << head_next[q][j];
         threshold[j] = '0;
         for (int b = 0; b < BANKS; b++) begin
-          threshold[j] = threshold[j] | (credit_above_next[q % SLICES][b] & {LOOK{bank_hot[b]}});
+          threshold[j] = threshold[j] | (credit_above_next[q % SLICES][b] & {LOOK{head_next[q][j][b]}});
         end
       end
       for (int v = 0; v < VARIANTS; v++) begin
@@ -385,7 +429,7 @@ module lane_allocator
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !enable || pass_begin) begin
+    if (reset || !enable || pass_begin) begin
       fit_one <= '0;
       fit_two <= '0;
     end else begin
@@ -394,75 +438,77 @@ module lane_allocator
     end
   end
 
-  // stage B: the variant follows from the grant made last cycle
+  // stage B: the variant of each queue follows from the grant made last cycle, held one-hot
+  logic [SLICES-1:0][SLICES-1:0][VARIANTS-1:0] variant;
   logic [SLICES-1:0][SLICES-1:0] request;
   logic [SLICES-1:0][SLICES-1:0] request_two;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       for (int d = 0; d < SLICES; d++) begin
-        logic none;
-        logic other_one;
-        logic other_two;
-        none = !column_granted[d];
-        other_one = column_granted[d] && !column_two[d] && !applied_one[s][d] && !applied_two[s][d];
-        other_two = column_two[d] && !applied_two[s][d];
-        request[s][d] = (none && fit_one[s * SLICES + d][VARIANT_NONE])
-                     || (applied_one[s][d] && fit_one[s * SLICES + d][VARIANT_OWN_ONE])
-                     || (applied_two[s][d] && fit_one[s * SLICES + d][VARIANT_OWN_TWO])
-                     || (other_one && fit_one[s * SLICES + d][VARIANT_OTHER_ONE])
-                     || (other_two && fit_one[s * SLICES + d][VARIANT_OTHER_TWO]);
-        request_two[s][d] = (none && fit_two[s * SLICES + d][VARIANT_NONE])
-                         || (applied_one[s][d] && fit_two[s * SLICES + d][VARIANT_OWN_ONE])
-                         || (applied_two[s][d] && fit_two[s * SLICES + d][VARIANT_OWN_TWO])
-                         || (other_one && fit_two[s * SLICES + d][VARIANT_OTHER_ONE])
-                         || (other_two && fit_two[s * SLICES + d][VARIANT_OTHER_TWO]);
+        request[s][d] = |(variant[s][d] & fit_one[s * SLICES + d]);
+        request_two[s][d] = |(variant[s][d] & fit_two[s * SLICES + d]);
       end
     end
   end
 
   // Wrapped wavefront, one copy per first diagonal. Queues that can give two entries are matched first, and queues
   // that can give only one fill the sources and destinations left over, because a single grant takes a destination's
-  // whole cycle for half its rate.
-  logic [SLICES-1:0] priority_diagonal;
-  logic [SLICES-1:0][SLICES-1:0][SLICES-1:0] wave_grant;
-  logic [SLICES-1:0][SLICES-1:0] grant_matrix;
-
-  always_comb begin
-    for (int p = 0; p < SLICES; p++) begin
-      logic [SLICES-1:0] row_taken;
-      logic [SLICES-1:0] column_taken;
-      row_taken = '0;
-      column_taken = '0;
-      wave_grant[p] = '0;
-      for (int phase = 0; phase < 2; phase++) begin
-        for (int step = 0; step < SLICES; step++) begin
-          for (int s = 0; s < SLICES; s++) begin
-            logic [SLICE_BITS-1:0] d;
-            logic wanted;
-            d = SLICE_BITS'((s + p + step) % SLICES);
-            wanted = (phase == 0) ? request_two[s][d] : (request[s][d] && !request_two[s][d]);
-            if (wanted && !row_taken[s] && !column_taken[d]) begin
-              wave_grant[p][s][d] = 1'b1;
-              row_taken[s] = 1'b1;
-              column_taken[d] = 1'b1;
-            end
-          end
+  // whole cycle for half its rate. A cell is granted when no earlier diagonal took its row or its column.
+  function automatic logic [SLICES-1:0][SLICES-1:0] wavefront(input logic [SLICES-1:0][SLICES-1:0] wanted,
+                                                               input int first,
+                                                               input logic [SLICES-1:0] row_blocked,
+                                                               input logic [SLICES-1:0] column_blocked);
+    logic [SLICES-1:0][SLICES-1:0] granted;
+    granted = '0;
+    for (int step = 0; step < SLICES; step++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        int d;
+        logic free;
+        d = (s + first + step) % SLICES;
+        free = wanted[s][d] && !row_blocked[s] && !column_blocked[d];
+        for (int earlier = 0; earlier < step; earlier++) begin
+          free = free && !granted[s][(s + first + earlier) % SLICES] && !granted[(s + step - earlier) % SLICES][d];
         end
+        granted[s][d] = free;
       end
     end
-  end
+    return granted;
+  endfunction
+
+  logic [SLICES-1:0] priority_diagonal;
+  logic [SLICES-1:0][SLICES-1:0] granted_one;
+  logic [SLICES-1:0][SLICES-1:0] granted_two;
 
   always_comb begin
-    grant_matrix = '0;
+    logic [SLICES-1:0][SLICES-1:0] request_one;
+    request_one = request & ~request_two;
+    granted_one = '0;
+    granted_two = '0;
     for (int p = 0; p < SLICES; p++) begin
-      grant_matrix = grant_matrix | (wave_grant[p] & {(SLICES * SLICES){priority_diagonal[p]}});
+      logic [SLICES-1:0][SLICES-1:0] pairs;
+      logic [SLICES-1:0][SLICES-1:0] singles;
+      logic [SLICES-1:0] row_taken;
+      logic [SLICES-1:0] column_taken;
+      pairs = wavefront(request_two, p, '0, '0);
+      for (int i = 0; i < SLICES; i++) begin
+        row_taken[i] = |pairs[i];
+        column_taken[i] = 1'b0;
+        for (int s = 0; s < SLICES; s++) begin
+          column_taken[i] = column_taken[i] || pairs[s][i];
+        end
+      end
+      singles = wavefront(request_one, p, row_taken, column_taken);
+      granted_two = granted_two | (pairs & {(SLICES * SLICES){priority_diagonal[p]}});
+      granted_one = granted_one | (singles & {(SLICES * SLICES){priority_diagonal[p]}});
     end
   end
 
+  // The rotation runs free from reset, and it starts one step on because our reset ends a cycle after the core's,
+  // so that the first diagonal of every cycle is the one the core reset alone would give.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      priority_diagonal <= SLICES'(1);
+    if (reset) begin
+      priority_diagonal <= SLICES'(2);
     end else begin
       priority_diagonal <= {priority_diagonal[SLICES-2:0], priority_diagonal[SLICES-1]};
     end
@@ -471,7 +517,7 @@ module lane_allocator
   // Grant registers, the top's slice-facing registers of grant_*. The emit stage's grants of DRAIN merge here, as
   // the allocator grants nothing outside SORT and DRAIN grants always name queue 0.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       grant_valid <= '0;
       grant_queue <= '0;
       grant_two <= '0;
@@ -484,9 +530,9 @@ module lane_allocator
         two = drain_two[s];
         queue = '0;
         for (int d = 0; d < SLICES; d++) begin
-          valid = valid || grant_matrix[s][d];
-          two = two || (grant_matrix[s][d] && request_two[s][d]);
-          queue = queue | (SLICE_BITS'(d) & {SLICE_BITS{grant_matrix[s][d]}});
+          valid = valid || granted_one[s][d] || granted_two[s][d];
+          two = two || granted_two[s][d];
+          queue = queue | (SLICE_BITS'(d) & {SLICE_BITS{granted_one[s][d] || granted_two[s][d]}});
         end
         grant_valid[s] <= valid;
         grant_queue[s] <= queue;
@@ -495,31 +541,46 @@ module lane_allocator
     end
   end
 
-  // our own copy of the grant
+  // our own copy of the grant, for the queue copies and credits
   always_ff @(posedge clk) begin
-    if (!rst_n || pass_begin) begin
+    if (reset || pass_begin) begin
       applied_one <= '0;
       applied_two <= '0;
-      column_granted <= '0;
-      column_two <= '0;
+    end else begin
+      applied_one <= granted_one;
+      applied_two <= granted_two;
+    end
+  end
+
+  // One-hot variants for stage B, a second copy of the grant that stays next to the wavefront. Only one source is
+  // granted per destination, so the other sources' grants of a column are an OR. The variants are cleared with the
+  // fit registers, which changes no request and keeps synthesis from merging them with applied_one and applied_two.
+  always_ff @(posedge clk) begin
+    if (reset || !enable || pass_begin) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int d = 0; d < SLICES; d++) begin
+          variant[s][d] <= VARIANTS'(1) << VARIANT_NONE;
+        end
+      end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         for (int d = 0; d < SLICES; d++) begin
-          applied_one[s][d] <= grant_matrix[s][d] && !request_two[s][d];
-          applied_two[s][d] <= grant_matrix[s][d] && request_two[s][d];
+          logic other_one;
+          logic other_two;
+          other_one = 1'b0;
+          other_two = 1'b0;
+          for (int r = 0; r < SLICES; r++) begin
+            if (r != s) begin
+              other_one = other_one || granted_one[r][d];
+              other_two = other_two || granted_two[r][d];
+            end
+          end
+          variant[s][d][VARIANT_NONE] <= !other_one && !other_two && !granted_one[s][d] && !granted_two[s][d];
+          variant[s][d][VARIANT_OWN_ONE] <= granted_one[s][d];
+          variant[s][d][VARIANT_OWN_TWO] <= granted_two[s][d];
+          variant[s][d][VARIANT_OTHER_ONE] <= other_one;
+          variant[s][d][VARIANT_OTHER_TWO] <= other_two;
         end
-      end
-      for (int d = 0; d < SLICES; d++) begin
-        logic any;
-        logic two;
-        any = 1'b0;
-        two = 1'b0;
-        for (int s = 0; s < SLICES; s++) begin
-          any = any || grant_matrix[s][d];
-          two = two || (grant_matrix[s][d] && request_two[s][d]);
-        end
-        column_granted[d] <= any;
-        column_two[d] <= two;
       end
     end
   end
