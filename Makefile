@@ -4,6 +4,7 @@ export TMPDIR := /tmp
 
 .PHONY: all
 
-all: flow-place
+# both levels to GDS with their hand-off views
+all: handoff
 
 include $(wildcard mk/*.mk)

@@ -1,4 +1,4 @@
-# Routing: global route, repair on its parasitics, detailed route
+# Global route and repair on its parasitics
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -14,7 +14,27 @@ platform_dont_use
 keep_primary_vt
 set top_layer [config_value MAX_ROUTING_LAYER]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_global_routing_layer_adjustment M2-$top_layer 0.10
+
+# pins inside the die
+# A pin placed by its centre on the die's edge (clk, rst_n) hangs half outside, so its shapes are
+# cut back to the die before routing.
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x0 [expr {max([$box xMin], [$die xMin])}]
+      set y0 [expr {max([$box yMin], [$die yMin])}]
+      set x1 [expr {min([$box xMax], [$die xMax])}]
+      set y1 [expr {min([$box yMax], [$die yMax])}]
+      if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} continue
+      set layer [$box getTechLayer]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+      puts "pin [$bterm getName] cut back to the die"
+    }
+  }
+}
 
 # scan enable tree
 # Case analysis holds the scan enable in functional mode, so buffer_ports and repair_design leave it
@@ -33,7 +53,7 @@ global_connect
 step_done "scan enable tree"
 
 # global route
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -46,7 +66,7 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 step_done "repair at global route"
 
@@ -60,13 +80,3 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock
   -fields {slew cap fanout} -digits 1 > $build/reports/grt_timing.rpt
 report_checks -path_delay min -scenes FF -group_path_count 10 -digits 1 > $build/reports/grt_hold.rpt
 write_stage $build/5_1_grt.odb
-
-# detailed route
-# ASAP7 has no antenna rules, so check_antennas runs after routing and no repair is needed.
-set_thread_count $::env(FLOW_THREADS)
-detailed_route -output_drc $build/reports/route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
-step_done "detailed route"
-check_antennas -report_file $build/reports/antenna.rpt
-
-write_stage $build/5_route.odb

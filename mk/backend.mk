@@ -1,6 +1,6 @@
 # Physical flow after placement: clock tree, routing, final database, GDS and views
 
-BACKEND_COMMON = flow/common.tcl flow/corners.tcl mk/backend.mk flow/run_stage.sh
+BACKEND_COMMON = flow/common.tcl flow/corners.tcl flow/run_stage.sh
 KIT = $(FLOW_HOME)/platforms/asap7
 
 # GDS of each level: the kit's cells, and for the top the routed slice. The SRAMs have no layout.
@@ -18,10 +18,15 @@ build/$(1)/stamps/cts.hash: FORCE_HASH build/$(1)/3_place.odb
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts.hash
 	$$(FLOW_STAGE) $(1) 4_cts flow/cts.tcl
 
-build/$(1)/stamps/route.hash: FORCE_HASH build/$(1)/4_cts.odb
+build/$(1)/stamps/grt.hash: FORCE_HASH build/$(1)/4_cts.odb
 	$$(call flow_stamp,build/$(1)/4_cts.odb flow/route.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON))
+build/$(1)/5_1_grt.odb: build/$(1)/stamps/grt.hash
+	$$(FLOW_STAGE) $(1) 5_1_grt flow/route.tcl
+
+build/$(1)/stamps/route.hash: FORCE_HASH build/$(1)/5_1_grt.odb
+	$$(call flow_stamp,build/$(1)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON))
 build/$(1)/5_route.odb: build/$(1)/stamps/route.hash
-	$$(FLOW_STAGE) $(1) 5_route flow/route.tcl
+	$$(FLOW_STAGE) $(1) 5_route flow/detail_route.tcl
 
 build/$(1)/stamps/finish.hash: FORCE_HASH build/$(1)/5_route.odb
 	$$(call flow_stamp,build/$(1)/5_route.odb flow/finish.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON))
@@ -45,8 +50,9 @@ build/$(1)/stamps/final-image.hash: FORCE_HASH build/$(1)/6_final.odb
 build/$(1)/final.png: build/$(1)/stamps/final-image.hash
 	FLOW_IMAGE_STAGE=6_final $$(FLOW_STAGE) $(1) final-image flow/save_image.tcl
 
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds
 $(1)-cts: build/$(1)/4_cts.odb
+$(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_route.odb
 $(1)-final: build/$(1)/6_final.odb build/$(1)/final.png
 $(1)-gds: build/$(1)/6_final.gds

@@ -11,4 +11,6 @@ signoff-sort_slice: build/sort_slice/6_final.gds build/sort_slice/6_final.odb
 signoff-bvh_sort: build/bvh_sort/6_final.gds build/bvh_sort/6_final.odb
 	signoff run signoff/bvh_sort.toml -j $(SIGNOFF_THREADS)
 
-signoff: signoff-sort_slice signoff-bvh_sort
+# the project's own checks follow: scan shift, clock groups, targets and flat timing
+signoff: signoff-sort_slice signoff-bvh_sort scan-shift-sort_slice scan-shift-bvh_sort clock-groups-sort_slice \
+  clock-groups-bvh_sort targets-sort_slice targets-bvh_sort flat-timing

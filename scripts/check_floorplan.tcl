@@ -1,5 +1,7 @@
 # Holds a placed level and the flow's settings to the floorplan and scan targets
 # Run: FLOW_LEVEL=sort_slice openroad -exit -no_init scripts/check_floorplan.tcl [database]
+# With FLOW_CHECK_TARGETS set (a final database), it also checks the project's targets on the finished
+# layout, reading the clock groups reports from FLOW_CHECK_CLOCKS (make targets-LEVEL).
 
 source flow/common.tcl
 source flow/scan_stitch.tcl
@@ -7,6 +9,11 @@ source flow/$level/chains.tcl
 set database $build/3_place.odb
 if {[info exists ::env(FLOW_CHECK_DB)]} {
   set database $::env(FLOW_CHECK_DB)
+}
+set targets [info exists ::env(FLOW_CHECK_TARGETS)]
+if {![file exists $database]} {
+  puts "FLOORPLAN CHECK FAILED: no database $database"
+  exit 1
 }
 read_db $database
 set block [ord::get_db_block]
@@ -53,9 +60,11 @@ lassign [die_size $level] planned_width planned_height
 if {![near [microns [$die dx]] $planned_width 0.01] || ![near [microns [$die dy]] $planned_height 0.01]} {
   fail "die is [microns [$die dx]] x [microns [$die dy]] um, planned $planned_width x $planned_height"
 }
+# Filler and decap cells of a final database are left out.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
@@ -125,15 +134,19 @@ proc quadrant_check {} {
     }
     dict set boxes $column$row [box_um $box]
   }
-  set gap [expr {[lindex [dict get $boxes eastnorth] 0] - [lindex [dict get $boxes westnorth] 2]}]
-  if {$gap > 12.01} {
-    fail "slices are $gap um apart, at most 12"
+  foreach row {north south} {
+    set gap [expr {[lindex [dict get $boxes east$row] 0] - [lindex [dict get $boxes west$row] 2]}]
+    if {$gap > 12.01} {
+      fail "$row slices are $gap um apart, at most 12"
+    }
+    puts [format "%s slices %.2f um apart" $row $gap]
   }
+  # On a final database the spine is reported only, because it is set by the slices' height.
   set spine [expr {[lindex [dict get $boxes westnorth] 1] - [lindex [dict get $boxes westsouth] 3]}]
-  if {$spine < 50.0 || $spine > 62.0} {
+  if {!$::targets && ($spine < 50.0 || $spine > 62.0)} {
     fail "spine is $spine um high, expected about 56"
   }
-  puts [format "slices %.2f um apart, spine %.2f um high" $gap $spine]
+  puts [format "spine %.2f um high" $spine]
   set ratio [expr {double([$die dx]) / [$die dy]}]
   if {![near $ratio 2.0 0.002]} {
     fail "top is [format %.3f $ratio]:1, expected 2:1"
@@ -193,6 +206,79 @@ proc keepout_check {} {
       }
     }
   }
+  set crossing 0
+  set wires 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr wires
+    set hit [wire_in_box $wire $x1 $y1 $x2 $y2]
+    if {$hit ne ""} {
+      incr crossing
+      if {$crossing <= 10} {
+        fail "routed net [$net getName] has a $hit in the keep-out"
+      }
+    }
+  }
+  if {$crossing > 10} {
+    fail "$crossing routed nets enter the keep-out"
+  }
+  puts [format "keep-out at (%.2f, %.2f) to (%.2f, %.2f) um, %d routed nets read" {*}$wanted $wires]
+}
+
+# The first wire or via of a routed net that overlaps a box on M1 to M7, as "LAYER wire" or
+# "LAYER via"; empty when none does. Points and vias are decoded in order along each path.
+proc wire_in_box {wire x1 y1 x2 y2} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while 1 {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {[llength $point] > 2} {
+        set point [lrange $point 0 1]
+      }
+      lassign $point x y
+      if {$last eq ""} {
+        set last [list $x $y]
+      }
+      lassign $last lx ly
+      set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / 2}]
+      if {[expr {min($x, $lx) - $width}] < $x2 && $x1 < [expr {max($x, $lx) + $width}]
+          && [expr {min($y, $ly) - $width}] < $y2 && $y1 < [expr {max($y, $ly) + $width}]
+          && [layer_number $layer] <= 7} {
+        return "$layer wire"
+      }
+      set last [list $x $y]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+      if {$opcode == $odb::dbWireDecoder_VIA} {
+        set via [$decoder getVia]
+      } else {
+        set via [$decoder getTechVia]
+      }
+      set lower [[$via getBottomLayer] getName]
+      set upper [[$via getTopLayer] getName]
+      lassign $last x y
+      if {$x ne "" && $x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2 && [layer_number $lower] <= 7} {
+        return "[$via getName] via"
+      }
+      set layer [expr {$layer eq $lower ? $upper : $lower}]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lassign [$decoder getRect] left low right high
+      lassign $last x y
+      if {$x ne "" && $x + $left < $x2 && $x1 < $x + $right && $y + $low < $y2 && $y1 < $y + $high} {
+        return "$layer patch"
+      }
+    }
+  }
+  return ""
 }
 
 if {$level eq "sort_slice"} {
@@ -405,11 +491,155 @@ foreach inst [$block getInsts] {
 }
 incr checked
 
+# targets on the finished layout
+# Vt share of the level's own cells, taps, fill and macros left out
+proc vt_share_check {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|fakeram)} [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  if {!$cells} {
+    fail "no standard cells to count"
+    return
+  }
+  set share [expr {100.0 * $slvt / $cells}]
+  puts [format "SLVT %.1f%% of %d cells" $share $cells]
+  if {$share > 35.0} {
+    fail [format "SLVT is %.1f%% of the cells, at most 35%%" $share]
+  }
+}
+
+# Design review B2: the synthesis with every flop as its scan twin, the macros and the taps over the
+# slice's core must stay at the planned 46%. The cell counts come from the synthesis statistics,
+# whose areas are rounded, so each cell is measured from its master.
+proc synthesis_area_check {} {
+  set stat_file $::build/synth_stat.txt
+  if {![file exists $stat_file]} {
+    fail "no $stat_file for the synthesis area"
+    return
+  }
+  set text [read [open $stat_file]]
+  if {![regexp -line {^\s*(\d+)\s+\S+\s+cells\s*$} $text -> total]} {
+    fail "$stat_file gives no cell count"
+    return
+  }
+  set db [ord::get_db]
+  set counted 0
+  set area 0.0
+  set flops 0
+  set listing [lindex [regexp -inline {\n\s*\d+\s+\S+\s+cells\s*\n(.*?)\n\s*\n} $text] 1]
+  foreach {line count name} [regexp -all -inline -line {^\s*(\d+)\s+[0-9][0-9.E+-]*\s+(\w+)\s*$} $listing] {
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> drive vt]} {
+      set name SDFHx${drive}_ASAP7_75t_$vt
+      incr flops $count
+    }
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      fail "synthesis cell $name has no master in the database"
+      return
+    }
+    set area [expr {$area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr counted $count
+  }
+  if {$counted != $total} {
+    fail "$stat_file lists $counted cells, its total is $total"
+    return
+  }
+  set taps [instances_of TAPCELL*]
+  if {[llength $taps]} {
+    set master [[lindex $taps 0] getMaster]
+    set area [expr {$area + [llength $taps] * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set share [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
+  puts [format "synthesis with scan: %d cells, %d flops as scan flops, %d taps, %.1f um2, %.1f%% of the core" \
+    $total $flops [llength $taps] $area $share]
+  if {![near $share 46.0 4.0]} {
+    fail [format "synthesis with scan fills %.1f%% of the core, planned 46%%" $share]
+  }
+}
+
+# clock groups report of a level at SS: group name to {pins min median max skew}
+proc clock_groups {level} {
+  set file $::env(FLOW_CHECK_CLOCKS)/$level/clock_groups_SS.rpt
+  if {![file exists $file]} {
+    fail "no clock groups report $file"
+    return {}
+  }
+  set groups {}
+  set text [read [open $file]]
+  if {[regexp -line {^database (\S+), } $text -> source]} {
+    puts "clock groups of $level from $source"
+  }
+  foreach line [split $text \n] {
+    if {[regexp {^(\w+)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)$} $line -> name pins low middle high skew]} {
+      dict set groups $name [list $pins $low $middle $high $skew]
+    }
+  }
+  return $groups
+}
+
+# Design review B3: port registers early, slice-facing registers with the slices' flops
+proc clock_target_check {} {
+  set top [clock_groups bvh_sort]
+  set slice [clock_groups sort_slice]
+  set tolerance [expr {0.05 * 937.5}]
+  foreach {level groups names} [list bvh_sort $top {l2_port_registers emit_port_registers slice_facing_registers
+      slice_clock_pins} sort_slice $slice {port_registers}] {
+    foreach name $names {
+      if {![dict exists $groups $name]} {
+        fail "clock groups report of $level has no $name"
+        return
+      }
+    }
+  }
+  foreach name {l2_port_registers emit_port_registers} {
+    set high [lindex [dict get $top $name] 3]
+    puts [format "%s latency at most %.1f ps at SS" $name $high]
+    if {$high > 250.0} {
+      fail [format "%s reach %.1f ps at SS, target 250 ps or less" $name $high]
+    }
+  }
+  set insertion [lindex [dict get $slice port_registers] 2]
+  set pin [lindex [dict get $top slice_clock_pins] 2]
+  set wanted [expr {$pin + $insertion}]
+  lassign [dict get $top slice_facing_registers] pins low middle high
+  puts [format "slice-facing registers %.1f to %.1f ps, slice pin %.1f ps plus insertion %.1f ps gives %.1f ps" \
+    $low $high $pin $insertion $wanted]
+  if {abs($low - $wanted) > $tolerance || abs($high - $wanted) > $tolerance} {
+    fail [format "slice-facing registers span %.1f to %.1f ps, more than %.1f ps from %.1f ps" \
+      $low $high $tolerance $wanted]
+  }
+}
+
+if {$targets} {
+  vt_share_check
+  if {$level eq "sort_slice"} {
+    synthesis_area_check
+  } else {
+    clock_target_check
+  }
+  incr checked
+}
+
 foreach message [lrange $failures 0 49] {
   puts "FLOORPLAN CHECK FAILED: $message"
 }
 if {[llength $failures]} {
   puts "FLOORPLAN CHECK: [llength $failures] failures"
+  if {$targets} {
+    puts "TARGETS CHECK FAIL: $level, [llength $failures] failures"
+  }
   exit 1
 }
-puts "FLOORPLAN CHECK: $level passes $checked groups (size, macros, pins, layers, chains)"
+if {$targets} {
+  puts "TARGETS CHECK PASS: $level passes $checked groups (size, macros, keep-out, pins, layers, chains, targets)"
+} else {
+  puts "FLOORPLAN CHECK: $level passes $checked groups (size, macros, pins, layers, chains)"
+}
