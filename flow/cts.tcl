@@ -13,12 +13,22 @@ keep_primary_vt
 set top_layer [config_value MAX_ROUTING_LAYER]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# SRAM clock pins off the tree
+# SRAM and slice clock pins off the tree
 # The tree builder puts every macro on one macro tree, which clocked SRAMs up to 150 ps away from
-# their neighbouring flops. The pins are taken off here and hung on the register tree's leaves below.
+# their neighbouring flops. The SRAM pins are taken off here and hung on the register tree's leaves
+# below. Balanced to a slice's insertion delay, the tree builder strung 230 delay buffers ahead of
+# the top's registers, so the slices' clock pins are taken off too and joined to the clock root.
 set macro_clocks {}
+set block_clocks {}
 foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend block_clocks [list $inst $iterm [[$iterm getNet] getName]]
+    disconnect_pin [get_nets [[$iterm getNet] getName]] [get_pins [$inst getName]/clk]
+    continue
+  }
+  if {![string match fakeram* [$master getName]]} continue
   set iterm [$inst findITerm clk]
   lappend macro_clocks [list $inst $iterm [[$iterm getNet] getName]]
   disconnect_pin [get_nets [[$iterm getNet] getName]] [get_pins [$inst getName]/clk]
@@ -114,6 +124,13 @@ foreach entry $macro_clocks {
   set leaf [[$flop findITerm CLK] getNet]
   connect_pin [get_nets [$leaf getName]] [get_pins [$inst getName]/clk]
   puts "[$inst getName]/clk on [$leaf getName], beside [$flop getName]"
+}
+foreach entry $block_clocks {
+  lassign $entry inst iterm old_net
+  set flop [nearest_flop $iterm [dict get $flops_on_net $old_net]]
+  set root [net_above $flop 1000]
+  connect_pin [get_nets [$root getName]] [get_pins [$inst getName]/clk]
+  puts "[$inst getName]/clk on [$root getName]"
 }
 step_done "macro clock pins"
 

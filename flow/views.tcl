@@ -16,15 +16,19 @@ set_wire_models
 set ::slice_views 1
 set ::views_session 1
 
-# Before the tree the clocks stay ideal, and wires are estimated from the placement.
-if {$stage eq "3_place"} {
-  read_constraints constraints/${level}_func.sdc
-  estimate_parasitics -placement
-} else {
+# Before the tree the clocks stay ideal. Wires are estimated from the placement until the level
+# is extracted.
+if {$stage ne "3_place"} {
   set ::clock_tree_built 1
-  read_constraints constraints/${level}_func.sdc
+}
+read_constraints constraints/${level}_func.sdc
+if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
+}
+if {[file exists $build/$stage.spef]} {
   read_spef $build/$stage.spef
+} else {
+  estimate_parasitics -placement
 }
 write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
 
