@@ -116,8 +116,10 @@ from the project's cycle model.
      - Port registers at 250 ps or less and slice-facing registers balanced to the slices, with one register stage
        between them in the L2 front end and the emit stage and hold budgeted at FF. The slice's clock pin is at the
        middle of its spine edge.
-     - latency at port registers and slice pins after the clock tree, sign-off timing at SS and hold at FF, flat
-       timing script
+     - latency at port registers and slice pins after the clock tree (``make clock-groups-LEVEL``, and the check
+       in ``make targets-bvh_sort``), sign-off timing at SS and hold at FF, flat timing script (``make flat-timing``).
+       Not yet met: the top's first tree (run top-cts-1) joined the slices' clock pins to the root and missed hold
+       by 309 ps at the slices' inputs; the targets check has not run on a top with a tree.
    * - B4
      - Moving 8 offsets a cycle at 128 bins made the turnaround 31 cycles against 24.
      - minor

@@ -855,7 +855,12 @@ Open items
 
 * The top's IR analysis needs the slice's signed-off power as its ``sort_slice`` load.
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
-* The top's first placement (run top-place-2) has WNS -220.9 ps at SS, on scan inputs that reach a slice's scan
-  pins in the functional mode with a 470 ps budget on each side; its own paths are not yet read.
+* The top's own logic is 97,447 cells at synthesis against the 36,000 that the spine was sized for, so the 56 um
+  spine is full and the allocator spreads along it. Placed WNS is -317.3 ps at SS (run top-place-3), on the grant
+  register for slice 0, about 200 um from the logic that feeds it. The spine must be sized from this count.
+* The top's clock tree does not yet balance the slice-facing registers to the slices' clock pins plus their
+  insertion (run top-cts-1): with the slices' pins at the clock root, hold missed by 309 ps at the slices' inputs.
+* In the slice, flops behind a clock gate are clocked 54 ps (SS) to 114 ps (FF) after the free flops, which cost
+  10,364 hold buffers (run slice-cts-1).
 * The figures still marked not yet measured above.
 * The key of a NaN centroid is undefined until the B0 revision.

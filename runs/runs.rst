@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 the specification's uncertainty; at placement the clocks are ideal. Records of the runs are in this folder under the
-run's name.
+run's name. runs/reports holds summaries copied unchanged from build/LEVEL/reports, where the flow's stages write
+them (flow/place.tcl, flow/cts.tcl and flow/route.tcl); each file is named after its run.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +109,73 @@ run's name.
      - not run
      - not run
      - 73,175 cells, 46.5% utilization
+   * - top-place-2, repeated
+     - c96cd57
+     - bvh_sort
+     - placement, 100 ps functional budget on the scan ports (run before that commit, on its files)
+     - -162.6
+     - -27,641
+     - not run
+     - not run
+     - not run
+     - 86,209 cells, 88.1%
+   * - slice-place-4
+     - 7722f7b
+     - sort_slice
+     - placement of the registered gate enables
+     - -25.0
+     - -390.3
+     - not run
+     - not run
+     - not run
+     - 73,952 cells, 46.7%, 16.0% SLVT
+   * - slice-cts-1
+     - 8dfaa9d
+     - sort_slice
+     - clock tree and repair (record has the probes before it)
+     - -14.9
+     - -57.4
+     - -94.7 ps, 10,364 hold buffers
+     - 
+     - 
+     - +3.8% cell area in hold buffers
+   * - slice-route-1
+     - 519ea24
+     - sort_slice
+     - global route and repair; detailed route unfinished
+     - -31.4
+     - -92.8
+     - -14.1 ps
+     - 0
+     - 100,034 after the first pass
+     - 953,320 um of wire
+   * - bench-3
+     - 4c944ac
+     - bvh_sort RTL
+     - bench, mutants-2, coverage-2 (d991f82), four-state run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - pass_cycles 640, 26 of 30 mutants, 100% lines
+   * - top-place-3
+     - 4c944ac
+     - bvh_sort
+     - placement after the RTL changes
+     - -317.3
+     - -5,231
+     - not run
+     - not run
+     - not run
+     - 100,028 cells, 88.7%, 22.8% SLVT
+   * - top-cts-1
+     - d991f82
+     - bvh_sort
+     - clock tree and setup repair, stopped before hold repair
+     - -263.1
+     - -39,818
+     - -309.1 ps before repair
+     - not run
+     - not run
+     - slices' clock pins at the root

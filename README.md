@@ -9,34 +9,41 @@ registers on their own clock start a build and read its status. The design has t
 
 ![bvh_sort after placement](doc/images/bvh_sort_place.png)
 
-*bvh_sort after placement (run top-place-2): the slices in the four quadrants, the spine between them with the two
-reorder buffer macros at its west end, and the keep-out a third in from the east edge.*
+*bvh_sort after placement (run top-place-3): the slices in the four quadrants, the spine between them with the two
+reorder buffer macros at its west end and the keep-out a third in from the east edge. The spine is full: the top's
+own logic is 100,028 cells against the 36,000 it was sized for.*
 
-**Status: not signed off.** The RTL and testbench are complete at full size and both levels are placed. The top
-misses its placement timing target, and no level has a clock tree, routing or a sign-off run.
+**Status: not signed off.** Both levels have full-size RTL, a passing bench and placement. The slice has a clock
+tree and is routed globally with no overflow; the top has a clock tree on views of the slice's tree. The top
+misses its timing target by a wide margin, because its own logic has outgrown the spine. No level has a sign-off
+run in full yet. The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-2, commit d99ddf5 |
+| pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-3, commit 4c944ac |
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
-| slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | -21.6 ps (-10.0 ps in slice-place-2) | slice-place-3, commit 687baa3 |
-| top placed WNS at SS | -47 ps or better | -220.9 ps (scan inputs into the slices) | top-place-2 |
-| slice utilization | 46% | 46.5% | slice-place-3 |
-| SLVT share | 35% at most | 22.9% (slice), 25.6% (top) | slice-place-3, top-place-2 |
-| slice cells | 22,000 (estimate), 44,000 planned | 70,873 at synthesis | slice-place-2 |
-| top's own cells | 18,000 (estimate), 36,000 planned | 82,864 at synthesis | top-synth-1 |
-| sign-off verdict | SIGNOFF PASS | not run | |
-
-Run records are in runs/. The open items stand in signoff/pending.
+| mutants caught | 85% | 26 of 30 (86.7%) | mutants-2 (bench-3), commit 4c944ac |
+| line and branch coverage (top's bench) | 90% | 100% and 99.8% | coverage-2 (bench-3), commit d991f82 |
+| no unknown control output after reset, Icarus four-state | none | none in 3,000 cycles | bench-3, commit 4c944ac |
+| slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | -25.0 ps | slice-place-4, commit 7722f7b |
+| slice WNS / hold WNS after the tree (SS / FF) | 0 | -14.9 ps / -94.7 ps | slice-cts-1, commit 8dfaa9d |
+| slice WNS / hold WNS at global route | 0 | -31.4 ps / -14.1 ps, no overflow | slice-route-1, commit 519ea24 |
+| top placed WNS at SS | -47 ps or better | -317.3 ps (TNS -5,231 ps) | top-place-3, commit 4c944ac |
+| slice utilization | 46% | 46.7% | slice-place-4 |
+| SLVT share | 35% at most | 16.0% (slice), 22.8% (top) | slice-place-4, top-place-3 |
+| slice cells | 22,000 (estimate), 44,000 planned | 73,952 placed | slice-place-4 |
+| top's own cells | 18,000 (estimate), 36,000 planned | 97,447 at synthesis, 100,028 placed | top-place-3 |
+| sign-off verdict | SIGNOFF PASS | not run in full | |
 
 ## Needed tools
 
 - `signoff`, the machine's sign-off command, which judges every level (only SIGNOFF PASS is signed off).
 - OpenROAD, OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), Yosys with read_slang, Verilator 5,
-  Python 3, and `rumur` (Debian) for `make model`.
+  KLayout with its Python module (`$PYTHON_EXE`) for the GDS, Python 3, Icarus Verilog for `make xsim`, and `rumur`
+  (Debian) for `make model`.
 
 ## Use
 
@@ -47,6 +54,11 @@ Run records are in runs/. The open items stand in signoff/pending.
 | `make model` | the two Murphi models (outside CI) |
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sort_slice-place`, `make bvh_sort-place` | synthesis, floorplan, scan, power grid and placement of a level |
+| `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
+| `make` | both levels to GDS with their hand-off sets in build/handoff (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
+| `make -k signoff` | the sign-off command on both levels, then the own checks below |
+| `make scan-shift-LEVEL`, `clock-groups-LEVEL`, `targets-LEVEL`, `flat-timing` | own checks of what the sign-off command does not measure: a flush through every scan chain, clock latency by register group, the floorplan and review targets, and flat timing of the top with its four slices |
+| `make xsim` | four-state Icarus run of the RTL after both resets |
 | `make flow-place` | both levels placed, with pictures and the floorplan checks |
 
 The documents are in doc/: the specification, the interface, and the design review table.
