@@ -179,3 +179,13 @@ them (flow/place.tcl, flow/cts.tcl and flow/route.tcl); each file is named after
      - not run
      - not run
      - slices' clock pins at the root
+   * - checks-1
+     - 519ea24
+     - both
+     - own checks on placed, tree and global-route databases
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan chains flushed; slice utilization 50.4% fails

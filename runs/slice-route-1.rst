@@ -53,7 +53,38 @@ Detailed route
 --------------
 
 The first detailed route stopped at once on a deprecated option of ``detailed_route``; the layers now come from
-``set_routing_layers``, and detailed route became its own stage starting from the saved global-route database. Its
-first pass ended with 100,034 violations after about 75 minutes, on a machine shared with the top's clock stage
-and the CI run. The run was still in its optimization passes at the time of this record, so the slice has no routed
-database, GDS or sign-off run yet.
+``set_routing_layers``, and detailed route became its own stage starting from the saved global-route database
+(commit 519ea24). Its first pass took 70 minutes (9 hours of CPU, 31 GB, on a machine shared with the top's clock
+stage and a CI run) and left 100,034 violations, spread over every layer from M2 to M6::
+
+    Viol/Layer       M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl         0      0      0   2061      0   1850      0    414      0
+    EOL            4512      0   2690      0   1427      0    529      0    105
+    Metal Spacing  2552      0   5966      0   2448      0    865      0    170
+    Short         11228    955   6195    153   3921    204   1347     77    350
+    eolKeepOut    20653      0   8650      0   8186      0   2816      0    546
+
+The first optimization pass was at 10% after ten minutes, so the stage cannot end within this session, and the slice
+has no routed database, GDS or sign-off run yet. A global route that reports no overflow at an adjustment of 0.10,
+where 0.25 overflowed, probably hides local congestion that the detailed router then meets. The next run should
+read the congestion map at 0.25, find where the overflow sits (the port group at one end of the spine edge carries
+692 pins in 80 um), and spread that region before lowering the adjustment.
+
+Own checks on the global-route database
+---------------------------------------
+
+``make clock-groups-sort_slice CLOCK_DB=build/sort_slice/5_1_grt.odb`` (42 s a corner) passed; latency in ps at SS,
+with wires estimated from the placement (reports in runs/reports)::
+
+    group                       pins       min    median       max      skew
+    port_registers               681     420.0     447.6     544.7     124.8
+    sram_clock_pins               16     489.1     508.2     573.8      84.6
+    gated_flops                10880     476.0     528.6     588.7     112.8
+    other_flops                 4452     419.4     441.7     544.8     125.5
+
+The port registers spread over 125 ps, which is more than the sign-off's bound for registers on port paths (5% of the
+period or 30 ps about the mean), so that check will fail on this tree.
+
+``make targets-sort_slice TARGETS_DB=build/sort_slice/5_1_grt.odb`` failed on one item: utilization is 50.4% against
+the planned 46%, with 89,648 cells (13.8% SLVT), after the 10,364 hold buffers and the scan enable tree. B2 (the first
+synthesis with scan over the core) reads 46.2% and passes.

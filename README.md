@@ -14,7 +14,8 @@ reorder buffer macros at its west end and the keep-out a third in from the east 
 own logic is 100,028 cells against the 36,000 it was sized for.*
 
 **Status: not signed off.** Both levels have full-size RTL, a passing bench and placement. The slice has a clock
-tree and is routed globally with no overflow; the top has a clock tree on views of the slice's tree. The top
+tree and is routed globally with no overflow, but its detailed route did not finish; the top has a first clock tree
+on views of the slice's tree. The top
 misses its timing target by a wide margin, because its own logic has outgrown the spine. No level has a sign-off
 run in full yet. The records of each run are in runs/, the open items in signoff/pending.
 
@@ -31,8 +32,10 @@ run in full yet. The records of each run are in runs/, the open items in signoff
 | slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | -25.0 ps | slice-place-4, commit 7722f7b |
 | slice WNS / hold WNS after the tree (SS / FF) | 0 | -14.9 ps / -94.7 ps | slice-cts-1, commit 8dfaa9d |
 | slice WNS / hold WNS at global route | 0 | -31.4 ps / -14.1 ps, no overflow | slice-route-1, commit 519ea24 |
+| slice detailed route | no violation | unfinished: 100,034 violations after the first pass | slice-route-1 |
+| slice port registers' clock spread at SS | 30 ps about the mean (5%: 47 ps) | 124.8 ps (420 to 545 ps) | slice-route-1 |
 | top placed WNS at SS | -47 ps or better | -317.3 ps (TNS -5,231 ps) | top-place-3, commit 4c944ac |
-| slice utilization | 46% | 46.7% | slice-place-4 |
+| slice utilization | 46% | 46.7% placed, 50.4% after the tree and its hold buffers (fails) | slice-place-4, slice-route-1 |
 | SLVT share | 35% at most | 16.0% (slice), 22.8% (top) | slice-place-4, top-place-3 |
 | slice cells | 22,000 (estimate), 44,000 planned | 73,952 placed | slice-place-4 |
 | top's own cells | 18,000 (estimate), 36,000 planned | 97,447 at synthesis, 100,028 placed | top-place-3 |
