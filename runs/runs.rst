@@ -189,3 +189,13 @@ them (flow/place.tcl, flow/cts.tcl and flow/route.tcl); each file is named after
      - 
      - 
      - scan chains flushed; slice utilization 50.4% fails
+   * - size-1
+     - 2a39609
+     - both
+     - ``signoff run ... --only logic,size`` on the synthesized netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - size fails at both levels (66,055 of 66,000; 92,723 of 54,000); the logic checks need the final database and could not run

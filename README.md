@@ -37,8 +37,8 @@ run in full yet. The records of each run are in runs/, the open items in signoff
 | top placed WNS at SS | -47 ps or better | -317.3 ps (TNS -5,231 ps) | top-place-3, commit 4c944ac |
 | slice utilization | 46% | 46.7% placed, 50.4% after the tree and its hold buffers (fails) | slice-place-4, slice-route-1 |
 | SLVT share | 35% at most | 16.0% (slice), 22.8% (top) | slice-place-4, top-place-3 |
-| slice cells | 22,000 (estimate), 44,000 planned | 73,952 placed | slice-place-4 |
-| top's own cells | 18,000 (estimate), 36,000 planned | 97,447 at synthesis, 100,028 placed | top-place-3 |
+| slice cells | 22,000 (estimate), 44,000 planned, 66,000 allowed | 66,055 by sign-off's count (72,209 at synthesis), 73,952 placed | size-1, commit 2a39609; slice-place-4 |
+| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 92,723 by sign-off's count (97,441 at synthesis), 100,028 placed | size-1; top-place-3 |
 | sign-off verdict | SIGNOFF PASS | not run in full | |
 
 ## Needed tools
