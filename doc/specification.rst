@@ -760,6 +760,11 @@ from every gate's enable and put the gated flops 150 ps ahead of the free ones. 
 branch, onto the register tree two buffer levels above the leaves near it, and the old gate tree is removed. Each SRAM
 clock pin goes on the leaf net of the nearest free flop. Repair for setup and hold follows, with both corners loaded.
 
+At the top the tree builder balanced the register tree to a slice's clock insertion with a long chain of delay
+buffers, so the slices' clock pins are taken off before the tree and, for now, joined to the clock root after it.
+That leaves the slice-facing registers unbalanced to the slices (run top-cts-1); hanging each slice's pin at the
+level of the tree that matches its insertion is the next step.
+
 ECO provisions
 --------------
 
