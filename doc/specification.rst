@@ -741,9 +741,11 @@ The RTL drives ``scan_out`` to 0, and the chains are stitched after synthesis. A
 (an estimate from the first cut), so a load takes about 32 us.
 
 Clock gates are ``clock_gate`` wrappers around ICGx1_ASAP7_75t_R with SE on ``scan_en``, so the gates are open in
-shift. The caller ORs its reset into the enable. In the slice the enables come straight from flops, because the
-clock tree delivers a gate's clock earlier than the flops' (see Clock tree below). A bank registers its reset term for
-the gates, and the queue store registers each slot's write enable together with the two enqueued words, so the store is
+shift. The caller ORs its reset into the enable. In the slice the enables come straight from flops, or through a
+short decode of them, because the clock tree delivers a gate's clock earlier than the flops' (see Clock tree below). A
+bank registers its reset term for the gates, and the slice decodes each bank's two push enables from ``in_valid`` and
+the bank bits of ``in_pos`` ahead of its input registers, so that a bank's write-queue gates see only the tail compare
+after a register. The queue store registers each slot's write enable together with the two enqueued words, so the store is
 written one cycle after the enqueue. That cycle is hidden: the allocator learns of an entry only from the slice's
 registered ``enq_*`` outputs, and its grant comes back through registers on both sides, so a slot is read no earlier
 than three cycles after its enqueue. The gates are then forced open from the second cycle of a reset, which the

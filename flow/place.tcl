@@ -31,7 +31,10 @@ buffer_ports -inputs -outputs
 global_connect
 
 # global placement
-global_placement -density $density
+# Timing- and routability-driven, as the stock flow runs it. At a density of 0.60 on the bare
+# slice, cells packed into 60% bins and left a third of the core empty, and the dense register
+# files then gave the detailed router 100,000 violations (slice-route-1).
+global_placement -density $density -timing_driven -routability_driven
 global_connect
 step_done "global placement"
 run_flow_checks

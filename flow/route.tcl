@@ -14,7 +14,7 @@ platform_dont_use
 keep_primary_vt
 set top_layer [config_value MAX_ROUTING_LAYER]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.10
+set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # pins inside the die
 # A pin placed by its centre on the die's edge (clk, rst_n) hangs half outside, so its shapes are
@@ -53,7 +53,7 @@ global_connect
 step_done "scan enable tree"
 
 # global route
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -59,6 +59,53 @@ proc serpentine {flops band} {
   return $order
 }
 
+# Chain order by clock-gate group: the registers behind each clock gate in one serpentine, the
+# groups in serpentine order of their centres, and the free registers last. The tree puts a gate's
+# registers later than the free ones (slice-cts-1: 54 ps at SS, 114 ps at FF), so every link from a
+# free register into a gated one is a hold path in shift; ordered by location alone, the slice's
+# chains crossed between groups at most links and took about 8,400 hold buffers on scan inputs
+# (slice-route-1). Grouped, a chain crosses once for each gate that it passes.
+proc group_order {flops} {
+  set groups {}
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    dict lappend groups $key $inst
+  }
+  set free {}
+  set gated {}
+  dict for {key members} $groups {
+    set driver [driver_of [[[lindex $members 0] findITerm CLK] getNet]]
+    if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      set x 0
+      set y 0
+      foreach inst $members {
+        lassign [centre $inst] cx cy
+        set x [expr {$x + $cx}]
+        set y [expr {$y + $cy}]
+      }
+      set n [llength $members]
+      lappend gated [list [expr {$x / $n}] [expr {$y / $n}] $members]
+    } else {
+      lappend free {*}$members
+    }
+  }
+  # gate groups in serpentine order of their centres, through bands of 20 um
+  set band [dbu 20.0]
+  set keyed {}
+  foreach item $gated {
+    lassign $item x y members
+    set row [expr {int($y / $band)}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $members]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order {*}[serpentine [lindex $item 2] [dbu 4.0]]
+  }
+  lappend order {*}[serpentine $free [dbu 4.0]]
+  return $order
+}
+
 # Split the registers of one clock into count chains of equal length by x, each a serpentine.
 proc order_chains {flops count} {
   set keyed {}
@@ -74,7 +121,7 @@ proc order_chains {flops count} {
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {$k * $total / $count}]
     set last [expr {($k + 1) * $total / $count - 1}]
-    set order [serpentine [lrange $sorted $first $last] [dbu 4.0]]
+    set order [group_order [lrange $sorted $first $last]]
 
     # A chain must not end on a synchronizer's first stage, so the nearest other flop takes the end.
     for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {

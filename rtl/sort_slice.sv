@@ -80,6 +80,7 @@ module sort_slice
   logic [LANES-1:0] in_valid_q;
   logic [LANES-1:0][ENTRY_BITS-1:0] in_entry_q;
   logic [LANES-1:0][LOCAL_POS_BITS-1:0] in_pos_q;
+  logic [BANKS-1:0][LANES-1:0] push_valid_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -96,6 +97,7 @@ module sort_slice
       grant_queue_q <= '0;
       grant_two_q <= 1'b0;
       in_valid_q <= '0;
+      push_valid_q <= '0;
     end else begin
       slice_count_q <= slice_count;
       pass_mode_q <= pass_mode;
@@ -110,6 +112,11 @@ module sort_slice
       grant_queue_q <= grant_queue;
       grant_two_q <= grant_two;
       in_valid_q <= in_valid;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          push_valid_q[b][lane] <= in_valid[lane] && (in_pos[lane][BANK_BITS-1:0] == BANK_BITS'(b));
+        end
+      end
     end
   end
 
@@ -161,19 +168,16 @@ module sort_slice
   assign in_row[0] = in_pos_q[0][LOCAL_POS_BITS-1:BANK_BITS];
   assign in_row[1] = in_pos_q[1][LOCAL_POS_BITS-1:BANK_BITS];
 
+  // The bank decode sits ahead of the input register, because the banks' write-queue clock gates
+  // are enabled from it and their clock arrives early.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [LANES-1:0] push_valid;
-
-    assign push_valid[0] = in_valid_q[0] && (in_pos_q[0][BANK_BITS-1:0] == BANK_BITS'(b));
-    assign push_valid[1] = in_valid_q[1] && (in_pos_q[1][BANK_BITS-1:0] == BANK_BITS'(b));
-
     bank u_bank (
       .clk(clk),
       .reset_n(reset_n),
       .scan_en(scan_en),
       .read_req(read_req[b]),
       .read_addr(read_addr[b]),
-      .push_valid(push_valid),
+      .push_valid(push_valid_q[b]),
       .push_entry(in_entry_q),
       .push_row(in_row),
       .write_half(!src_half_q),

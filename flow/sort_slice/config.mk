@@ -36,4 +36,4 @@ export ABC_AREA = 1
 
 # layers and placement for the flow's own stages
 export MAX_ROUTING_LAYER = M6
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.48
