@@ -237,6 +237,12 @@ q(s, d) when their banks have credit. Because it knows the banks of the entries 
 one queue in a cycle and grant again in the next, without waiting for the slice boundary. The granted entries leave
 on the slice's ``out_*`` ports 3 cycles after the grant reaches its grant port.
 
+The allocator's 16 grant registers also merge the emit stage's DRAIN grants, so they are placed between the two, a
+quarter of the way from the allocator towards the emit stage, together with the 32 ``credit_return`` registers. The
+allocator takes its pass start and enable, and the crossbar its modes, through a local register, because they cross
+about 290 um of spine to every lane. They clear the queue copies, credits and requests and switch the crossbar only
+between phases, when no entry is on its way, so the extra cycle is never seen.
+
 ``scatter_crossbar`` routes each source's two lanes to the destination named by ``out_pos[11:10]``, registered. A
 destination takes two entries a cycle, which is the average rate of a pass, so the queue store absorbs the stretches in
 which the digits send more than a quarter of the entries to one slice. An entry at the head of its queue that is held
@@ -635,8 +641,10 @@ on the horizontal centerline, at x = 379, y = 142 from the south-west corner. It
      - R180
      - west end of its north edge
 
-The four port groups meet near the die's vertical centerline, west of the keep-out, and the crossbar, allocator and
-scan logic sit there. Slice-to-slice traffic stays clear of the keep-out. The east slices start at x = 290, so their
+The four port groups meet near the die's vertical centerline, west of the keep-out, and the crossbar and scan logic
+sit there. The allocator lies east of the keep-out (run top-place-4), and its grant registers sit between it and the
+emit stage. The 12 um gaps between the slice columns have rows only in the spine, so that the port buffers of the L2
+and emitter pins stand at the spine's edge above their pins. Slice-to-slice traffic stays clear of the keep-out. The east slices start at x = 290, so their
 pins must lie on the 69 um of edge west of x = 359. A slice has 692 signal pins, which fit there on M5 at
 alternate tracks (692 x 0.096 um = 66 um), and M3 adds tracks.
 
@@ -862,12 +870,13 @@ Open items
 
 * The top's IR analysis needs the slice's signed-off power as its ``sort_slice`` load.
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
-* The top's own logic is 97,447 cells at synthesis against the 36,000 that the spine was sized for, so the 56 um
-  spine is full and the allocator spreads along it. Placed WNS is -317.3 ps at SS (run top-place-3), on the grant
-  register for slice 0, about 200 um from the logic that feeds it. The spine must be sized from this count.
+* The top's own logic is about 98,000 cells at synthesis against the 36,000 that the spine was sized for. It places
+  in the 56 um spine with WNS +6.4 ps at SS (run top-place-5), but the allocator lies east of the keep-out rather
+  than at the port groups' meeting point, and the spine's routing is untried.
 * The top's clock tree does not yet balance the slice-facing registers to the slices' clock pins plus their
   insertion (run top-cts-1): with the slices' pins at the clock root, hold missed by 309 ps at the slices' inputs.
-* In the slice, flops behind a clock gate are clocked 54 ps (SS) to 114 ps (FF) after the free flops, which cost
-  10,364 hold buffers (run slice-cts-1).
+* In the slice, flops behind a clock gate are clocked 54 ps (SS) to 114 ps (FF) after the free flops (run
+  slice-cts-1). With the chains grouped by gate the tree took 5,390 hold buffers (run slice-cts-2), most of them
+  ahead of the SRAMs, whose clock pins sit on slow leaf nets.
 * The figures still marked not yet measured above.
 * The key of a NaN centroid is undefined until the B0 revision.

@@ -92,6 +92,17 @@ module lane_allocator
     reset <= !rst_n;
   end
 
+  // Local copies of the pass start and the sort enable, taken a cycle late for the same reason. They clear the queue
+  // copies, credits and requests, which are all idle then: the slices report their first entries many cycles after
+  // the pass starts, and every pass ends with the queues and write queues empty.
+  logic begin_pass;
+  logic enabled;
+
+  always_ff @(posedge clk) begin
+    begin_pass <= pass_begin;
+    enabled <= enable;
+  end
+
   // registered grant, applied to the copies and credits this cycle
   logic [SLICES-1:0][SLICES-1:0] applied_one;
   logic [SLICES-1:0][SLICES-1:0] applied_two;
@@ -326,7 +337,7 @@ module lane_allocator
     end
 
     always_ff @(posedge clk) begin
-      if (reset || pass_begin) begin
+      if (reset || begin_pass) begin
         head_fill <= (LOOK + 1)'(1);
         store_read <= '0;
         store_write <= '0;
@@ -384,7 +395,7 @@ module lane_allocator
   end
 
   always_ff @(posedge clk) begin
-    if (reset || pass_begin) begin
+    if (reset || begin_pass) begin
       credit <= '1;
     end else begin
       credit <= credit_next;
@@ -429,7 +440,7 @@ module lane_allocator
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !enable || pass_begin) begin
+    if (reset || !enabled || begin_pass) begin
       fit_one <= '0;
       fit_two <= '0;
     end else begin
@@ -515,35 +526,46 @@ module lane_allocator
   end
 
   // Grant registers, the top's slice-facing registers of grant_*. The emit stage's grants of DRAIN merge here, as
-  // the allocator grants nothing outside SORT and DRAIN grants always name queue 0.
+  // the allocator grants nothing outside SORT and DRAIN grants always name queue 0. The emit stage lies far from the
+  // allocator, so both sides' grants are kept as nets of their own, to stop synthesis from moving the merge into
+  // either side's logic, and the registers can sit between them.
+  (* keep *) logic [SLICES-1:0] drain_valid_in;
+  (* keep *) logic [SLICES-1:0] drain_two_in;
+  (* keep *) logic [SLICES-1:0] matched_valid;
+  (* keep *) logic [SLICES-1:0] matched_two;
+  (* keep *) logic [SLICES-1:0][SLICE_BITS-1:0] matched_queue;
+
+  assign drain_valid_in = drain_valid;
+  assign drain_two_in = drain_two;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      matched_valid[s] = 1'b0;
+      matched_two[s] = 1'b0;
+      matched_queue[s] = '0;
+      for (int d = 0; d < SLICES; d++) begin
+        matched_valid[s] = matched_valid[s] || granted_one[s][d] || granted_two[s][d];
+        matched_two[s] = matched_two[s] || granted_two[s][d];
+        matched_queue[s] = matched_queue[s] | (SLICE_BITS'(d) & {SLICE_BITS{granted_one[s][d] || granted_two[s][d]}});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_valid <= '0;
       grant_queue <= '0;
       grant_two <= '0;
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        logic valid;
-        logic two;
-        logic [SLICE_BITS-1:0] queue;
-        valid = drain_valid[s];
-        two = drain_two[s];
-        queue = '0;
-        for (int d = 0; d < SLICES; d++) begin
-          valid = valid || granted_one[s][d] || granted_two[s][d];
-          two = two || granted_two[s][d];
-          queue = queue | (SLICE_BITS'(d) & {SLICE_BITS{granted_one[s][d] || granted_two[s][d]}});
-        end
-        grant_valid[s] <= valid;
-        grant_queue[s] <= queue;
-        grant_two[s] <= two;
-      end
+      grant_valid <= drain_valid_in | matched_valid;
+      grant_queue <= matched_queue;
+      grant_two <= drain_two_in | matched_two;
     end
   end
 
   // our own copy of the grant, for the queue copies and credits
   always_ff @(posedge clk) begin
-    if (reset || pass_begin) begin
+    if (reset || begin_pass) begin
       applied_one <= '0;
       applied_two <= '0;
     end else begin
@@ -556,7 +578,7 @@ module lane_allocator
   // granted per destination, so the other sources' grants of a column are an OR. The variants are cleared with the
   // fit registers, which changes no request and keeps synthesis from merging them with applied_one and applied_two.
   always_ff @(posedge clk) begin
-    if (reset || !enable || pass_begin) begin
+    if (reset || !enabled || begin_pass) begin
       for (int s = 0; s < SLICES; s++) begin
         for (int d = 0; d < SLICES; d++) begin
           variant[s][d] <= VARIANTS'(1) << VARIANT_NONE;

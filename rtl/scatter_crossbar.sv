@@ -25,6 +25,21 @@ module scatter_crossbar
   localparam int SLICE_BITS = $clog2(SLICES);
   localparam int LANE_BITS = ENTRY_BITS + LOCAL_POS_BITS;
 
+  // Local copies of the modes. The mode comes from the far end of the spine and fans out to every lane, so we take
+  // it a cycle late. It changes only between phases, when no entry is on its way.
+  logic sort_phase;
+  logic load_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sort_phase <= 1'b0;
+      load_phase <= 1'b0;
+    end else begin
+      sort_phase <= sort_mode;
+      load_phase <= load_mode;
+    end
+  end
+
   logic [SLICES-1:0][LANES-1:0] lane_valid_next;
   logic [SLICES-1:0][LANES-1:0][LANE_BITS-1:0] lane_data_next;
 
@@ -37,7 +52,7 @@ module scatter_crossbar
         // sort traffic
         for (int s = 0; s < SLICES; s++) begin
           logic hit;
-          hit = sort_mode && source_valid[s][j] && (source_pos[s][j][LOCAL_POS_BITS +: SLICE_BITS] == SLICE_BITS'(d));
+          hit = sort_phase && source_valid[s][j] && (source_pos[s][j][LOCAL_POS_BITS +: SLICE_BITS] == SLICE_BITS'(d));
           lane_valid_next[d][j] = lane_valid_next[d][j] || hit;
           lane_data_next[d][j] = lane_data_next[d][j]
                                | ({source_entry[s][j], source_pos[s][j][LOCAL_POS_BITS-1:0]} & {LANE_BITS{hit}});
@@ -46,7 +61,7 @@ module scatter_crossbar
         // key loader
         if (j == 0) begin
           logic load_hit;
-          load_hit = load_mode && load_valid && (load_slice == SLICE_BITS'(d));
+          load_hit = load_phase && load_valid && (load_slice == SLICE_BITS'(d));
           lane_valid_next[d][j] = lane_valid_next[d][j] || load_hit;
           lane_data_next[d][j] = lane_data_next[d][j] | ({load_entry, load_pos} & {LANE_BITS{load_hit}});
         end

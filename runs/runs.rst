@@ -199,3 +199,63 @@ them (flow/place.tcl, flow/cts.tcl and flow/route.tcl); each file is named after
      - 
      - 
      - size fails at both levels (66,055 of 66,000; 92,723 of 54,000); the logic checks need the final database and could not run
+   * - slice-place-5
+     - 726283c
+     - sort_slice
+     - spread, timing- and routability-driven placement; chains grouped by clock gate
+     - +0.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 73,142 cells, 46.6%, 10.7% SLVT
+   * - slice-cts-2
+     - 726283c
+     - sort_slice
+     - clock tree and repair (record has a trial that was dropped)
+     - -20.8
+     - -544.2
+     - +9.9 ps, 5,390 hold buffers
+     - 
+     - 
+     - 
+   * - slice-route-2
+     - 726283c
+     - sort_slice
+     - global route at 0.25 and repair; detailed route
+     - -0.8
+     - -0.8
+     - +3.0 ps
+     - 0
+     - see record
+     - 943,922 um of wire
+   * - mutants-3
+     - 726283c
+     - bvh_sort RTL
+     - ``signoff run ... --only mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS, 4 survivors of 30 and one control survivor
+   * - top-place-4
+     - dc97bed and changes
+     - bvh_sort
+     - five placements of the grant and port path fixes
+     - -22.3
+     - -113.5
+     - not run
+     - not run
+     - not run
+     - 101,007 cells, 27.5% SLVT
+   * - top-place-5
+     - see record
+     - bvh_sort
+     - placement on the committed flow
+     - +6.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 99,831 cells, 88.6%, 24.2% SLVT

@@ -59,30 +59,42 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout
 }
 
-# The row cutter leaves blockages alone, so rows through the keep-out are split here, with a tap's
-# halo of 2 um each side, before taps go in.
-lassign $keepout x1 y1 x2 y2
-set halo [dbu 2.0]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $y1 || [$box yMin] >= $y2} continue
-  set site [$row getSite]
-  set name [$row getName]
-  lassign [$row getOrigin] x y
-  set orient [$row getOrient]
-  set spacing [$row getSpacing]
-  set sites [$row getSiteCount]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($x1 - $halo - $x) / $spacing}]
-  set east_x [expr {$x + (($x2 + $halo - $x + $spacing - 1) / $spacing) * $spacing}]
-  set east_sites [expr {$sites - ($east_x - $x) / $spacing}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $spacing
-  }
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
+# The row cutter leaves blockages alone, so rows through an area kept free of cells are split here,
+# with a tap's halo of 2 um each side, before taps go in.
+proc split_rows {area} {
+  set block [ord::get_db_block]
+  lassign $area x1 y1 x2 y2
+  set halo [dbu 2.0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+    set site [$row getSite]
+    set name [$row getName]
+    lassign [$row getOrigin] x y
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites [$row getSiteCount]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x1 - $halo - $x) / $spacing}]
+    set east_x [expr {$x + (($x2 + $halo - $x + $spacing - 1) / $spacing) * $spacing}]
+    set east_sites [expr {$sites - ($east_x - $x) / $spacing}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $spacing
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $spacing
+    }
   }
 }
+split_rows $keepout
+
+# The 12 um gaps between the slice columns get no rows outside the spine, so that the port buffers
+# of the L2 and emitter pins are legalized in the spine above their pins and not in a gap, up to
+# 140 um from both their pins and their registers.
+set gap_west [dbu [expr {$west + $slice_width}]]
+set gap_east [dbu $east]
+split_rows [list $gap_west [$core yMin] $gap_east [dbu $spine_bottom]]
+split_rows [list $gap_west [dbu $spine_top] $gap_east [$core yMax]]
 
 # reorder buffer
 # The two macros face each other across one pin channel in the spine, west of the L2 front end,

@@ -1,4 +1,4 @@
-# bvh_sort pins: L2 south over the south-west slice, emitter north, APB and test west
+# bvh_sort pins (L2 south, emitter north, APB and test west) and the allocator's fixed registers
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -38,3 +38,118 @@ place_pin -pin_name clk -layer M7 -location [list $gap_middle 0] -pin_size {0.06
 place_pin -pin_name rst_n -layer M7 -location [list [expr {$gap_middle + 2.0}] 0] -pin_size {0.064 0.4}
 
 place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+
+# grant and credit registers
+# The grant registers merge the allocator's grants with the emit stage's grants of DRAIN, 200 um away.
+# Left free, they were drawn to the slices' grant pins, far from both. They are fixed a quarter of the
+# way from the allocator towards the emit stage, because the emit stage's grant is ready some 240 ps
+# earlier. The credit registers sit with them, between the late credit pins and the credit logic.
+set rows {}
+foreach row [$block getRows] {
+  lappend rows $row
+}
+
+# flops in a grid from (x, y) upwards, every second row, each on the nearest row that covers it
+# and is clear of taps, with two sites to spare, and of flops fixed before (the keep-out has no rows)
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [expr {[$box xMin] - 108}] [expr {[$box xMax] + 108}]]
+}
+proc anchor_flops {insts x y columns pitch} {
+  global rows taken
+  set index 0
+  foreach inst $insts {
+    set want_x [dbu [expr {$x + ($index % $columns) * $pitch}]]
+    set want_y [dbu [expr {$y + ($index / $columns) * 0.54}]]
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $rows {
+      set box [$row getBBox]
+      if {$want_x < [$box xMin] || $want_x + $width > [$box xMax]} continue
+      set distance [expr {abs([$box yMin] - $want_y)}]
+      if {$best ne "" && $distance >= $best_distance} continue
+      set free 1
+      set spans {}
+      if {[dict exists $taken [$box yMin]]} {
+        set spans [dict get $taken [$box yMin]]
+      }
+      foreach span $spans {
+        lassign $span left right
+        if {$want_x < $right && $left < $want_x + $width} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best $row
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no row for [$inst getName] at [microns $want_x] [microns $want_y]"
+    }
+    set box [$best getBBox]
+    set spacing [$best getSpacing]
+    set site_x [expr {[$box xMin] + (($want_x - [$box xMin] + $spacing - 1) / $spacing) * $spacing}]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [$best getOrient]
+    $inst setLocation $site_x [$box yMin]
+    $inst setPlacementStatus FIRM
+    dict lappend taken [$box yMin] [list $site_x [expr {$site_x + $width}]]
+    incr index
+  }
+}
+
+proc mean_location {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + [microns $inst_x]}]
+    set y [expr {$y + [microns $inst_y]}]
+  }
+  return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+set grant {}
+set credit {}
+set variant {}
+set emit {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_lane_allocator\.grant_(valid|two|queue)\[} $name]} {
+    lappend grant [list $name $inst]
+  } elseif {[regexp {^credit_return\[(\d+)\]} $name -> bit]} {
+    lappend credit [list $bit $inst]
+  } elseif {[regexp {^u_lane_allocator\.variant\[} $name]} {
+    lappend variant $inst
+  } elseif {[string match u_emit_stage.* $name] && [string match SDF* [[$inst getMaster] getName]]} {
+    lappend emit $inst
+  }
+}
+
+# The floorplan stage places the pins before any cell, so the registers are fixed only in the
+# placement stage, after its first placement.
+if {[llength $variant] > 0} {
+  if {[llength $grant] != 16 || [llength $credit] != 32 || [llength $variant] != 80 || [llength $emit] == 0} {
+    error "found [llength $grant] grant, [llength $credit] credit, [llength $variant] variant and\
+      [llength $emit] emit registers, expected 16, 32, 80 and some"
+  }
+  set pitch 2.7
+  lassign [mean_location $variant] allocator_x allocator_y
+  lassign [mean_location $emit] emit_x emit_y
+  set meeting_x [expr {$allocator_x + ($emit_x - $allocator_x) / 4.0}]
+  set ordered {}
+  foreach entry [lsort -index 0 $grant] {
+    lappend ordered [lindex $entry 1]
+  }
+  anchor_flops $ordered [expr {$meeting_x - 2 * $pitch}] [expr {$allocator_y - 2.16}] 4 $pitch
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $credit] {
+    lappend ordered [lindex $entry 1]
+  }
+  anchor_flops $ordered [expr {$meeting_x - 4 * $pitch}] [expr {$allocator_y + 1.08}] 8 $pitch
+}
