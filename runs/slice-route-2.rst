@@ -1,0 +1,63 @@
+slice-route-2: the slice's global and detailed route
+====================================================
+
+Commands: ``make FLOW_THREADS=8 sort_slice-grt`` on slice-cts-2, then ``make FLOW_THREADS=10 sort_slice-route``,
+at commit 726283c.
+
+Global route
+------------
+
+At the platform's adjustment of 0.25, which overflowed on slice-route-1's placement, the router cleared overflow
+after two extra iterations (global route 102 s in all)::
+
+    Layer    Resource   Demand   Usage (%)   Total Overflow
+    M2         859343   349571      40.68%        0
+    M3        1180839   425096      36.00%        0
+    M4         914162   330794      36.19%        0
+    M5         962015   111898      11.63%        0
+    M6         697100   137977      19.79%        0
+    Total wire length 943,922 um, 81,483 nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice-route-1
+     - slice-route-2
+   * - setup WNS / TNS after repair (ps)
+     - -31.4 / -92.8
+     - -0.8 / -0.8
+   * - hold WNS after repair (ps)
+     - -14.1
+     - +3.0
+   * - hold buffers added at global route
+     - 1,531 endpoints repaired
+     - 971
+   * - nets
+     - 87,348
+     - 81,483
+
+Before repair the worst slacks were -28.7 ps (setup) and -32.1 ps (hold); repair took 498 s. Setup and hold are the
+worst of SS and FF with global-route parasitics.
+
+Own checks on the global-route database
+---------------------------------------
+
+``make clock-groups-sort_slice`` and ``make targets-sort_slice`` with the global-route database (reports in
+runs/reports). Both pass; latency at SS in ps::
+
+    group                       pins       min    median       max      skew
+    port_registers               691     417.8     449.1     524.8     107.0
+    sram_clock_pins               16     475.9     539.1     671.8     195.9
+    gated_flops                10880     462.6     540.7     619.2     156.6
+    other_flops                 4452     415.9     438.6     562.6     146.7
+
+The port registers still spread over 107 ps against sign-off's 30 ps (or 5% of the period) about their mean, so the
+sign-off clock check will fail on this tree. Utilization is 49.2% with 82,510 cells, inside the check's 4 points of the
+planned 46%, and SLVT 10.1%.
+
+Detailed route
+--------------
+
+The first pass took 45 min on 10 threads (7 h 13 min of CPU, 31 GB) and left 37,410 violations, against 100,034 in
+slice-route-1; the second pass left 7,176.

@@ -9,15 +9,14 @@ registers on their own clock start a build and read its status. The design has t
 
 ![bvh_sort after placement](doc/images/bvh_sort_place.png)
 
-*bvh_sort after placement (run top-place-3): the slices in the four quadrants, the spine between them with the two
-reorder buffer macros at its west end and the keep-out a third in from the east edge. The spine is full: the top's
-own logic is 100,028 cells against the 36,000 it was sized for.*
+*bvh_sort after placement (run top-place-5): the slices in the four quadrants, the spine between them with the two
+reorder buffer macros at its west end and the keep-out a third in from the east edge. The top's own logic is 99,831
+placed cells against the 36,000 that the spine was sized for.*
 
-**Status: not signed off.** Both levels have full-size RTL, a passing bench and placement. The slice has a clock
-tree and is routed globally with no overflow, but its detailed route did not finish; the top has a first clock tree
-on views of the slice's tree. The top
-misses its timing target by a wide margin, because its own logic has outgrown the spine. No level has a sign-off
-run in full yet. The records of each run are in runs/, the open items in signoff/pending.
+**Status: not signed off.** Both levels have full-size RTL, a passing bench, and placement that meets its timing
+target at SS. The slice has a clock tree and a global route with no overflow and timing met within 1 ps; its
+detailed route is the next step (slice-route-2). The top has been through placement only on the current RTL. No
+level has a sign-off run in full yet. The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
 
@@ -26,19 +25,19 @@ run in full yet. The records of each run are in runs/, the open items in signoff
 | pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-3, commit 4c944ac |
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
-| mutants caught | 85% | 26 of 30 (86.7%) | mutants-2 (bench-3), commit 4c944ac |
+| mutants caught | 85% | 26 of 30 (86.7%), control 95% | mutants-3, commit 726283c |
 | line and branch coverage (top's bench) | 90% | 100% and 99.8% | coverage-2 (bench-3), commit d991f82 |
 | no unknown control output after reset, Icarus four-state | none | none in 3,000 cycles | bench-3, commit 4c944ac |
-| slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | -25.0 ps | slice-place-4, commit 7722f7b |
-| slice WNS / hold WNS after the tree (SS / FF) | 0 | -14.9 ps / -94.7 ps | slice-cts-1, commit 8dfaa9d |
-| slice WNS / hold WNS at global route | 0 | -31.4 ps / -14.1 ps, no overflow | slice-route-1, commit 519ea24 |
-| slice detailed route | no violation | unfinished: 100,034 violations after the first pass | slice-route-1 |
-| slice port registers' clock spread at SS | 30 ps about the mean (5%: 47 ps) | 124.8 ps (420 to 545 ps) | slice-route-1 |
-| top placed WNS at SS | -47 ps or better | -317.3 ps (TNS -5,231 ps) | top-place-3, commit 4c944ac |
-| slice utilization | 46% | 46.7% placed, 50.4% after the tree and its hold buffers (fails) | slice-place-4, slice-route-1 |
-| SLVT share | 35% at most | 16.0% (slice), 22.8% (top) | slice-place-4, top-place-3 |
-| slice cells | 22,000 (estimate), 44,000 planned, 66,000 allowed | 66,055 by sign-off's count (72,209 at synthesis), 73,952 placed | size-1, commit 2a39609; slice-place-4 |
-| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 92,723 by sign-off's count (97,441 at synthesis), 100,028 placed | size-1; top-place-3 |
+| slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | +0.8 ps | slice-place-5, commit 726283c |
+| slice WNS / hold WNS after the tree (SS / FF) | 0 | -20.8 ps / +9.9 ps, 5,390 hold buffers | slice-cts-2, commit 726283c |
+| slice WNS / hold WNS at global route | 0 | -0.8 ps / +3.0 ps, no overflow at adjustment 0.25 | slice-route-2, commit 726283c |
+| slice detailed route | no violation | 7,176 violations after the second pass, still running | slice-route-2 |
+| slice port registers' clock spread at SS | 30 ps about the mean (5%: 47 ps) | 107.0 ps (418 to 525 ps) | slice-route-2 |
+| top placed WNS at SS | -47 ps or better | +6.4 ps (TNS 0) | top-place-5, commit 1823553 |
+| slice utilization | 46% | 46.6% placed, 49.2% at global route (within the check's 4 points) | slice-place-5, slice-route-2 |
+| SLVT share | 35% at most | 10.7% (slice), 24.2% (top) | slice-place-5, top-place-5 |
+| slice cells | 22,000 (estimate), 44,000 planned, 66,000 allowed | 66,055 by sign-off's count at commit 2a39609, 72,266 at synthesis and 73,142 placed now | size-1; slice-place-5 |
+| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 92,723 by sign-off's count at commit 2a39609, 99,831 placed now | size-1; top-place-5 |
 | sign-off verdict | SIGNOFF PASS | not run in full | |
 
 ## Needed tools
