@@ -250,7 +250,7 @@ them (flow/place.tcl, flow/cts.tcl and flow/route.tcl); each file is named after
      - not run
      - 101,007 cells, 27.5% SLVT
    * - top-place-5
-     - see record
+     - 1823553
      - bvh_sort
      - placement on the committed flow
      - +6.4
@@ -259,3 +259,13 @@ them (flow/place.tcl, flow/cts.tcl and flow/route.tcl); each file is named after
      - not run
      - not run
      - 99,831 cells, 88.6%, 24.2% SLVT
+   * - mutants-4
+     - 1823553
+     - bvh_sort RTL
+     - ``signoff run ... --only mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PASS, 27 of 30 (90.0%), control 95%; survivors 8, 22, 28 and control 90

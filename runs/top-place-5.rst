@@ -1,8 +1,8 @@
 top-place-5: the top on the committed flow
 ==========================================
 
-Commands: ``make FLOW_THREADS=4 SLICE_VIEW_STAGE=3_place bvh_sort-place bvh_sort-image`` in a separate build at the
-commit that adds top-place-4's changes, with the slice's views from slice-place-5. Against top-place-4, global
+Commands: ``make FLOW_THREADS=4 SLICE_VIEW_STAGE=3_place bvh_sort-place bvh_sort-image`` in a separate build with the
+files of commit 1823553, which adds top-place-4's changes, with the slice's views from slice-place-5. Against top-place-4, global
 placement is now timing- and routability-driven (commit 726283c). Placement took 1,599 s (global placement 1,369 s)
 and 2.3 GB.
 

@@ -25,7 +25,7 @@ level has a sign-off run in full yet. The records of each run are in runs/, the 
 | pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-3, commit 4c944ac |
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
-| mutants caught | 85% | 26 of 30 (86.7%), control 95% | mutants-3, commit 726283c |
+| mutants caught | 85% | 27 of 30 (90.0%), control 95% | mutants-4, commit 1823553 |
 | line and branch coverage (top's bench) | 90% | 100% and 99.8% | coverage-2 (bench-3), commit d991f82 |
 | no unknown control output after reset, Icarus four-state | none | none in 3,000 cycles | bench-3, commit 4c944ac |
 | slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | +0.8 ps | slice-place-5, commit 726283c |
