@@ -59,5 +59,35 @@ planned 46%, and SLVT 10.1%.
 Detailed route
 --------------
 
-The first pass took 45 min on 10 threads (7 h 13 min of CPU, 31 GB) and left 37,410 violations, against 100,034 in
-slice-route-1; the second pass left 7,176.
+On 10 threads, sharing the machine with a placement of the top, two mutation runs and a CI run, the router's
+passes left these violations (peak memory 33 GB):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - violations after it
+     - elapsed
+   * - 0 (slice-route-1: 100,034 after 70 min)
+     - 37,410
+     - 45 min
+   * - 1
+     - 7,176
+     - 60 min
+   * - 2
+     - 6,026
+     - 47 min
+   * - 3
+     - 271
+     - 27 min
+   * - 4
+     - 11
+     - 10 min
+   * - 5 and 6
+     - 3
+     - under 1 min each
+
+After pass 3 the 271 were mostly end-of-line keep-out, spacing and shorts on M2 and M3. Spreading the placement and
+halving the hold buffers took the first pass from 100,034 violations to 37,410, and the route to a handful of
+violations in four hours. The stage was still working on the last three when the session's runs ended, so the slice
+has no routed database, GDS or sign-off run yet.
