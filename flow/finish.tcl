@@ -6,9 +6,14 @@ open_stage_corners $build/5_route.odb
 file mkdir $build/reports
 
 # fill every free site
-filler_placement [list FILLERxp5_ASAP7_75t_$primary_vt FILLER_ASAP7_75t_$primary_vt \
-  DECAPx1_ASAP7_75t_$primary_vt DECAPx2_ASAP7_75t_$primary_vt DECAPx4_ASAP7_75t_$primary_vt \
-  DECAPx6_ASAP7_75t_$primary_vt DECAPx10_ASAP7_75t_$primary_vt]
+# The placer needs fillers of each Vt flavour in use, to fill beside cells of that implant.
+set fillers {}
+foreach vt $vt_tags {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose -report_file_name $build/reports/check_placement_final.rpt
 step_done "fill"

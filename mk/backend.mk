@@ -39,11 +39,11 @@ build/$(1)/stamps/gds.hash: FORCE_HASH build/$(1)/6_final.def
 build/$(1)/6_final.gds: build/$(1)/stamps/gds.hash
 	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(KIT)/KLayout/asap7.lyt \
 	  --output build/$(1)/klayout.lyt --reference-dir build/$(1) --lef-files $$(lefs_$(1))
-	klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def -rd in_files="$$(gds_$(1))" \
-	  -rd seal_file= -rd out_file=$$@.new -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
-	  -rd allow_empty='fakeram.*' -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/6_gds.log 2>&1 \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/6_final.def -rd in_files="$$(gds_$(1))" \
+	  -rd seal_file= -rd out_file=build/$(1)/6_final.part.gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	  -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/6_gds.log 2>&1 \
 	  || { tail -n 20 build/$(1)/logs/6_gds.log; exit 1; }
-	mv $$@.new $$@
+	mv build/$(1)/6_final.part.gds $$@
 
 build/$(1)/stamps/final-image.hash: FORCE_HASH build/$(1)/6_final.odb
 	$$(call flow_stamp,build/$(1)/6_final.odb flow/save_image.tcl)

@@ -227,7 +227,7 @@ them (flow/place.tcl, flow/cts.tcl and flow/route.tcl); each file is named after
      - -0.8
      - +3.0 ps
      - 0
-     - see record
+     - 0 after 8 passes
      - 943,922 um of wire
    * - mutants-3
      - 726283c

@@ -86,8 +86,30 @@ passes left these violations (peak memory 33 GB):
    * - 5 and 6
      - 3
      - under 1 min each
+   * - 7 (stubborn tiles)
+     - 0
+     - 12 min
 
-After pass 3 the 271 were mostly end-of-line keep-out, spacing and shorts on M2 and M3. Spreading the placement and
-halving the hold buffers took the first pass from 100,034 violations to 37,410, and the route to a handful of
-violations in four hours. The stage was still working on the last three when the session's runs ended, so the slice
-has no routed database, GDS or sign-off run yet.
+After pass 3 the 271 were mostly end-of-line keep-out, spacing and shorts on M2 and M3. The stage took 3 h 22 min of
+routing (31 h of CPU, 12,572 s with its set-up, 34 GB peak) and ended with no violation, 787,422 um of wire and
+1,006,004 vias; ``check_antennas`` found no net or pin violation. Spreading the placement and halving the hold
+buffers took the first pass from 100,034 violations to 37,410.
+
+Final database and GDS
+----------------------
+
+``make FLOW_THREADS=12 sort_slice-final sort_slice-gds``. Two faults of the stages showed on their first use and were
+fixed: the filler step named only RVT fillers, so the placer stopped beside SLVT cells (DPL-0050), and the GDS step
+passed the empty-macro pattern as a script variable where the stream script reads the environment, and wrote to a name
+without a GDS extension. Fill took 20 s, extraction 90 s. The GDS holds the cells' layout and empty SRAM macros
+(132 MB). Timing with the extracted parasitics, worst of SS and FF in func mode::
+
+    setup WNS -23.0 ps, TNS -200.4 ps; hold WNS -17.8 ps, TNS -3,738.4 ps
+
+    Startpoint: u_scatter_queues.release_slot[3]$_SDFF_PN0_
+    Endpoint: out_entry[49]$_DFF_P_                     -23.0   slack (VIOLATED)
+    Startpoint: u_scatter_queues.write_word[11]$_DFF_P_
+    Endpoint: u_scatter_queues.g_slot[17].word[11]$_DFF_P_  -17.8   slack (VIOLATED)
+
+Setup lost 22 ps and hold 21 ps against the global route's estimate. These are the misses for the ECO stage on the
+routed database, which is not written yet. No sign-off run of the slice finished within the session.

@@ -14,8 +14,8 @@ reorder buffer macros at its west end and the keep-out a third in from the east 
 placed cells against the 36,000 that the spine was sized for.*
 
 **Status: not signed off.** Both levels have full-size RTL, a passing bench, and placement that meets its timing
-target at SS. The slice has a clock tree and a global route with no overflow and timing met within 1 ps; its
-detailed route is the next step (slice-route-2). The top has been through placement only on the current RTL. No
+target at SS. The slice has a clock tree and a global route with timing met within 1 ps, and its detailed route
+ends with no violation (slice-route-2). The top has been through placement only on the current RTL. No
 level has a sign-off run in full yet. The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
@@ -31,7 +31,8 @@ level has a sign-off run in full yet. The records of each run are in runs/, the 
 | slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | +0.8 ps | slice-place-5, commit 726283c |
 | slice WNS / hold WNS after the tree (SS / FF) | 0 | -20.8 ps / +9.9 ps, 5,390 hold buffers | slice-cts-2, commit 726283c |
 | slice WNS / hold WNS at global route | 0 | -0.8 ps / +3.0 ps, no overflow at adjustment 0.25 | slice-route-2, commit 726283c |
-| slice detailed route | no violation | 3 violations after the sixth pass, unfinished (100,034 after the first pass in slice-route-1, 37,410 now) | slice-route-2 |
+| slice detailed route | no violation | 0 violations after 8 passes, no antenna violation (first pass 37,410, against 100,034 in slice-route-1) | slice-route-2 |
+| slice final timing, extracted (SS / FF) | 0 | setup -23.0 ps (TNS -200.4 ps), hold -17.8 ps (TNS -3,738 ps) | slice-route-2 |
 | slice port registers' clock spread at SS | 30 ps about the mean (5%: 47 ps) | 107.0 ps (418 to 525 ps) | slice-route-2 |
 | top placed WNS at SS | -47 ps or better | +6.4 ps (TNS 0) | top-place-5, commit 1823553 |
 | slice utilization | 46% | 46.6% placed, 49.2% at global route (within the check's 4 points) | slice-place-5, slice-route-2 |
