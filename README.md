@@ -14,9 +14,9 @@ reorder buffer macros at its west end and the keep-out a third in from the east 
 placed cells against the 36,000 that the spine was sized for.*
 
 **Status: not signed off.** Both levels have full-size RTL, a passing bench, and placement that meets its timing
-target at SS. The slice has a clock tree and a global route with timing met within 1 ps, and its detailed route
-ends with no violation (slice-route-2). The top has been through placement only on the current RTL. No
-level has a sign-off run in full yet. The records of each run are in runs/, the open items in signoff/pending.
+target at SS. The slice is routed with no violation and has a final database and GDS, with extracted
+timing 23 ps short of setup and 18 ps short of hold (slice-route-2), which an ECO stage is still to repair. The top
+has been through placement only on the current RTL. No level has a sign-off run in full yet. The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
 
