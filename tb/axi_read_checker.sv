@@ -55,6 +55,7 @@ module axi_read_checker (
   logic [2:0]  arsize_q;
   logic [1:0]  arburst_q;
   int          core_low = 0;
+  int          both_low_cycles = 0;
   bit          both_low_q = 0;
   longint      cycle = 0;
 
@@ -156,6 +157,11 @@ module axi_read_checker (
     cycle++;
     both_low = !rst_n && !apb_rst_n;
     core_low = rst_n ? 0 : core_low + 1;
+    both_low_cycles = both_low ? both_low_cycles + 1 : 0;
+
+    // An overlap of four clk cycles counts as both resets, so from then on the port must be idle.
+    if (checks_on && both_low_cycles >= 4 && (arvalid || rready))
+      fail($sformatf("ARVALID %0d, RREADY %0d in clk cycle %0d of both resets", arvalid, rready, both_low_cycles));
 
     if (both_low) begin
       clear_tracking();
