@@ -125,13 +125,6 @@ foreach entry $macro_clocks {
   connect_pin [get_nets [$leaf getName]] [get_pins [$inst getName]/clk]
   puts "[$inst getName]/clk on [$leaf getName], beside [$flop getName]"
 }
-foreach entry $block_clocks {
-  lassign $entry inst iterm old_net
-  set flop [nearest_flop $iterm [dict get $flops_on_net $old_net]]
-  set root [net_above $flop 1000]
-  connect_pin [get_nets [$root getName]] [get_pins [$inst getName]/clk]
-  puts "[$inst getName]/clk on [$root getName]"
-}
 step_done "macro clock pins"
 
 # port budgets from the built tree
@@ -142,6 +135,225 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 step_done "legalization"
+
+# slices' clock pins on the register tree
+# Joined to the clock port's net, the four slices loaded a wire across the die, which reached them
+# 560 to 980 ps late at FF. Hung straight on nets of the register tree, they slowed its branches by
+# up to 117 ps a stage (top-cts-2). Each slice is fed instead by its own chain of buffers, one every
+# 80 um, from the lowest tree net at which the slice's pin arrival plus its own insertion does not
+# pass the mean arrival of the registers that face it. The insertion is the middle of the view's
+# clock tree path, where the slice's port registers lie.
+if {[llength $block_clocks]} {
+  set file [open build/sort_slice/sort_slice_slow.lib]
+  set text [read $file]
+  close $file
+  set tree_paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\[^v\]*values\\(\"(\[0-9.\]+)\"" $text -> value]} {
+      error "the slice's slow view gives no $kind"
+    }
+    lappend tree_paths $value
+  }
+  set insertion [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
+  puts "slice insertion at SS: [format %.1f $insertion] ps (clock tree path [join $tree_paths { to }])"
+}
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+# mean clock arrival at SS of the registers that face a slice through buffers and inverters
+# (get_fanin crashed on a slice's input pins)
+proc passes {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+proc facing_arrival {slice} {
+  set flops {}
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] in {clk scan_en test_mode rst_n}} continue
+    if {[$iterm isInputSignal]} {
+      for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+          dict set flops [$inst getName] $inst
+          break
+        }
+        if {![passes $inst]} break
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} break
+      }
+    } else {
+      set nets [list $net]
+      for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {[string match SDF* [[$inst getMaster] getName]]} {
+              dict set flops [$inst getName] $inst
+            } elseif {[passes $inst]} {
+              set output [[$inst findITerm Y] getNet]
+              if {$output ne "NULL"} {
+                lappend next $output
+              }
+            }
+          }
+        }
+        set nets $next
+      }
+    }
+  }
+  if {![dict size $flops]} {
+    error "no register faces [$slice getName]"
+  }
+  set total 0.0
+  dict for {name inst} $flops {
+    set total [expr {$total + [pin_arrival [$inst findITerm CLK]]}]
+  }
+  return [expr {$total / [dict size $flops]}]
+}
+
+# buffer chain from a tree net's driver to a slice's clock pin, one buffer every 80 um or less
+proc slice_chain {net iterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  set box [$iterm getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / [dbu 80.0])))}]
+  set created {}
+  set input $net
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {double($length) * $index / $count}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {int($x0 + ($x1 > $x0 ? 1 : -1) * $along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {int($y0 + ($y1 > $y0 ? 1 : -1) * ($along - abs($x1 - $x0)))}]
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_buffer_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    lappend created $buffer $output
+    set input $output
+  }
+  $iterm connect $input
+  return $created
+}
+
+set index 0
+set slice_late {}
+foreach entry $block_clocks {
+  lassign $entry inst iterm old_net
+  set flop [nearest_flop $iterm [dict get $flops_on_net $old_net]]
+  set target [facing_arrival $inst]
+  puts "[$inst getName]: registers facing it at [format %.1f $target] ps (SS)"
+  set nets {}
+  for {set levels 1} {$levels < 64} {incr levels} {
+    set net [net_above $flop $levels]
+    if {[$net getFirstOutput] eq "NULL" || $net in $nets} break
+    lappend nets $net
+  }
+
+  # from the top of the tree down, the lowest level at which the slice is not late
+  set created {}
+  set chosen ""
+  foreach net [lreverse $nets] {
+    foreach object $created {
+      if {[string match *dbInst* $object]} {
+        odb::dbInst_destroy $object
+      } else {
+        odb::dbNet_destroy $object
+      }
+    }
+    set created [slice_chain $net $iterm slice_clock_$index]
+    estimate_parasitics -placement
+    set arrival [pin_arrival $iterm]
+    if {$chosen ne "" && $arrival + $insertion > $target + 20.0} {
+      foreach object $created {
+        if {[string match *dbInst* $object]} {
+          odb::dbInst_destroy $object
+        } else {
+          odb::dbNet_destroy $object
+        }
+      }
+      set created [slice_chain $chosen $iterm slice_clock_$index]
+      estimate_parasitics -placement
+      set arrival [pin_arrival $iterm]
+      break
+    }
+    set chosen $net
+    if {$arrival + $insertion > $target + 20.0} break
+  }
+  puts [format "%s/clk from %s through %d buffers: %.1f ps, plus the slice's %.1f ps, against %.1f ps at %s (SS)" \
+    [$inst getName] [$chosen getName] [expr {[llength $created] / 2}] $arrival $insertion $target "the registers facing it"]
+  dict set slice_late [$inst getName] [list [expr {$arrival + $insertion - $target}] $chosen $flop $iterm]
+  incr index
+}
+
+# delay ahead of the register tree
+# A slice fed from the top of the tree can still come late, because its chain crosses the die. The
+# register tree then starts later by as many buffers as the latest slice needs, and the slices
+# keep their feed above that delay.
+set late 0.0
+set root_net ""
+foreach name [dict keys $slice_late] {
+  lassign [dict get $slice_late $name] excess chosen
+  if {$excess > $late} {
+    set late $excess
+    set root_net $chosen
+  }
+}
+if {$late > 20.0} {
+  set register_root ""
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match slice_clock_* [[$iterm getInst] getName]]} {
+      lappend register_root $iterm
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  lassign [[[lindex $register_root 0] getInst] getLocation] x y
+  set input $root_net
+  for {set count 1} {$count <= 12} {incr count} {
+    set buffer [odb::dbInst_create $block $master register_tree_delay_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block register_tree_delay_$count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    foreach iterm $register_root {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set input $output
+    estimate_parasitics -placement
+    set late -1e9
+    foreach name [dict keys $slice_late] {
+      lassign [dict get $slice_late $name] excess chosen flop iterm
+      set late [expr {max($late, [pin_arrival $iterm] + $insertion - [facing_arrival [$block findInst $name]])}]
+    }
+    puts [format "register tree delayed by %d buffers: latest slice %.1f ps against its registers" $count $late]
+    if {$late <= 15.0} break
+  }
+}
+foreach name [dict keys $slice_late] {
+  lassign [dict get $slice_late $name] excess chosen flop iterm
+  puts [format "%s/clk at %.1f ps, plus the slice's %.1f ps, against %.1f ps at the registers facing it (SS)" $name \
+    [pin_arrival $iterm] $insertion [facing_arrival [$block findInst $name]]]
+}
+step_done "slice clock pins"
 
 # repair after the tree
 repair_design

@@ -28,6 +28,19 @@ build/$(1)/stamps/route.hash: FORCE_HASH build/$(1)/5_1_grt.odb
 build/$(1)/5_route.odb: build/$(1)/stamps/route.hash
 	$$(FLOW_STAGE) $(1) 5_route flow/detail_route.tcl
 
+# ECO on the routed database: the last repairs and an incremental route
+# Its detailed route still stops on a pin without access (DRT-1231, run slice-eco-1), so the final
+# stage reads the routed database until the ECO routes clean.
+build/$(1)/stamps/extract.hash: FORCE_HASH build/$(1)/5_route.odb
+	$$(call flow_stamp,build/$(1)/5_route.odb flow/extract.tcl $(BACKEND_COMMON))
+build/$(1)/5_route.spef: build/$(1)/stamps/extract.hash
+	$$(FLOW_STAGE) $(1) 5_route_extract flow/extract.tcl
+
+build/$(1)/stamps/eco.hash: FORCE_HASH build/$(1)/5_route.odb build/$(1)/5_route.spef
+	$$(call flow_stamp,build/$(1)/5_route.odb build/$(1)/5_route.spef flow/eco.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON))
+build/$(1)/5_2_eco.odb: build/$(1)/stamps/eco.hash
+	$$(FLOW_STAGE) $(1) 5_2_eco flow/eco.tcl
+
 build/$(1)/stamps/finish.hash: FORCE_HASH build/$(1)/5_route.odb
 	$$(call flow_stamp,build/$(1)/5_route.odb flow/finish.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON))
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/stamps/finish.hash
@@ -50,10 +63,11 @@ build/$(1)/stamps/final-image.hash: FORCE_HASH build/$(1)/6_final.odb
 build/$(1)/final.png: build/$(1)/stamps/final-image.hash
 	FLOW_IMAGE_STAGE=6_final $$(FLOW_STAGE) $(1) final-image flow/save_image.tcl
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-grt: build/$(1)/5_1_grt.odb
 $(1)-route: build/$(1)/5_route.odb
+$(1)-eco: build/$(1)/5_2_eco.odb
 $(1)-final: build/$(1)/6_final.odb build/$(1)/final.png
 $(1)-gds: build/$(1)/6_final.gds
 endef

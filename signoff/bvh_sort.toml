@@ -73,3 +73,9 @@ reason = "scan flops are swapped and chains stitched after synthesis"
 module = "build_control"
 text = ["default: begin"]
 reason = "unreachable default: the state register holds ten states in a 4-bit code, every one of them handled, and no input leads to the six unused codes"
+
+# Each slice draws its sign-off power, spread over its M6 supply pins: 105.3 mW in the slice's
+# sign-off run at SS with its workload (88.1 mW of it in the macros), on the routed slice before
+# its ECO. The slice is not signed off, so this load follows its next run.
+[power]
+macro_mw.sort_slice = 105.3

@@ -41,6 +41,13 @@ name = "fakeram7_256x32"
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The slice's scan flops and clock gates take scan_en only; test_mode is a port of the slice so that
+# its interface matches the top's test controls, and both modes hold it at 0.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset bypass or test mux; test_mode is kept on the interface for the top's test controls"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,231 @@
+# ECO on the routed database: repairs against extracted parasitics, then an incremental route
+#
+# The parasitics come from the extraction stage before this one. Slew, setup and hold are repaired
+# at both corners. The scan enable is released from its case analysis for the hold repair, so that
+# shift paths into the scan inputs are repaired with the functional ones (the functional mode holds
+# it low and hides them). Cells that were there before stay locked while the new and resized cells
+# are legalised, and only the nets that the repairs touched lose their wires and are routed again.
+
+source flow/common.tcl
+source flow/corners.tcl
+open_stage_corners $build/5_route.odb
+set block [ord::get_db_block]
+file mkdir $build/reports
+set top_layer [config_value MAX_ROUTING_LAYER]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_thread_count $::env(FLOW_THREADS)
+
+# the routed database as it stands
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_nets [$net getName] [net_signature $net]
+}
+puts "before the ECO: [dict size $before_insts] instances, [dict size $before_nets] signal nets"
+
+set_wire_models
+set ::clock_tree_built 1
+read_constraints constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner SS $build/5_route.spef
+read_spef -corner FF $build/5_route.spef
+platform_dont_use
+keep_primary_vt
+
+proc report_summary {label file} {
+  set out [open $file w]
+  puts $out [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (func, worst of SS and FF)" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $out
+  puts [read [open $file]]
+}
+report_summary "routed, extracted" $build/reports/eco_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_drv_before.rpt
+step_done "timing before"
+
+# repairs
+# The repair sees the extracted parasitics of the nets it leaves alone; the nets it changes are
+# estimated from the incremental global route.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+step_done "repair_design"
+repair_timing -setup -setup_margin 5 -repair_tns 100
+step_done "repair_timing setup"
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 8 -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+step_done "repair_timing hold (functional and shift paths)"
+
+# legalisation of the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} continue
+  if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+# A new cell abutting an old one took the last access point of the old cell's pin (DRT-1231, a
+# scan flop's SE), so new and resized cells keep a site free on each side.
+set fresh {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]
+      || [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+    lappend fresh [$inst getName]
+  }
+}
+set_placement_padding -instances [get_cells $fresh] -left 1 -right 1
+detailed_placement
+set_placement_padding -instances [get_cells $fresh] -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose -report_file_name $build/reports/check_placement_eco.rpt
+
+# nets whose pins changed or moved lose their wires
+set changed {}
+set touched {}
+set new_insts 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before_insts $name]} {
+    incr new_insts
+  } elseif {[dict get $before_insts $name] eq $now} {
+    continue
+  } elseif {[lindex [dict get $before_insts $name] 0] ne [lindex $now 0]} {
+    incr resized
+  } else {
+    incr moved
+  }
+  lappend touched $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_signature $net]} {
+    dict set changed $name 1
+  }
+}
+# neighbours of the touched cells lose their wires too
+# The router computes pin access again beside each new or resized cell, and an old wire that ends
+# on a pin whose access point has gone stops it (DRT-1231, on a scan flop's SE beside a new hold
+# buffer, 12 minutes into the first pass).
+set bucket_width [dbu 2.0]
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket_width}]} {$x <= [$box xMax] / $bucket_width} {incr x} {
+    dict lappend buckets "$x,[$box yMin]" $inst
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set margin [dbu 0.3]
+set neighbours 0
+foreach inst $touched {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+    for {set x [expr {$x0 / $bucket_width}]} {$x <= $x1 / $bucket_width} {incr x} {
+      if {![dict exists $buckets "$x,$y"]} continue
+      foreach other [dict get $buckets "$x,$y"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed [$net getName]]} {
+            dict set changed [$net getName] 1
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "nets of neighbouring cells added: $neighbours"
+
+set removed [expr {[dict size $before_insts] - ([llength [$block getInsts]] - $new_insts)}]
+set unwired 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "ECO: $new_insts new, $resized resized, $moved moved and $removed removed instances; $unwired nets unwired for routing"
+step_done "legalisation"
+
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+step_done "incremental global route"
+
+# A pin still without access stops the router (DRT-1231): the old wires of other nets cover its
+# access points once its own net is unwired. Every net whose pins span the cell loses its wire,
+# and the route runs again, at most three times.
+set log_file $build/logs/5_2_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/route_drc_eco.rpt -verbose 1} message]} break
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
+    error $message
+  }
+  set file [open $log_file]
+  set text [read $file]
+  close $file
+  set retried 0
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {[$box xMin] - [dbu 1.0]}]
+    set y0 [expr {[$box yMin] - [dbu 1.0]}]
+    set x1 [expr {[$box xMax] + [dbu 1.0]}]
+    set y1 [expr {[$box yMax] + [dbu 1.0]}]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set area [$net getTermBBox]
+      if {[$area xMax] < $x0 || [$area xMin] > $x1 || [$area yMax] < $y0 || [$area yMin] > $y1} continue
+      odb::dbWire_destroy $wire
+      incr retried
+    }
+  }
+  if {!$retried} {
+    error $message
+  }
+  puts "detailed route stopped on a pin without access; $retried nets unwired, attempt [expr {$attempt + 1}]"
+}
+step_done "detailed route"
+check_antennas -report_file $build/reports/antenna_eco.rpt
+
+write_stage $build/5_2_eco.odb
