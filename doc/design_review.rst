@@ -118,8 +118,9 @@ from the project's cycle model.
        middle of its spine edge.
      - latency at port registers and slice pins after the clock tree (``make clock-groups-LEVEL``, and the check
        in ``make targets-bvh_sort``), sign-off timing at SS and hold at FF, flat timing script (``make flat-timing``).
-       Not yet met: the top's first tree (run top-cts-1) joined the slices' clock pins to the root and missed hold
-       by 309 ps at the slices' inputs; the targets check has not run on a top with a tree.
+       Not yet met. With each slice fed by its own buffer chain and the register tree delayed to match (run
+       top-cts-2), the slices lie within 15 ps of the registers that face them at SS, but the top's registers are
+       clocked at 561 to 924 ps, so the port registers miss 250 ps; the targets check has not run on a routed top.
    * - B4
      - Moving 8 offsets a cycle at 128 bins made the turnaround 31 cycles against 24.
      - minor

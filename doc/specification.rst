@@ -734,7 +734,9 @@ levels' drops add. Macro loads are 3 mW per fakeram_256x64, 2 mW per fakeram7_25
 slice therefore carries 8 x 3 + 8 x 2 = 40 mW of macros before its cells, and the top carries at least 4 x 40 + 2 x 4 = 168 mW.
 The top's IR analysis must carry a ``sort_slice`` load equal to the slice's signed-off total power, spread over the
 slice's M6 supply pins. The locked top limits give a load only for fakeram7_64x256, so this stays an open item of the top's
-sign-off configuration until the slice's power comes from its sign-off run. Cell power is not yet measured.
+sign-off configuration until the slice's power comes from its sign-off run. The slice's first full run gave 105.3 mW at SS
+on the workload, 88.1 mW of it in the macros, with a static drop of 0.59% (run slice-signoff-1), and the top's
+configuration now carries that load. The top's own drop is not yet measured, because the top is not routed.
 
 At most 35% of cells are SLVT. RVT comes first, so flops and clock buffers are RVT.
 
@@ -771,9 +773,12 @@ branch, onto the register tree two buffer levels above the leaves near it, and t
 clock pin goes on the leaf net of the nearest free flop. Repair for setup and hold follows, with both corners loaded.
 
 At the top the tree builder balanced the register tree to a slice's clock insertion with a long chain of delay
-buffers, so the slices' clock pins are taken off before the tree and, for now, joined to the clock root after it.
-That leaves the slice-facing registers unbalanced to the slices (run top-cts-1); hanging each slice's pin at the
-level of the tree that matches its insertion is the next step.
+buffers, so the slices' clock pins are taken off before the tree. After it each slice is fed by a chain of BUFx12,
+one every 80 um, from the lowest net of the register tree at which the slice's pin arrival plus half its clock tree
+path (434 ps at SS in the routed slice's view) does not pass the mean arrival of the registers that face it. All four
+slices need the top of the tree, so the register tree is then delayed by BUFx12 stages until the latest slice is within
+15 ps of its registers (run top-cts-2). A slice joined to the clock port's own net instead reached its pin 980 ps late
+at FF.
 
 ECO provisions
 --------------
@@ -865,16 +870,22 @@ Integration notes
   chain c runs from ``scan_in[c]`` to ``scan_out[c]``.
 * The hand-off views are GDS, LEF, Liberty, netlist, SPEF and SDC, built by ``make``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 1823553, the last change under rtl/. From there on, a change to the RTL needs a reason from
+a report, a review finding or a failing test, named in its commit.
+
 Open items
 ----------
 
-* The top's IR analysis needs the slice's signed-off power as its ``sort_slice`` load.
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
 * The top's own logic is about 98,000 cells at synthesis against the 36,000 that the spine was sized for. It places
   in the 56 um spine with WNS +6.4 ps at SS (run top-place-5), but the allocator lies east of the keep-out rather
   than at the port groups' meeting point, and the spine's routing is untried.
-* The top's clock tree does not yet balance the slice-facing registers to the slices' clock pins plus their
-  insertion (run top-cts-1): with the slices' pins at the clock root, hold missed by 309 ps at the slices' inputs.
+* The slices now meet their facing registers, but the top's own tree in the spine spreads its registers over 561 to
+  924 ps at SS, and neighbouring registers under different branches miss hold by up to 171 ps at FF (run top-cts-2).
+  The port registers' 250 ps target can't be met on a tree that starts at 560 ps. The top is not yet routed.
 * In the slice, flops behind a clock gate are clocked 54 ps (SS) to 114 ps (FF) after the free flops (run
   slice-cts-1). With the chains grouped by gate the tree took 5,390 hold buffers (run slice-cts-2), most of them
   ahead of the SRAMs, whose clock pins sit on slow leaf nets.

@@ -269,3 +269,53 @@ them (flow/place.tcl, flow/cts.tcl and flow/route.tcl); each file is named after
      - 
      - 
      - PASS, 27 of 30 (90.0%), control 95%; survivors 8, 22, 28 and control 90
+   * - bench-4
+     - 68d8700
+     - bvh_sort RTL
+     - bench with the new reset check, ``--only mutants`` twice
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 runs pass; mutants 27 of 30, control 95%, survivors unchanged
+   * - top-place-6
+     - 29b222e
+     - bvh_sort
+     - placement on the routed slice's views
+     - +15.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 99,816 cells, 88.6%, 24.3% SLVT
+   * - top-cts-2
+     - 29b222e
+     - bvh_sort
+     - clock tree, repair (``make bvh_sort-cts``)
+     - -89.5
+     - -775.1
+     - +8.0 ps, 5,383 hold buffers
+     - not run
+     - not run
+     - slices within 15 ps of their facing registers; top registers 561 to 924 ps at SS
+   * - slice-signoff-1
+     - 29b222e
+     - sort_slice
+     - ``signoff run signoff/sort_slice.toml`` in full, own checks
+     - -27.1
+     - 
+     - -17.8 ps at FF, 735 endpoints
+     - 
+     - 0 (93 of 462 windows)
+     - FAIL: slack, clocks, electrical; 105.3 mW, IR 0.59%; scan shift PASS
+   * - slice-eco-1
+     - 29b222e
+     - sort_slice
+     - ECO on the routed slice (``make sort_slice-eco``)
+     - +5.0 (estimated)
+     - 0
+     - +8.0 ps, 674 hold buffers
+     - 
+     - stopped: DRT-1231
+     - the repairs hold; the incremental route does not finish
