@@ -7,7 +7,10 @@ Command: ``signoff run signoff/sort_slice.toml -j 8`` on the final database of s
 second run with ``--record`` wrote runs/signoff.csv.
 
 Verdict: SIGNOFF FAIL, 23 checks passed. Failed: slack, clocks, electrical, and record (no row yet in the first run).
-Open: size. Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt, levels, goals, faults.
+Open: size. Not applicable: frozen, antenna (the kit has no antenna rules), rebuilt, levels, goals, faults. The second
+run (``-j 6 --record``, 3,365 s) gave the same verdict and figures, with record not applicable since it wrote the row.
+Both runs started before the rows for slack, clocks and electrical went into signoff/pending, so neither shows them as
+open.
 
 .. list-table::
    :header-rows: 1
