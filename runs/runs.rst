@@ -4,7 +4,9 @@ Runs
 One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
 the specification's uncertainty; at placement the clocks are ideal. Records of the runs are in this folder under the
 run's name. runs/reports holds summaries copied unchanged from build/LEVEL/reports, where the flow's stages write
-them (flow/place.tcl, flow/cts.tcl and flow/route.tcl); each file is named after its run.
+them (flow/place.tcl, flow/cts.tcl and flow/route.tcl); each file is named after its run. runs/signoff.csv is
+generated: ``signoff run signoff/LEVEL.toml --record`` writes it, and the sign-off check ``record`` compares later runs
+with it.
 
 .. list-table::
    :header-rows: 1
