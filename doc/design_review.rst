@@ -202,3 +202,23 @@ written and is settled in the Specification.
      - Any response other than OKAY sets ERROR, stops new reads and drains every outstanding beat, and the build ends
        with no output at all (no emit beat).
      - ``errors`` (an error in the bounds read and in the key read), ``axi``
+
+A fault found later, in the layout runs, changed the floorplan. It is kept in the same form.
+
+.. list-table:: From the layout runs
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B5
+     - In the 56.43 um spine the global route of the top's first clock tree did not clear its overflow (20 extra
+       iterations, then a second round with the clock nets' rules dropped, stopped there). The top's cells take only
+       about a third of the spine, but all top-level signals run along it below M7.
+     - serious
+     - The spine is 90.72 um high. The slice keeps 46% and becomes 340.848 x 126.900 um, so the top stays 2:1 at
+       698.004 x 349.002 um (Specification, Floorplan).
+     - floorplan check (spine as derived), runs slice-place-6 and top-place-7, and the top's global route

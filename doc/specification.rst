@@ -713,6 +713,33 @@ The top is two slices across with 12 um between them and two high with a spine o
 1.08 um in the slice and 2.16 um at the top's edge. The coordinates of the keep-out and the pins given above are those
 of the first-cut outline.
 
+The spine was then raised to 90.72 um. The top's own cells (about 13,000 um2 after placement) take about a third of a
+56.43 um spine, but every signal between the slices' port groups, the L2 front end, the allocator and the emit stage
+runs along the spine below M7, because the slices block M1 to M6. The spine's height therefore sets the top's
+horizontal tracks, and the global route of the top's first clock tree did not clear its overflow (after 20 extra
+iterations it dropped the clock nets' rules and started a second round, and it was stopped there). The slice keeps its
+46% and is drawn wider and lower, so that the top stays 2:1. ``flow/size_floorplan.tcl`` derives both from the slice's
+synthesis of commit 1823553.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - die
+     - 340.848 x 126.900 um
+     - 698.004 x 349.002 um (2:1)
+   * - core
+     - 338.688 x 124.740 um at 46%
+     - spine 90.72 um high
+   * - after placement
+     - 46.3%, 73,119 cells (run slice-place-6)
+     - 13,004 um2 of cells on 54,390 um2 of rows (23.9%), 100,170 cells (run top-place-7)
+
+The keep-out is centred at x = 465.3, y = 174.5 um on this outline, and the east slices start at x = 355.0, so their
+pins lie on the 90 um of edge west of the keep-out.
+
 The top's count includes 11,095 inverters, because every flop maps to DFFHQNx1, whose QN output needs one. The
 requirements estimate 22,000 cells for the slice and 18,000 for the top, and the locked limits plan 44,000 and 36,000
 with 1.5 times that allowed at synthesis in sign-off, so both levels are above their planned size. The slice has

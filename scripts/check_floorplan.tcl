@@ -143,8 +143,11 @@ proc quadrant_check {} {
   }
   # On a final database the spine is reported only, because it is set by the slices' height.
   set spine [expr {[lindex [dict get $boxes westnorth] 1] - [lindex [dict get $boxes westsouth] 3]}]
-  if {!$::targets && ($spine < 50.0 || $spine > 62.0)} {
-    fail "spine is $spine um high, expected about 56"
+  set file [open flow/floorplan_sizes.txt]
+  regexp -line {^spine +(\S+) um high} [read $file] -> planned_spine
+  close $file
+  if {!$::targets && abs($spine - $planned_spine) > 1.0} {
+    fail "spine is $spine um high, planned $planned_spine"
   }
   puts [format "spine %.2f um high" $spine]
   set ratio [expr {double([$die dx]) / [$die dy]}]
