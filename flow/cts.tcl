@@ -1,4 +1,4 @@
-# Clock tree: register tree, SRAM clock pins on its leaves, port budgets from the tree, repair
+# Clock tree: register tree, SRAM clock pins fed from it, port budgets from the tree, repair
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -15,8 +15,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # SRAM and slice clock pins off the tree
 # The tree builder puts every macro on one macro tree, which clocked SRAMs up to 150 ps away from
-# their neighbouring flops. The SRAM pins are taken off here and hung on the register tree's leaves
-# below. Balanced to a slice's insertion delay, the tree builder strung 230 delay buffers ahead of
+# their neighbouring flops. The SRAM pins are taken off here and fed from the register tree below. Balanced to a slice's insertion delay, the tree builder strung 230 delay buffers ahead of
 # the top's registers, so the slices' clock pins are taken off too and joined to the clock root.
 set macro_clocks {}
 set block_clocks {}
@@ -45,19 +44,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock nets of the gates before the tree
-set gate_nets {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    dict set gate_nets [$inst getName] [[[$inst findITerm CLK] getNet] getName]
-  }
-}
-
 # clock tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable -repair_clock_nets
 step_done "clock tree"
+
 
 # net a given number of buffer levels above a flop's clock pin
 proc net_above {flop levels} {
@@ -88,42 +80,30 @@ proc nearest_flop {iterm flops} {
   return $best
 }
 
-# clock gates moved onto the register tree
-# The tree builder puts the gates on a shallow tree of their own (155 ps at SS) while the free
-# flops are clocked at 453 ps, which takes 300 ps from every enable. Each gate keeps the branch
-# built below it and is moved onto the register tree a few levels above the leaves near it.
-set gate_levels 2
-if {[info exists ::env(FLOW_GATE_LEVELS)]} {
-  set gate_levels $::env(FLOW_GATE_LEVELS)
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set iterm [$inst findITerm CLK]
-  set old_net [dict get $gate_nets [$inst getName]]
-  set flop [nearest_flop $iterm [dict get $flops_on_net $old_net]]
-  if {$flop eq ""} {
-    error "no flop shares the clock net $old_net of [$inst getName]"
-  }
-  set pin [get_pins [$inst getName]/CLK]
-  disconnect_pin [get_nets [[$iterm getNet] getName]] $pin
-  connect_pin [get_nets [[net_above $flop $gate_levels] getName]] $pin
-  incr moved
-}
-puts "clock gates moved onto the register tree: $moved"
-
-step_done "clock gates"
-
-# SRAM clock pins on the leaf net of the nearest flop that shared their clock net before the tree
+# SRAM clock pins, each on a buffer of its own
+# On the leaf net of a neighbouring flop, the SRAM's 25 fF pin slowed that leaf's edge to 179 ps
+# (slice-signoff-1). Each pin now gets a buffer fed from the net above that leaf, which keeps the
+# SRAM's arrival near its neighbours'.
+set sram_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$primary_vt]
+set index 0
 foreach entry $macro_clocks {
   lassign $entry inst iterm old_net
   set flop [nearest_flop $iterm [dict get $flops_on_net $old_net]]
   if {$flop eq ""} {
     error "no flop shares the clock net $old_net of [$inst getName]"
   }
-  set leaf [[$flop findITerm CLK] getNet]
-  connect_pin [get_nets [$leaf getName]] [get_pins [$inst getName]/clk]
-  puts "[$inst getName]/clk on [$leaf getName], beside [$flop getName]"
+  set feed [net_above $flop 1]
+  set box [$iterm getBBox]
+  set buffer [odb::dbInst_create $block $sram_master sram_clock_buffer_$index]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block sram_clock_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  puts "[$inst getName]/clk on its own buffer from [$feed getName], beside [$flop getName]"
+  incr index
 }
 step_done "macro clock pins"
 
@@ -136,6 +116,64 @@ detailed_placement
 estimate_parasitics -placement
 step_done "legalization"
 
+# gated and free flops
+# The tree builder puts delay buffers ahead of the gates' branches to match the free flops. Moving
+# the gates up the register tree instead left the gated flops 125 ps late (slice-signoff-1).
+proc flops_below {net} {
+  set flops {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match SDF* $name]} {
+          lappend flops $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $flops
+}
+proc pin_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+proc spread {values} {
+  set values [lsort -real $values]
+  if {![llength $values]} {
+    return "none"
+  }
+  return [format "%d at %.1f to %.1f ps, median %.1f" [llength $values] [lindex $values 0] [lindex $values end] \
+    [lindex $values [expr {[llength $values] / 2}]]]
+}
+
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach flop [flops_below [[$inst findITerm GCLK] getNet]] {
+      dict set gated [$flop getName] [pin_arrival [$flop findITerm CLK]]
+    }
+  }
+}
+set free {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $gated [$inst getName]]} {
+    lappend free [pin_arrival [$inst findITerm CLK]]
+  }
+}
+puts "free flops: [spread $free] (SS)"
+puts "gated flops: [spread [dict values $gated]] (SS)"
+step_done "flop groups"
+
 # slices' clock pins on the register tree
 # Joined to the clock port's net, the four slices loaded a wire across the die, which reached them
 # 560 to 980 ps late at FF. Hung straight on nets of the register tree, they slowed its branches by
@@ -144,7 +182,7 @@ step_done "legalization"
 # pass the mean arrival of the registers that face it. The insertion is the middle of the view's
 # clock tree path, where the slice's port registers lie.
 if {[llength $block_clocks]} {
-  set file [open build/sort_slice/sort_slice_slow.lib]
+  set file [open $slice_views/sort_slice_slow.lib]
   set text [read $file]
   close $file
   set tree_paths {}
@@ -157,11 +195,6 @@ if {[llength $block_clocks]} {
   set insertion [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
   puts "slice insertion at SS: [format %.1f $insertion] ps (clock tree path [join $tree_paths { to }])"
 }
-proc pin_arrival {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
-}
-
 # mean clock arrival at SS of the registers that face a slice through buffers and inverters
 # (get_fanin crashed on a slice's input pins)
 proc passes {inst} {

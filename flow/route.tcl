@@ -14,7 +14,14 @@ platform_dont_use
 keep_primary_vt
 set top_layer [config_value MAX_ROUTING_LAYER]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# layer adjustments
+# At a flat 0.25 the slice's router spent three hours on M2 and M3 while M5 and M6 stayed 12% and 20%
+# full (slice-route-2). The lower layers, which carry the cells' pin access, keep more room here so
+# that long wires go up.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-$top_layer 0.15
 
 # pins inside the die
 # A pin placed by its centre on the die's edge (clk, rst_n) hangs half outside, so its shapes are
@@ -60,10 +67,12 @@ report_worst_slack -min -digits 1
 step_done "global route"
 
 # repair on global-route parasitics
+# The routed slice lost 22 ps of setup, 21 ps of hold and 33 pins' slew against these parasitics
+# (slice-route-2, slice-signoff-1), so the repair keeps that much in hand.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 20 -allow_setup_violations
 detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
