@@ -7,4 +7,6 @@ export TMPDIR := /tmp
 # both levels to GDS with their hand-off views
 all: handoff
 
-include $(wildcard mk/*.mk)
+# the flow's variables first, since the back end's stages are expanded from them
+include mk/flow.mk
+include $(filter-out mk/flow.mk,$(wildcard mk/*.mk))

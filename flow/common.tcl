@@ -39,13 +39,20 @@ foreach cell $macro_cells {
   lappend macro_lefs $platform/lef/$cell.lef
   lappend macro_libs $lib_dir/$cell.lib
 }
+# The top's stages up to its clock tree read views of the slice's clock-tree database (SLICE_VIEW_DIR
+# from mk/flow.mk), so that they can run beside the slice's detailed route. Later ones read the
+# routed slice's.
+set slice_views build/sort_slice
+if {[info exists ::env(SLICE_VIEW_DIR)] && $::env(SLICE_VIEW_DIR) ne ""} {
+  set slice_views $::env(SLICE_VIEW_DIR)
+}
 if {$level eq "bvh_sort"} {
-  lappend macro_lefs build/sort_slice/sort_slice.lef
+  lappend macro_lefs $slice_views/sort_slice.lef
 }
 
 # Liberty of one corner; corner is SS, TT or FF
 proc read_libraries {corner} {
-  global lib_dir vt_tags macro_libs level
+  global lib_dir vt_tags macro_libs level slice_views
   suppress_message STA 1212
   foreach vt $vt_tags {
     foreach group {AO INVBUF OA SIMPLE} {
@@ -58,7 +65,7 @@ proc read_libraries {corner} {
   }
   if {$level eq "bvh_sort"} {
     set view [dict get {SS slow TT typ FF fast} $corner]
-    read_liberty build/sort_slice/sort_slice_$view.lib
+    read_liberty $slice_views/sort_slice_$view.lib
   }
 }
 

@@ -11,6 +11,11 @@ if {[info exists ::env(FLOW_VIEW_STAGE)]} {
   set stage $::env(FLOW_VIEW_STAGE)
 }
 open_stage_corners $build/$stage.odb [list $corner]
+set out $build
+if {[info exists ::env(FLOW_VIEW_DIR)]} {
+  set out $::env(FLOW_VIEW_DIR)
+  file mkdir $out
+}
 set_wire_models
 # The SDCs leave the driver off the clock ports in a session that writes views.
 set ::slice_views 1
@@ -30,9 +35,9 @@ if {[file exists $build/$stage.spef]} {
 } else {
   estimate_parasitics -placement
 }
-write_timing_model -library_name ${level}_$view -cell_name $level $build/${level}_$view.lib
+write_timing_model -library_name ${level}_$view -cell_name $level $out/${level}_$view.lib
 
 # The abstract blocks every layer that the level uses, so the next level routes over it above.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
 }

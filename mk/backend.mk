@@ -16,10 +16,10 @@ define backend_level
 build/$(1)/stamps/cts.hash: FORCE_HASH build/$(1)/3_place.odb
 	$$(call flow_stamp,build/$(1)/3_place.odb flow/cts.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON) $(2))
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts.hash
-	$$(FLOW_STAGE) $(1) 4_cts flow/cts.tcl
+	$(3) $$(FLOW_STAGE) $(1) 4_cts flow/cts.tcl
 
-build/$(1)/stamps/grt.hash: FORCE_HASH build/$(1)/4_cts.odb
-	$$(call flow_stamp,build/$(1)/4_cts.odb flow/route.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON))
+build/$(1)/stamps/grt.hash: FORCE_HASH build/$(1)/4_cts.odb $(4)
+	$$(call flow_stamp,build/$(1)/4_cts.odb flow/route.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON) $(4))
 build/$(1)/5_1_grt.odb: build/$(1)/stamps/grt.hash
 	$$(FLOW_STAGE) $(1) 5_1_grt flow/route.tcl
 
@@ -73,7 +73,7 @@ $(1)-gds: build/$(1)/6_final.gds
 endef
 
 $(eval $(call backend_level,sort_slice,))
-$(eval $(call backend_level,bvh_sort,build/sort_slice/sort_slice.lef build/sort_slice/sort_slice_slow.lib build/sort_slice/sort_slice_fast.lib))
+$(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS)))
 
 # hand-off views of the top, one corner a session (the slice's are made for the top in mk/flow.mk)
 TOP_VIEWS = build/bvh_sort/bvh_sort.lef build/bvh_sort/bvh_sort_slow.lib build/bvh_sort/bvh_sort_typ.lib \

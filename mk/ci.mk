@@ -18,6 +18,6 @@ ci-flow:
 
 # constraints and taps: the placed slice, and the top synthesized against the placed slice's views
 ci-early: ci-flow
-	$(MAKE) SLICE_VIEW_STAGE=3_place bvh_sort-synth
+	$(MAKE) SLICE_EARLY_STAGE=3_place bvh_sort-synth
 	signoff run signoff/sort_slice.toml --early build/sort_slice/3_place.odb -j $(SIGNOFF_JOBS) --out $(CI_OUT)/sort_slice-early
-	signoff run signoff/bvh_sort.toml --early build/bvh_sort/1_synth.v -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bvh_sort-early
+	signoff run signoff/bvh_sort.toml --early build/bvh_sort/1_synth.v -D slice_views=build/sort_slice/early -j $(SIGNOFF_JOBS) --out $(CI_OUT)/bvh_sort-early

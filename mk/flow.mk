@@ -22,24 +22,34 @@ FLOW_COMMON = flow/common.tcl mk/flow.mk flow/run_stage.sh
 # RTL of a level, as its config.mk lists it
 flow_rtl = $(shell sed -n '/^export VERILOG_FILES/,/^$$/p' flow/$(1)/config.mk | grep -o 'rtl/[A-Za-z0-9_]*\.sv')
 
-# synthesis in ORFS
+# views of the slice for the top
+# The top is synthesized, placed and clocked on views of the slice's clock-tree database (early), so
+# that it can run beside the slice's detailed route. Its global route and every later stage read the
+# routed slice's views, and its repair there takes up the difference. CI's early check of the top
+# takes the early views from the placed slice (SLICE_EARLY_STAGE=3_place).
 SLICE_VIEWS = build/sort_slice/sort_slice.lef build/sort_slice/sort_slice_slow.lib \
   build/sort_slice/sort_slice_typ.lib build/sort_slice/sort_slice_fast.lib
+SLICE_EARLY = build/sort_slice/early
+SLICE_EARLY_VIEWS = $(SLICE_EARLY)/sort_slice.lef $(SLICE_EARLY)/sort_slice_slow.lib \
+  $(SLICE_EARLY)/sort_slice_typ.lib $(SLICE_EARLY)/sort_slice_fast.lib
+SLICE_EARLY_STAGE ?= 4_cts
+TOP_EARLY_ENV = SLICE_VIEW_DIR=$(SLICE_EARLY)
 
+# synthesis in ORFS
 build/sort_slice/stamps/synth.hash: FORCE_HASH
 	$(call flow_stamp,flow/sort_slice/config.mk constraints/sort_slice_func.sdc $(call flow_rtl,sort_slice) mk/flow.mk)
 
-build/bvh_sort/stamps/synth.hash: FORCE_HASH $(SLICE_VIEWS)
-	$(call flow_stamp,flow/bvh_sort/config.mk constraints/bvh_sort_func.sdc $(call flow_rtl,bvh_sort) $(SLICE_VIEWS) mk/flow.mk)
+build/bvh_sort/stamps/synth.hash: FORCE_HASH $(SLICE_EARLY_VIEWS)
+	$(call flow_stamp,flow/bvh_sort/config.mk constraints/bvh_sort_func.sdc $(call flow_rtl,bvh_sort) $(SLICE_EARLY_VIEWS) mk/flow.mk)
 
 build/%/1_synth.v: build/%/stamps/synth.hash
-	MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$*/config.mk \
+	$(if $(filter bvh_sort,$*),$(TOP_EARLY_ENV)) MAKEFLAGS= $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$*/config.mk \
 	  WORK_HOME=build/$*/orfs "DONT_USE_CELLS=$(FLOW_DONT_USE)" clean_synth synth \
 	  > build/$*/synth.log 2>&1 || (tail -n 40 build/$*/synth.log; exit 1)
 	cp build/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
 	cp build/$*/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
 
-# floorplan sizes, taken from the slice's first synthesis and then kept
+# floorplan sizes from the slice's synthesis, kept in the repository
 .PHONY: floorplan-sizes
 floorplan-sizes: build/sort_slice/1_synth.v
 	FLOW_LEVEL=sort_slice openroad -exit -no_init -threads $(FLOW_THREADS) flow/size_floorplan.tcl
@@ -49,32 +59,32 @@ define flow_level
 build/$(1)/stamps/floorplan.hash: FORCE_HASH build/$(1)/1_synth.v
 	$$(call flow_stamp,build/$(1)/1_synth.v flow/floorplan_sizes.txt flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/config.mk $(FLOW_COMMON) $(2))
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.hash
-	$(FLOW_STAGE) $(1) 2_floorplan flow/$(1)/floorplan.tcl
+	$(3) $(FLOW_STAGE) $(1) 2_floorplan flow/$(1)/floorplan.tcl
 
 build/$(1)/stamps/scan.hash: FORCE_HASH build/$(1)/2_floorplan.odb
 	$$(call flow_stamp,build/$(1)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON))
 build/$(1)/2_scan.odb: build/$(1)/stamps/scan.hash
-	$(FLOW_STAGE) $(1) 2_scan flow/scan_swap.tcl
+	$(3) $(FLOW_STAGE) $(1) 2_scan flow/scan_swap.tcl
 
 build/$(1)/stamps/pdn.hash: FORCE_HASH build/$(1)/2_scan.odb
 	$$(call flow_stamp,build/$(1)/2_scan.odb flow/$(1)/pdn.tcl $(FLOW_COMMON))
 build/$(1)/2_pdn.odb: build/$(1)/stamps/pdn.hash
-	$(FLOW_STAGE) $(1) 2_pdn flow/$(1)/pdn.tcl
+	$(3) $(FLOW_STAGE) $(1) 2_pdn flow/$(1)/pdn.tcl
 
 build/$(1)/stamps/place.hash: FORCE_HASH build/$(1)/2_pdn.odb
 	$$(call flow_stamp,build/$(1)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/chains.tcl flow/$(1)/pins.tcl flow/$(1)/config.mk constraints/$(1)_func.sdc $(FLOW_COMMON))
 build/$(1)/3_place.odb: build/$(1)/stamps/place.hash
-	$(FLOW_STAGE) $(1) 3_place flow/place.tcl
+	$(3) $(FLOW_STAGE) $(1) 3_place flow/place.tcl
 
 build/$(1)/stamps/image.hash: FORCE_HASH build/$(1)/3_place.odb
 	$$(call flow_stamp,build/$(1)/3_place.odb flow/save_image.tcl)
 build/$(1)/place.png: build/$(1)/stamps/image.hash
-	$(FLOW_STAGE) $(1) image flow/save_image.tcl
+	$(3) $(FLOW_STAGE) $(1) image flow/save_image.tcl
 
 build/$(1)/stamps/floorplan-check.hash: FORCE_HASH build/$(1)/3_place.odb
 	$$(call flow_stamp,build/$(1)/3_place.odb scripts/check_floorplan.tcl flow/floorplan_sizes.txt flow/$(1)/chains.tcl flow/$(1)/config.mk signoff/$(1).limits.toml)
 build/$(1)/floorplan-check.ok: build/$(1)/stamps/floorplan-check.hash
-	$(FLOW_STAGE) $(1) floorplan-check scripts/check_floorplan.tcl
+	$(3) $(FLOW_STAGE) $(1) floorplan-check scripts/check_floorplan.tcl
 	touch $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-image $(1)-check-floorplan
@@ -86,23 +96,26 @@ $(1)-check-floorplan: build/$(1)/floorplan-check.ok
 endef
 
 $(eval $(call flow_level,sort_slice,))
-$(eval $(call flow_level,bvh_sort,$(SLICE_VIEWS)))
+$(eval $(call flow_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV)))
 
-# views of the routed slice for the top, one corner a session
-# CI's early check of the top takes them from the placed slice instead (SLICE_VIEW_STAGE=3_place).
-SLICE_VIEW_STAGE ?= 6_final
-slice_view_inputs = build/sort_slice/$(SLICE_VIEW_STAGE).odb $(if $(filter 6_final,$(SLICE_VIEW_STAGE)),build/sort_slice/6_final.spef)
-build/sort_slice/stamps/views.hash: FORCE_HASH $(slice_view_inputs)
-	@mkdir -p $(@D)
-	@{ echo $(SLICE_VIEW_STAGE); sha256sum $(slice_view_inputs) flow/views.tcl flow/corners.tcl constraints/sort_slice_func.sdc $(FLOW_COMMON); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(SLICE_VIEWS) &: build/sort_slice/stamps/views.hash
-	FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_VIEW_CORNER=SS $(FLOW_STAGE) sort_slice views_slow flow/views.tcl
-	FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_VIEW_CORNER=TT $(FLOW_STAGE) sort_slice views_typ flow/views.tcl
-	FLOW_VIEW_STAGE=$(SLICE_VIEW_STAGE) FLOW_VIEW_CORNER=FF $(FLOW_STAGE) sort_slice views_fast flow/views.tcl
+# slice views, one corner a session
+# $(call slice_views,STAMP,STAGE,INPUTS,FOLDER,VIEWS)
+define slice_views
+build/sort_slice/stamps/$(1).hash: FORCE_HASH $(3)
+	@mkdir -p $$(@D)
+	@{ echo $(2); sha256sum $(3) flow/views.tcl flow/corners.tcl constraints/sort_slice_func.sdc $(FLOW_COMMON); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(5) &: build/sort_slice/stamps/$(1).hash
+	FLOW_VIEW_DIR=$(4) FLOW_VIEW_STAGE=$(2) FLOW_VIEW_CORNER=SS $(FLOW_STAGE) sort_slice $(1)_slow flow/views.tcl
+	FLOW_VIEW_DIR=$(4) FLOW_VIEW_STAGE=$(2) FLOW_VIEW_CORNER=TT $(FLOW_STAGE) sort_slice $(1)_typ flow/views.tcl
+	FLOW_VIEW_DIR=$(4) FLOW_VIEW_STAGE=$(2) FLOW_VIEW_CORNER=FF $(FLOW_STAGE) sort_slice $(1)_fast flow/views.tcl
+endef
+$(eval $(call slice_views,views,6_final,build/sort_slice/6_final.odb build/sort_slice/6_final.spef,build/sort_slice,$(SLICE_VIEWS)))
+$(eval $(call slice_views,early-views,$(SLICE_EARLY_STAGE),build/sort_slice/$(SLICE_EARLY_STAGE).odb,$(SLICE_EARLY),$(SLICE_EARLY_VIEWS)))
 
-.PHONY: sort_slice-views flow-place flow-ci
+.PHONY: sort_slice-views sort_slice-early-views flow-place flow-ci
 sort_slice-views: $(SLICE_VIEWS)
+sort_slice-early-views: $(SLICE_EARLY_VIEWS)
 
 # both levels placed, with pictures and the floorplan check
 flow-place: sort_slice-image bvh_sort-image sort_slice-check-floorplan bvh_sort-check-floorplan

@@ -1,6 +1,11 @@
 include = "signoff/bvh_sort.limits.toml"
 design = "designs/bvh_sort.json"
 
+# The slice's views: the routed slice's, or for CI's early check the placed slice's
+# (-D slice_views=build/sort_slice/early).
+[vars]
+slice_views = "build/sort_slice"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bvh_sort_func.sdc"]
@@ -59,9 +64,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "sort_slice"
-lef = "build/sort_slice/sort_slice.lef"
+lef = "$slice_views/sort_slice.lef"
 gds = "build/sort_slice/6_final.gds"
-lib = { slow = "build/sort_slice/sort_slice_slow.lib", typical = "build/sort_slice/sort_slice_typ.lib", fast = "build/sort_slice/sort_slice_fast.lib" }
+lib = { slow = "$slice_views/sort_slice_slow.lib", typical = "$slice_views/sort_slice_typ.lib", fast = "$slice_views/sort_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

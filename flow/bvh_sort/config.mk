@@ -30,13 +30,14 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 export ASAP7_USE_VT = RVT SLVT
 
-# The slice is a hard macro here, from the views that its own flow writes after routing, so
-# its RTL is left out and its ports come from the Liberty view.
+# The slice is a hard macro here, so its RTL is left out and its ports come from the Liberty view
+# (of its clock-tree database, SLICE_VIEW_DIR in mk/flow.mk).
+SLICE_VIEW_DIR ?= build/sort_slice
 export SYNTH_BLACKBOXES = sort_slice
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-                         build/sort_slice/sort_slice.lef
+                         $(SLICE_VIEW_DIR)/sort_slice.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                         build/sort_slice/sort_slice_slow.lib
+                         $(SLICE_VIEW_DIR)/sort_slice_slow.lib
 
 # mapping for speed
 # The stock adder map and the ABC pass inside synth give slow arithmetic on ASAP7 at this size.
