@@ -173,6 +173,44 @@ def bank_order(rng, count=4096):
     return points
 
 
+def pair_pile():
+    """Slice 3 sends pairs into slice 0 while the other slices pile onto one bank of it at a time.
+
+    The points lie on a grid of 0 to 3 in each axis, and the last one at 1,022 sets the bounds, so every
+    small coordinate quantizes to itself and digit 0 can be chosen entry by entry. Slices 0 to 2 each send
+    24 entries of every digit from 3 to 10, one of each digit in turn, so each turn of eight lands in a single
+    bank of slice 0. Slice 3 alternates digits 1 and 2, whose runs start one bank apart, so its entries arrive
+    as pairs in neighbouring banks, each pair one bank on from the last, and the second entry of a pair keeps
+    meeting the bank being piled. Digit 0 holds seven entries of slice 0, so the piles start at bank 7. Every
+    slice places four of these entries between four others that run through digits 11 to 63, each slice at its
+    own phase, and the lowest of those digits land in slice 0 as well.
+    """
+    turns, pile_digits = 24, range(3, 11)
+    other_digits = list(range(11, 64))
+    phases = (8, 3, 14, 0)
+    into_slice0 = [[0] * 7, [], [], []]
+    for source in range(3):
+        into_slice0[source] += [d for _ in range(turns) for d in pile_digits]
+    into_slice0[3] = [d for turn in range(33) for d in ((1, 2) if turn < 31 else (1,))]
+
+    digits = []
+    for source in range(4):
+        mine = into_slice0[source]
+        rest = [other_digits[i % len(other_digits)] for i in range(1024 - len(mine))]
+        for k in range(phases[source], phases[source] + 1024):
+            if (k % 8 < 4 and mine) or not rest:
+                digits.append(mine.pop(0))
+            else:
+                digits.append(rest.pop(0))
+
+    def axis(digit, high, low):
+        return fp32(float(2 * ((digit >> high) & 1) + ((digit >> low) & 1)))
+
+    points = [(axis(d, 5, 2), axis(d, 4, 1), axis(d, 3, 0)) for d in digits]
+    points[-1] = (fp32(1022.0),) * 3
+    return points
+
+
 def case_list():
     rng = SplitMix64(0xB0B5)
     sphere = uv_sphere()
@@ -197,6 +235,7 @@ def case_list():
     for index in range(8):
         count = 1 + rng.below(64)
         cases.append((f"random{index}", random_bits(rng, count), bool(rng.below(2)), rng.next() & 0xFFFF_FFFF))
+    cases.append(("pair_pile", pair_pile(), False, 0x0052_0000))
     return cases
 
 
