@@ -693,6 +693,11 @@ module bvh_sort_tb;
     longint sort_span [2];
     case_t c;
     u_l2.set_timing(u_l2.ORDER_SHUFFLE, 4, 30, 90, 90);
+
+    // Slice 3 sends pairs into slice 0 while slices 0 to 2 pile onto one of its banks. It runs first, because
+    // which pair meets a bank's last credit follows the grant rotation, whose phase the builds before would move.
+    build_named("pair_pile", 0, BASE_A, pass_cycles);
+
     build_named("equal4096", 0, BASE_A, pass_cycles);
     build_named("n4095", 1, BASE_C, pass_cycles);
     build_named("n3", 0, BASE_B, pass_cycles);
