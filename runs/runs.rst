@@ -321,3 +321,13 @@ with it.
      - 
      - stopped: DRT-1231
      - the repairs hold; the incremental route does not finish
+   * - bench-5
+     - 6aa95fc
+     - bvh_sort RTL
+     - bench with the pair_pile case, ``--only mutants`` before and after
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 runs pass; mutants 27 of 30, control 95%, survivors 8, 22, 28 and 90 unchanged
