@@ -97,12 +97,16 @@ split_rows [list $gap_west [$core yMin] $gap_east [dbu $spine_bottom]]
 split_rows [list $gap_west [dbu $spine_top] $gap_east [$core yMax]]
 
 # reorder buffer
-# The two macros face each other across one pin channel in the spine, west of the L2 front end,
-# as the slice's banks do.
+# The two macros face each other across one pin channel in the spine, as the slice's banks do. They
+# stand in the spine's north half, so that the L2 front end lies along the south edge: centred, they
+# drew the L2 data registers 70 um up the spine, 200 um from their pins, and the inputs missed by
+# 48 ps (run top-place-7). Flush with the slice above, their pin channel was closed on three sides
+# and the grid could not reach it (PDN-0179), so 6.48 um of rows, more than one M6 strap pitch,
+# stay above them.
 set channel 8.0
 set macro_width 33.25
 set macro_height 46.8
-set macro_y [expr {($spine_bottom + $spine_top - $macro_height) / 2.0}]
+set macro_y [expr {$spine_top - 6.48 - $macro_height}]
 set macro_x 60.0
 foreach inst [instances_of fakeram7_64x256] {
   if {![regexp {g_macro\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
