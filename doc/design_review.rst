@@ -119,8 +119,10 @@ from the project's cycle model.
      - latency at port registers and slice pins after the clock tree (``make clock-groups-LEVEL``, and the check
        in ``make targets-bvh_sort``), sign-off timing at SS and hold at FF, flat timing script (``make flat-timing``).
        Not yet met. With each slice fed by its own buffer chain and the register tree delayed to match (run
-       top-cts-2), the slices lie within 15 ps of the registers that face them at SS, but the top's registers are
-       clocked at 561 to 924 ps, so the port registers miss 250 ps; the targets check has not run on a routed top.
+       top-cts-3), the slices lie within 15 ps of the registers that face them at SS, and the top's registers are
+       clocked near 780 ps. A trial branch for the port registers alone came no earlier than 475 ps and missed setup by
+       354 ps at the emit lane gates, whose enables come from the emit stage's later registers, so the emit stage's
+       port enable must first move to the early side in the RTL. The targets check has not run on a routed top.
    * - B4
      - Moving 8 offsets a cycle at 128 bins made the turnaround 31 cycles against 24.
      - minor
