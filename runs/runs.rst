@@ -331,3 +331,43 @@ with it.
      - 
      - 
      - 11 runs pass; mutants 27 of 30, control 95%, survivors 8, 22, 28 and 90 unchanged
+   * - slice-place-6
+     - ec8bb17
+     - sort_slice
+     - synthesis to placement on the raised spine's outline, 340.848 x 126.900 um
+     - +0.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 73,119 cells, 46.3%, 10.7% SLVT
+   * - slice-cts-3
+     - 005e778
+     - sort_slice
+     - clock tree with SRAM pins on own buffers, gates left in place
+     - +1.5
+     - 0
+     - +9.4 ps, 5,571 hold buffers
+     - not run
+     - not run
+     - all flops 400.5 to 498.0 ps at SS
+   * - top-place-7
+     - d9c7bef
+     - bvh_sort
+     - placement in the 90.72 um spine on the slice's early views
+     - -47.5
+     - -513.0
+     - not run
+     - not run
+     - not run
+     - 100,072 cells, 23.9% of the rows, 24.2% SLVT
+   * - top-cts-3
+     - d9c7bef
+     - bvh_sort
+     - clock tree (early-branch trial dropped)
+     - -32.9
+     - -441.2
+     - +10.0 ps, 464 hold buffers
+     - not run
+     - not run
+     - top registers near 780 ps at SS after 6 delay stages; slices within 4 ps

@@ -1,7 +1,7 @@
 top-place-7: the top in the 90.72 um spine
 ==========================================
 
-Commands: ``make FLOW_THREADS=5 bvh_sort-place`` at the floorplan of commit ec8bb17, on the early views of the slice
+Commands: ``make FLOW_THREADS=5 bvh_sort-place`` at commit d9c7bef, on the early views of the slice
 (slice-cts-3's database, ``make sort_slice-early-views``). A first placement on views of the placed slice (``SLICE_VIEW_STAGE=3_place``,
 before the view split) gave nearly the same figures (WNS -49.7 ps, 100,170 cells).
 
