@@ -42,17 +42,17 @@ foreach cell $macro_cells {
 # The top's stages up to its clock tree read views of the slice's clock-tree database (SLICE_VIEW_DIR
 # from mk/flow.mk), so that they can run beside the slice's detailed route. Later ones read the
 # routed slice's.
-set slice_views build/sort_slice
+set slice_view_dir build/sort_slice
 if {[info exists ::env(SLICE_VIEW_DIR)] && $::env(SLICE_VIEW_DIR) ne ""} {
-  set slice_views $::env(SLICE_VIEW_DIR)
+  set slice_view_dir $::env(SLICE_VIEW_DIR)
 }
 if {$level eq "bvh_sort"} {
-  lappend macro_lefs $slice_views/sort_slice.lef
+  lappend macro_lefs $slice_view_dir/sort_slice.lef
 }
 
 # Liberty of one corner; corner is SS, TT or FF
 proc read_libraries {corner} {
-  global lib_dir vt_tags macro_libs level slice_views
+  global lib_dir vt_tags macro_libs level slice_view_dir
   suppress_message STA 1212
   foreach vt $vt_tags {
     foreach group {AO INVBUF OA SIMPLE} {
@@ -65,7 +65,7 @@ proc read_libraries {corner} {
   }
   if {$level eq "bvh_sort"} {
     set view [dict get {SS slow TT typ FF fast} $corner]
-    read_liberty $slice_views/sort_slice_$view.lib
+    read_liberty $slice_view_dir/sort_slice_$view.lib
   }
 }
 

@@ -7,7 +7,7 @@ proc corner_library {group vt corner} {
 }
 
 proc read_corner_libraries {corners} {
-  global vt_tags macro_libs level slice_views
+  global vt_tags macro_libs level slice_view_dir
   suppress_message STA 1212
   define_corners {*}$corners
   foreach corner $corners {
@@ -21,7 +21,7 @@ proc read_corner_libraries {corners} {
     }
     if {$level eq "bvh_sort"} {
       set view [dict get {SS slow TT typ FF fast} $corner]
-      read_liberty -corner $corner $slice_views/sort_slice_$view.lib
+      read_liberty -corner $corner $slice_view_dir/sort_slice_$view.lib
     }
   }
 }

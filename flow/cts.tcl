@@ -182,7 +182,7 @@ step_done "flop groups"
 # pass the mean arrival of the registers that face it. The insertion is the middle of the view's
 # clock tree path, where the slice's port registers lie.
 if {[llength $block_clocks]} {
-  set file [open $slice_views/sort_slice_slow.lib]
+  set file [open $slice_view_dir/sort_slice_slow.lib]
   set text [read $file]
   close $file
   set tree_paths {}
