@@ -371,3 +371,33 @@ with it.
      - not run
      - not run
      - top registers near 780 ps at SS after 6 delay stages; slices within 4 ps
+   * - top-place-8
+     - fc416a8
+     - bvh_sort
+     - placement with the reorder buffer in the spine's north half
+     - -50.0
+     - -269.7
+     - not run
+     - not run
+     - not run
+     - 100,135 cells, 24.2% SLVT
+   * - top-cts-4
+     - fc416a8
+     - bvh_sort
+     - clock tree, repair
+     - -35.1
+     - -292.4
+     - +9.7 ps, 363 hold buffers
+     - not run
+     - not run
+     - L2 inputs miss; 6 delay stages ahead of the register tree
+   * - slice-route-3
+     - 005e778
+     - sort_slice
+     - global route, detailed route, final database, GDS and views
+     - -90.0
+     - -584.9
+     - +7.2 ps at FF
+     - 0 at global route
+     - 0 after 8 passes (1 h 21 min)
+     - port registers 431.5 to 481.3 ps at SS; extracted setup miss on ``release_slot[9]`` to ``out_entry``
