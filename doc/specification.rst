@@ -791,21 +791,24 @@ minimum reset length covers.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built by the flow's own clock stage in three steps. The SRAM clock pins are first taken off the clock net,
-because the tree builder otherwise puts every macro on a shallow tree of its own. The tree builder then builds the
-register tree and a branch below each clock gate. Left where the builder puts them, the gates hang on a shallow tree of
-their own: in the first slice run they were clocked at 155 ps at SS and the free flops at 453 ps, which took 300 ps
-from every gate's enable and put the gated flops 150 ps ahead of the free ones. Each gate is therefore moved, with its
-branch, onto the register tree two buffer levels above the leaves near it, and the old gate tree is removed. Each SRAM
-clock pin goes on the leaf net of the nearest free flop. Repair for setup and hold follows, with both corners loaded.
+The tree is built by the flow's own clock stage. The SRAM clock pins are first taken off the clock net, because the
+tree builder otherwise puts every macro on a shallow tree of its own. The tree builder then builds the register tree
+and a branch below each clock gate, and it puts delay buffers ahead of the gates' branches, so that gated and free
+flops land together (400 to 498 ps at SS in the slice, run slice-cts-3). The gates stay where it puts them. Moving
+them up the register tree, as earlier runs did, left the gated flops 125 ps late, because the higher nets are long
+and the gates of a whole bank crowd onto them. Each SRAM clock pin then gets a BUFx6f of its own, fed from the net
+above the leaf of its nearest flop, so that no register shares a leaf with a macro's 25 fF pin. Repair for setup and
+hold follows, with both corners loaded. In the routed slice the port registers lie at 431.5 to 481.3 ps at SS
+(run slice-route-3).
 
 At the top the tree builder balanced the register tree to a slice's clock insertion with a long chain of delay
 buffers, so the slices' clock pins are taken off before the tree. After it each slice is fed by a chain of BUFx12,
 one every 80 um, from the lowest net of the register tree at which the slice's pin arrival plus half its clock tree
-path (434 ps at SS in the routed slice's view) does not pass the mean arrival of the registers that face it. All four
-slices need the top of the tree, so the register tree is then delayed by BUFx12 stages until the latest slice is within
-15 ps of its registers (run top-cts-2). A slice joined to the clock port's own net instead reached its pin 980 ps late
-at FF.
+path (373.8 ps at SS in the view of the slice's clock-tree database) does not pass the mean arrival of the registers
+that face it. The slices' pins are reached 295 to 353 ps after the clock port, so the register tree is then delayed
+by BUFx12 stages until the latest slice is within 15 ps of its registers, six stages in run top-cts-4, and the top's
+registers end near 780 ps at SS. A slice joined to the clock port's own net instead reached its pin 980 ps late at
+FF (run top-cts-2).
 
 ECO provisions
 --------------
@@ -907,14 +910,14 @@ Open items
 ----------
 
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
-* The top's own logic is about 98,000 cells at synthesis against the 36,000 that the spine was sized for. It places
-  in the 56 um spine with WNS +6.4 ps at SS (run top-place-5), but the allocator lies east of the keep-out rather
-  than at the port groups' meeting point, and the spine's routing is untried.
-* The slices now meet their facing registers, but the top's own tree in the spine spreads its registers over 561 to
-  924 ps at SS, and neighbouring registers under different branches miss hold by up to 171 ps at FF (run top-cts-2).
-  The port registers' 250 ps target can't be met on a tree that starts at 560 ps. The top is not yet routed.
-* In the slice, flops behind a clock gate are clocked 54 ps (SS) to 114 ps (FF) after the free flops (run
-  slice-cts-1). With the chains grouped by gate the tree took 5,390 hold buffers (run slice-cts-2), most of them
-  ahead of the SRAMs, whose clock pins sit on slow leaf nets.
+* The top's own logic is about 98,000 cells at synthesis against the 36,000 first planned. The spine is now
+  90.72 um high (Design review, B5), and the top is placed and clocked in it (runs top-place-8 and top-cts-4), but it
+  is not yet routed.
+* The L2 read data inputs miss setup by up to 35 ps after the top's tree (run top-cts-4). About 65 ps of their
+  budget goes to the 5% derate on the two 700 ps clock paths between the port budget's reference register and the
+  capturing one.
+* The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a
+  branch for the port registers alone came no earlier than 475 ps and cost 354 ps of setup at the emit lane gates,
+  whose enables come from later registers (run top-cts-3).
 * The figures still marked not yet measured above.
 * The key of a NaN centroid is undefined until the B0 revision.
