@@ -60,7 +60,15 @@ global_connect
 step_done "scan enable tree"
 
 # global route
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
+# At the top, FastRoute's layer assignment put the L2 and emitter pin nets on M3 and M5 over the
+# slices, which block those layers, instead of M7 (71,629 overflow after 20 extra iterations, run
+# top-grt-1). The CUGR router takes them up M7 to the spine.
+set router_args {}
+if {[llength [instances_of sort_slice]]} {
+  set router_args -use_cugr
+}
+global_route {*}$router_args -congestion_iterations 20 -allow_congestion \
+  -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -69,13 +77,13 @@ step_done "global route"
 # repair on global-route parasitics
 # The routed slice lost 22 ps of setup, 21 ps of hold and 33 pins' slew against these parasitics
 # (slice-route-2, slice-signoff-1), so the repair keeps that much in hand.
-global_route -start_incremental
+global_route {*}$router_args -start_incremental
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 20 -allow_setup_violations
 detailed_placement
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+global_route {*}$router_args -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 step_done "repair at global route"
 
