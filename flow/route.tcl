@@ -59,6 +59,47 @@ detailed_placement
 global_connect
 step_done "scan enable tree"
 
+# edge strips beside the slices
+# Between the die's edge and the slices lies a 2.16 um margin with M2 to M6 free, and CUGR took pin
+# nets along it around the die (emit_data[87] from its north pin to the west edge and back, 1.5 ns
+# with a 4.6 ns edge, run top-grt-2). Outside the spine these strips are blocked below M7, so that
+# the L2 and emitter pins reach the spine straight down M7.
+if {[llength [instances_of sort_slice]]} {
+  set die [$block getDieArea]
+  set west [$die xMax]
+  set east [$die xMin]
+  set spine_bottom [$die yMin]
+  set spine_top [$die yMax]
+  set south_edge [$die yMax]
+  set north_edge [$die yMin]
+  foreach slice [instances_of sort_slice] {
+    set box [$slice getBBox]
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
+    if {[$box yMax] < ([$die yMin] + [$die yMax]) / 2} {
+      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+      set south_edge [expr {min($south_edge, [$box yMin])}]
+    } else {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+      set north_edge [expr {max($north_edge, [$box yMax])}]
+    }
+  }
+  set strips [list \
+    [list [$die xMin] [$die yMin] [$die xMax] $south_edge] \
+    [list [$die xMin] $north_edge [$die xMax] [$die yMax]] \
+    [list [$die xMin] [$die yMin] $west $spine_bottom] \
+    [list [$die xMin] $spine_top $west [$die yMax]] \
+    [list $east [$die yMin] [$die xMax] $spine_bottom] \
+    [list $east $spine_top [$die xMax] [$die yMax]]]
+  foreach layer {M2 M3 M4 M5 M6} {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    foreach strip $strips {
+      odb::dbObstruction_create $block $tech_layer {*}$strip
+    }
+  }
+  puts "edge strips blocked on M2 to M6: [llength $strips]"
+}
+
 # global route
 # At the top, FastRoute's layer assignment put the L2 and emitter pin nets on M3 and M5 over the
 # slices, which block those layers, instead of M7 (71,629 overflow after 20 extra iterations, run
@@ -77,7 +118,7 @@ step_done "global route"
 # repair on global-route parasitics
 # The routed slice lost 22 ps of setup, 21 ps of hold and 33 pins' slew against these parasitics
 # (slice-route-2, slice-signoff-1), so the repair keeps that much in hand.
-global_route {*}$router_args -start_incremental
+global_route {*}$router_args -start_incremental -allow_congestion
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 20 -allow_setup_violations
