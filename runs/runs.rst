@@ -401,3 +401,23 @@ with it.
      - 0 at global route
      - 0 after 8 passes (1 h 21 min)
      - port registers 431.5 to 481.3 ps at SS; extracted setup miss on ``release_slot[9]`` to ``out_entry``
+   * - top-grt-1
+     - 5c9fca2
+     - bvh_sort
+     - global route with FastRoute on the routed slice's views (stopped in repair)
+     - 
+     - 
+     - 
+     - 71,629 (pin nets on M3 and M5 over the slices)
+     - not run
+     - 
+   * - top-grt-2
+     - 85839c4
+     - bvh_sort
+     - global route with CUGR and blocked margins (stopped in repair)
+     - -961.7
+     - 
+     - -62.9 ps
+     - 2,288 (pin nets detour around the slices)
+     - not run
+     - top not routed
