@@ -421,3 +421,23 @@ with it.
      - 2,288 (pin nets detour around the slices)
      - not run
      - top not routed
+   * - slice-eco-2
+     - 005e778
+     - sort_slice
+     - ECO on the routed slice (``make sort_slice-eco``)
+     - +5.9 (estimated)
+     - 0
+     - +10.1 ps (estimated), 1 hold buffer
+     - 
+     - 2,370 after pass 1 of the second attempt; killed for memory
+     - 32 new and 40 resized cells; DRT-1231 passed on the retry
+   * - slice-signoff-2
+     - 44301dd
+     - sort_slice
+     - ``signoff run signoff/sort_slice.toml --record`` in full, own checks
+     - -90.0
+     - 
+     - +7.2 ps at FF
+     - 
+     - 0 (258 rules)
+     - OPEN: size, slack, clocks, electrical; 105.3 mW, IR 0.53%; scan shift PASS

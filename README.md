@@ -9,18 +9,22 @@ registers on their own clock start a build and read its status. The design has t
 
 ![bvh_sort after placement](doc/images/bvh_sort_place.png)
 
-*bvh_sort after placement (run top-place-6, on the views of the routed slice): the slices in the four quadrants, the
-spine between them with the two reorder buffer macros at its west end and the keep-out a third in from the east edge.
-The top's own logic is 99,816 placed cells against the 36,000 that the spine was sized for.*
+*bvh_sort after placement (run top-place-8, on views of the slice's clock-tree database): the slices in the four
+quadrants, the 90.72 um spine between them with the two reorder buffer macros in its north-west part, and the
+keep-out a third in from the east edge. The L2 pins are on the south edge and the emitter pins on the north edge,
+over the western slices.*
 
-**Status: not signed off.** The RTL is frozen at commit 1823553 (see below). The slice is routed clean and has been
-through the sign-off command in full (run slice-signoff-1): SIGNOFF FAIL on slack (setup -27.1 ps, hold -17.8 ps at
-FF), clock skew and slew at the port registers and beside the SRAMs, and 33 slew violations, each listed in
-signoff/pending. An ECO stage repairs slack and slew on the routed slice, but its incremental detailed route stops on a
-pin without access (run slice-eco-1), so the final database is still the one before the ECO. The top has its first
-clock tree on the current RTL (run top-cts-2, setup -89.5 ps, hold +8.0 ps) and has not been routed, so it has no
-sign-off run, flat timing or scan shift of its final netlist yet. The records of each run are in runs/, the open items
-in signoff/pending.
+**Status: not signed off.** The RTL is frozen at commit 1823553 (see below). The spine was raised from 56.43 to
+90.72 um (design review, B5), so both levels were rebuilt from synthesis. The slice is routed clean in 1 h 21 min
+(run slice-route-3) and through the sign-off command in full (run slice-signoff-2): SIGNOFF OPEN with 23 checks
+passing and four open, each in signoff/pending. Setup misses by 90.0 ps on one path group that routing detoured, 22
+pins are over the slew limit, 8 register clock pins reach 62.8 ps of slew at TT against 60, and the cell count stays
+175 over its bound. Hold, port-register skew, DRC, LVS, equivalence, power and static drop pass. The ECO stage that
+repairs the slack and slew got past its pin-access stop but was killed for memory before its route finished (run
+slice-eco-2). The top is placed and clocked on the slice's early views (runs top-place-8
+and top-cts-4, setup -35.1 ps, hold +9.7 ps), but its global route does not yet take the L2 and emitter pin nets
+straight up M7 over the slices (runs top-grt-1 and top-grt-2), so the top has no detailed route, sign-off run, flat
+timing or scan shift of its final netlist. The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
 
@@ -29,29 +33,30 @@ in signoff/pending.
 | pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-3, commit 4c944ac |
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
-| mutants caught | 85% | 27 of 30 (90.0%), control 95% on the top's configuration; 29 of 30 on the slice's | mutants-4 and bench-4; slice-signoff-1 |
+| mutants caught | 85% | 27 of 30 (90.0%), control 95% on the top's configuration | bench-5, commit 6aa95fc |
 | line and branch coverage (top's bench) | 90% | 100% and 99.8% | slice-signoff-1 (own checks), commit 29b222e |
 | no unknown control output after reset, Icarus four-state | none | none in 3,000 cycles | slice-signoff-1 (own checks), commit 29b222e |
-| slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | +0.8 ps | slice-place-5, commit 726283c |
-| slice WNS / hold WNS after the tree (SS / FF) | 0 | -20.8 ps / +9.9 ps, 5,390 hold buffers | slice-cts-2, commit 726283c |
-| slice WNS / hold WNS at global route | 0 | -0.8 ps / +3.0 ps, no overflow at adjustment 0.25 | slice-route-2, commit 726283c |
-| slice detailed route | no violation | 0 violations after 8 passes, no antenna violation (first pass 37,410, against 100,034 in slice-route-1) | slice-route-2 |
-| slice final timing, extracted (SS / FF) | 0 | setup -23.0 ps (TNS -200.4 ps), hold -17.8 ps (TNS -3,738 ps) | slice-route-2 |
-| slice sign-off, full | SIGNOFF PASS | FAIL: slack (setup -27.1 ps on 4 output ports, hold -17.8 ps at FF on 735 endpoints), clocks, electrical (33 pins over 320 ps); 23 checks pass | slice-signoff-1, commit 29b222e |
-| slice ECO on the routed database | no miss | repairs to setup +5.0 ps and hold +8.0 ps (estimated on extracted parasitics, 749 cells); detailed route stops on DRT-1231 | slice-eco-1 |
-| slice port registers' clock spread | 47 ps about the mean (5%) | 97.0 ps at SS (392 to 512 ps about a mean of 464 ps) | slice-signoff-1 |
-| slice clock pin slew at TT | 60 ps | 178.6 ps on 41 registers beside SRAM clock pins | slice-signoff-1 |
-| slice power and static drop | 1.5% drop | 105.3 mW (88.1 mW in macros), 0.59% | slice-signoff-1 |
-| slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-signoff-1 |
-| top placed WNS at SS | -47 ps or better | +15.4 ps (TNS 0) on the routed slice's views | top-place-6, commit 29b222e |
-| top WNS / hold WNS after the tree | 0 | -89.5 ps (TNS -775.1 ps) / +8.0 ps, 5,383 hold buffers | top-cts-2, commit 29b222e |
-| slices against their facing registers, SS | balanced | within 15 ps after three delay stages on the register tree | top-cts-2 |
-| top port registers' clock latency at SS | 250 ps at most | about 560 ps and more (tree spans 561 to 924 ps) | top-cts-2 |
-| slice utilization | 46% | 46.6% placed, 49.2% at global route (within the check's 4 points) | slice-place-5, slice-route-2 |
-| SLVT share | 35% at most | 10.1% (slice, routed), 24.3% (top, placed) | slice-signoff-1, top-place-6 |
-| slice cells | 22,000 (estimate), 44,000 planned, 66,000 allowed | 66,175 by sign-off's count in the final netlist (66,055 at synthesis), 82,510 placed cells by its count | slice-signoff-1 |
-| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 92,723 by sign-off's count at commit 2a39609, 99,816 placed now | size-1; top-place-6 |
-| sign-off verdict | SIGNOFF PASS | slice FAIL (slice-signoff-1); top not run, since it is not routed | |
+| slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | +0.1 ps | slice-place-6, commit ec8bb17 |
+| slice WNS / hold WNS after the tree (SS / FF) | 0 | +1.5 ps / +9.4 ps, 5,571 hold buffers | slice-cts-3, commit 005e778 |
+| slice WNS / hold WNS at global route | 0 | -8.0 ps / +14.4 ps, no overflow | slice-route-3, commit 005e778 |
+| slice detailed route | no violation | 0 violations after 8 passes in 1 h 21 min, no antenna violation | slice-route-3 |
+| slice final timing, extracted (SS / FF) | 0 | setup -90.0 ps (TNS -584.9 ps) on one path group, hold +7.2 ps | slice-route-3 |
+| slice ECO on the routed database | no miss | repairs to setup +5.9 ps (estimated, 32 new and 40 resized cells); its incremental route passed DRT-1231 on a retry and was killed for memory at 2,370 violations | slice-eco-2 |
+| slice sign-off, full | SIGNOFF PASS | OPEN: slack (setup -90.0 ps on 27 endpoints, output -22.2 ps; hold met), clocks (pin slew 62.8 ps at TT on 8 registers), electrical (22 pins over 320 ps), size; 23 checks pass, DRC 0 | slice-signoff-2, commit 44301dd |
+| slice clock pin slew at TT | 60 ps | 62.8 ps on 8 of 16,023 registers | slice-signoff-2 |
+| slice power and static drop | 1.5% drop | 105.3 mW, 0.53% | slice-signoff-2 |
+| slice mutants and coverage | 85%, 90% | 29 of 30, 100% lines and branches | slice-signoff-2 |
+| slice port registers' clock latency at SS, own script | within 47 ps of the mean (5%) | 431.5 to 481.3 ps, median 443.5 ps | slice-route-3 |
+| slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-route-3 (own checks) |
+| slice utilization | 46% | 46.3% placed, 49.3% routed (within the check's 4 points) | slice-place-6, slice-route-3 |
+| SLVT share | 35% at most | 9.7% (slice, routed), 24.2% (top, placed) | slice-route-3, top-place-8 |
+| top placed WNS at SS | -47 ps or better | -50.0 ps (TNS -269.7 ps), L2 read data inputs | top-place-8, commit fc416a8 |
+| top WNS / hold WNS after the tree | 0 | -35.1 ps (TNS -292.4 ps) / +9.7 ps, 363 hold buffers | top-cts-4, commit fc416a8 |
+| slices against their facing registers, SS | balanced | latest slice 0.3 ps early after six delay stages on the register tree | top-cts-4 |
+| top port registers' clock latency at SS | 250 ps at most | near 780 ps; an early branch for them came no earlier than 475 ps | top-cts-4, top-cts-3 |
+| top global route | no overflow | 71,629 with FastRoute; 2,288 with CUGR, whose pin nets detour round the slices (-961.7 ps) | top-grt-1, top-grt-2 |
+| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 92,723 by sign-off's count at commit 2a39609, 100,135 placed now | size-1; top-place-8 |
+| sign-off verdict | SIGNOFF PASS | slice OPEN (slice-signoff-2); top not run, since it is not routed | |
 
 ## Needed tools
 
@@ -70,7 +75,8 @@ in signoff/pending.
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sort_slice-place`, `make bvh_sort-place` | synthesis, floorplan, scan, power grid and placement of a level |
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
-| `make LEVEL-eco` | extraction of the routed database and the ECO stage (repairs, incremental route) to build/LEVEL/5_2_eco.odb; not yet read by the final stage, because its route stops on DRT-1231 |
+| `make LEVEL-eco` | extraction of the routed database and the ECO stage (repairs, incremental route) to build/LEVEL/5_2_eco.odb; not yet read by the final stage, because its route has not finished (it needs about 36 GB, run slice-eco-2) |
+| `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
 | `make` | both levels to GDS with their hand-off sets in build/handoff (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 | `make -k signoff` | the sign-off command on both levels, then the own checks below |
 | `make scan-shift-LEVEL`, `clock-groups-LEVEL`, `targets-LEVEL`, `flat-timing` | own checks of what the sign-off command does not measure: a flush through every scan chain, clock latency by register group, the floorplan and review targets, and flat timing of the top with its four slices |
@@ -86,9 +92,15 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known gaps
 
-- The top is not routed. `make` and `make signoff` stop at the top's detailed route for now, so flat timing and the
-  top's scan shift have no final netlist to run on.
-- The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route.
+- The top is not routed. Neither FastRoute nor CUGR takes the L2 and emitter pin nets straight up M7 over the slices
+  (runs top-grt-1 and top-grt-2), so `make` and `make signoff` stop at the top's global route for now, and flat timing
+  and the top's scan shift have no final netlist to run on.
+- The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route,
+  which misses setup by 90.0 ps on one path group and has 22 pins over the slew limit.
+- The port registers' 250 ps target of the design review (B3) is not met, and meeting it needs the emit stage's port
+  enable on the early side in the RTL (run top-cts-3).
 - The bench catches 27 of 30 mutants on the top's configuration. Survivors 8, 22, 28 and control 90 have no test that
-  fails on them, for the reasons in runs/bench-4.rst; draw 28 can overspend one bank credit, which no input found so
-  far turns into an overflow.
+  fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. The pair-pile case added for draw 28
+  catches nothing, and the bench does not see the allocator's credits.
+- Several build stamps hash flow/common.tcl and mk/flow.mk, so an edit to either rebuilds both levels from
+  synthesis.
