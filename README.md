@@ -73,7 +73,7 @@ timing or scan shift of its final netlist. The records of each run are in runs/,
 | `make bench` | the eleven testbench runs on the RTL with Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make vectors` | regenerates tests/cases from the reference model |
-| `make sort_slice-place`, `make bvh_sort-place` | synthesis, floorplan, scan, power grid and placement of a level |
+| `make sort_slice-place`, `make bvh_sort-place` | synthesis, floorplan, scan, power grid and placement of a level (the top's takes the slice through its clock tree first, for the early views) |
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
 | `make LEVEL-eco` | extraction of the routed database and the ECO stage (repairs, incremental route) to build/LEVEL/5_2_eco.odb; not yet read by the final stage, because its route has not finished (it needs about 36 GB, run slice-eco-2) |
 | `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
