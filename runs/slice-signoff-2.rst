@@ -60,3 +60,6 @@ Own checks::
 The sign-off figures are in runs/signoff.csv, written by this run. The pending rows for slack, clocks and electrical
 now carry this run's figures. Not run here: the top's sign-off, flat timing and the top's scan shift, since the top is
 not routed.
+
+With the new rows in signoff/pending, ``signoff run signoff/sort_slice.toml --only size,slack,clocks,electrical -j 8``
+on the same database shows all four as OPEN (614 s).
