@@ -91,13 +91,26 @@ if {[llength [instances_of sort_slice]]} {
     [list [$die xMin] $spine_top $west [$die yMax]] \
     [list $east [$die yMin] [$die xMax] $spine_bottom] \
     [list $east $spine_top [$die xMax] [$die yMax]]]
+  # The slice's abstract blocks M1 to M6 only from 1.08 um inside its west and east edges and up to
+  # 0.77 um short of its far edge, and CUGR ran the L2 pin nets along that free row to the gap
+  # between the southern slices (l2_rdata[6], run top-grt-2). Each slice is blocked in full here,
+  # except for 1.08 um along its spine edge, where its pins are reached.
+  set keep [dbu 1.08]
+  foreach slice [instances_of sort_slice] {
+    set box [$slice getBBox]
+    if {[$box yMax] < ([$die yMin] + [$die yMax]) / 2} {
+      lappend strips [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] - $keep}]]
+    } else {
+      lappend strips [list [$box xMin] [expr {[$box yMin] + $keep}] [$box xMax] [$box yMax]]
+    }
+  }
   foreach layer {M2 M3 M4 M5 M6} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
     foreach strip $strips {
       odb::dbObstruction_create $block $tech_layer {*}$strip
     }
   }
-  puts "edge strips blocked on M2 to M6: [llength $strips]"
+  puts "edge strips and slice areas blocked on M2 to M6: [llength $strips]"
 }
 
 # global route
@@ -118,9 +131,16 @@ step_done "global route"
 # repair on global-route parasitics
 # The routed slice lost 22 ps of setup, 21 ps of hold and 33 pins' slew against these parasitics
 # (slice-route-2, slice-signoff-1), so the repair keeps that much in hand.
+# CUGR's incremental route stopped on GRT-0703 (no segment at the pin position) when repair_timing
+# removed a buffer and the router joined the two nets' routes (top-grt-2), so the top keeps its
+# buffers here.
+set setup_args {}
+if {[llength [instances_of sort_slice]]} {
+  set setup_args -skip_buffer_removal
+}
 global_route {*}$router_args -start_incremental -allow_congestion
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100 {*}$setup_args
 repair_timing -hold -hold_margin 20 -allow_setup_violations
 detailed_placement
 global_connect

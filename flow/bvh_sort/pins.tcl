@@ -37,7 +37,50 @@ set gap_middle [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2.0}]
 place_pin -pin_name clk -layer M7 -location [list $gap_middle 0] -pin_size {0.064 0.4}
 place_pin -pin_name rst_n -layer M7 -location [list [expr {$gap_middle + 2.0}] 0] -pin_size {0.064 0.4}
 
-place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 2 -min_distance_in_tracks
+# The pins keep out of the M7 straps' columns
+# Over a slice M7 is the only layer left, so a pin net runs down the column of its pin. Where a strap
+# pair took most of a global-route cell's M7 tracks, CUGR ran the nets sideways on M4 in the blocked
+# margin to a free column (2,523 overflow, with 65 of the 583 pins in such columns, run top-grt-3).
+# Each strap pair's span and 0.6 um on either side, a global-route cell, are left out on both edges,
+# and the pins keep three tracks apart.
+source flow/bvh_sort/straps.tcl
+set core_west [microns [$core xMin]]
+set pair_width [expr {2 * $m7_strap_width + $m7_strap_spacing}]
+set excluded {}
+set strap_spans {}
+for {set centre [expr {$core_west + $m7_strap_offset}]} {$centre < $width} \
+    {set centre [expr {$centre + $m7_strap_pitch}]} {
+  set low [expr {$centre - $m7_strap_width / 2.0}]
+  set high [expr {$low + $pair_width}]
+  lappend strap_spans [list $low $high]
+  foreach edge {top bottom} {
+    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $low - 0.6)}] \
+      [expr {min($width, $high + 0.6)}]]
+  }
+}
+# Once the grid is built (the placement stage), each drawn M7 strap must lie in a span above.
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+      set low [microns [$box xMin]]
+      set high [microns [$box xMax]]
+      set inside 0
+      foreach span $strap_spans {
+        if {$low >= [lindex $span 0] - 0.001 && $high <= [lindex $span 1] + 0.001} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        error "M7 strap of [$net getName] at $low to $high um lies outside the straps that pins.tcl expects"
+      }
+    }
+  }
+}
+
+place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 3 -min_distance_in_tracks {*}$excluded
 
 # grant and credit registers
 # The grant registers merge the allocator's grants with the emit stage's grants of DRAIN, 200 um away.
