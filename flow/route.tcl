@@ -131,27 +131,48 @@ step_done "global route"
 # repair on global-route parasitics
 # The routed slice lost 22 ps of setup, 21 ps of hold and 33 pins' slew against these parasitics
 # (slice-route-2, slice-signoff-1), so the repair keeps that much in hand.
-# CUGR's incremental route stopped on GRT-0703 (no segment at the pin position) when repair_timing
-# removed a buffer and the router joined the two nets' routes (top-grt-2), so the top keeps its
-# buffers here.
-set setup_args {}
 if {[llength [instances_of sort_slice]]} {
-  set setup_args -skip_buffer_removal
+  # At the top, CUGR's incremental route stopped on GRT-0703 once repair_timing removed a buffer
+  # (top-grt-2), and with buffer removal off it lost the routes of 31 changed nets (GRT-0304) and
+  # stopped on RSZ-0074 (top-grt-3). A second full route in the same session counted 59,773
+  # overflow and left nets without guides (GRT-0076). So the global route's parasitics are written
+  # out and read back as annotations: the repairs see them on the nets that they leave alone and
+  # estimate the nets that they change from the placement. The detailed-route stage routes the
+  # repaired database globally again, in a session of its own.
+  foreach corner {SS FF} {
+    file delete $build/5_1_grt_$corner.spef
+  }
+  estimate_parasitics -global_routing -spef_file $build/5_1_grt.spef
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build/5_1_grt_$corner.spef
+  }
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+  repair_timing -hold -hold_margin 20 -allow_setup_violations
+  detailed_placement
+  global_connect
+} else {
+  global_route {*}$router_args -start_incremental -allow_congestion
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+  repair_timing -hold -hold_margin 20 -allow_setup_violations
+  detailed_placement
+  global_connect
+  global_route {*}$router_args -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
 }
-global_route {*}$router_args -start_incremental -allow_congestion
-repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100 {*}$setup_args
-repair_timing -hold -hold_margin 20 -allow_setup_violations
-detailed_placement
-global_connect
-global_route {*}$router_args -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
 step_done "repair at global route"
 
+set parasitics "global-route parasitics"
+if {[llength [instances_of sort_slice]]} {
+  set parasitics "global-route parasitics, the repaired nets estimated from the placement"
+}
 set out [open $build/reports/grt_summary.rpt w]
-puts $out [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (func, global-route parasitics, worst of SS and FF)" \
+puts $out [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (func, %s, worst of SS and FF)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] $parasitics]
 close $out
 puts [read [open $build/reports/grt_summary.rpt]]
 report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded \
