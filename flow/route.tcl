@@ -23,6 +23,38 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-$top_layer 0.15
 
+# the routed slice's abstract
+# The top was placed and clocked on the abstract of the slice's clock-tree database, whose clock pin
+# hung 0.2 um outside the slice, so that its obstructions did too; the detailed router then found no
+# access point for the slices' busy pins (DRT-0073, run top-route-1). The slices take the routed
+# slice's abstract here, read under a library name of its own.
+if {[llength [instances_of sort_slice]]} {
+  file copy -force $slice_view_dir/sort_slice.lef $build/sort_slice_routed.lef
+  read_lef $build/sort_slice_routed.lef
+  set routed_master [[[ord::get_db] findLib sort_slice_routed] findMaster sort_slice]
+  foreach slice [instances_of sort_slice] {
+    if {![$slice swapMaster $routed_master]} {
+      error "[$slice getName] did not take the routed slice's abstract"
+    }
+  }
+  puts "slices on the routed slice's abstract: [llength [instances_of sort_slice]]"
+
+  # The slice's clock pin sits at the middle of its spine edge, a quarter of a pitch off the M5
+  # tracks, and a block's pin gets access points only on a track (DRT-0073 on each slice's clk with
+  # the routed abstract). An M5 track is added over each clock pin.
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set clock_xs {}
+  foreach slice [instances_of sort_slice] {
+    set box [[$slice findITerm clk] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x ni $clock_xs} {
+      lappend clock_xs $x
+      $grid addGridPatternX $x 1 [dbu 0.048]
+    }
+  }
+  puts "M5 tracks added over the slices' clock pins at [lmap x $clock_xs {microns $x}] um"
+}
+
 # pins inside the die
 # A pin placed by its centre on the die's edge (clk, rst_n) hangs half outside, so its shapes are
 # cut back to the die before routing.
