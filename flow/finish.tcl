@@ -5,6 +5,23 @@ source flow/corners.tcl
 open_stage_corners $build/5_route.odb
 file mkdir $build/reports
 
+# nets named as an instance
+# The tree's delay buffers at the top drive nets of their own names (register_tree_delay_1 and on).
+# Verilog gives instances and nets of a module one name space, and Verilator stops on them, so such
+# a net takes the suffix _net before the netlist is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  if {[$block findNet ${name}_net] ne "NULL"} {
+    error "net $name is named as an instance, and ${name}_net is taken"
+  }
+  $net rename ${name}_net
+  incr renamed
+}
+puts "nets renamed apart from instances: $renamed"
+
 # fill every free site
 # The placer needs fillers of each Vt flavour in use, to fill beside cells of that implant.
 set fillers {}

@@ -441,3 +441,63 @@ with it.
      - 
      - 0 (258 rules)
      - OPEN: size, slack, clocks, electrical; 105.3 mW, IR 0.53%; scan shift PASS
+   * - top-grt-3
+     - 44dd9a4
+     - bvh_sort
+     - global route with the slices blocked in full (stopped in repair, RSZ-0074)
+     - -211.7
+     - 
+     - -48.2 ps
+     - 2,523 (pins in the M7 straps' columns)
+     - not run
+     - FastRoute probe: 158,042
+   * - top-place-9
+     - 44dd9a4
+     - bvh_sort
+     - placement with the pins out of the straps' columns
+     - -60.0
+     - -409.7
+     - 
+     - 
+     - 
+     - 100,160 cells, SLVT 24.2%
+   * - top-cts-5
+     - 44dd9a4
+     - bvh_sort
+     - clock tree
+     - -21.3
+     - -102.4
+     - +9.7 ps
+     - 
+     - 
+     - 
+   * - top-grt-4
+     - b8b8370
+     - bvh_sort
+     - global route, repairs on its parasitics read back
+     - -59.8 (repaired nets from placement)
+     - -1,008.0
+     - +20.0 ps, 3,779 hold buffers
+     - 790
+     - 
+     - 
+   * - top-route-1
+     - b8b8370
+     - bvh_sort
+     - detailed route: pin access stopped (DRT-0073 on the slices' busy)
+     - -120.5 (its global route)
+     - -6,816.6
+     - -2.4 ps
+     - 837
+     - not run
+     - 
+   * - top-grt-5
+     - ba5443d
+     - bvh_sort
+     - global route on the routed slice's abstract, repairs
+     - -0.8 (repaired nets from placement)
+     - -0.8
+     - +20.0 ps, 3,026 hold buffers
+     - 820
+     - 
+     - 
