@@ -224,3 +224,18 @@ A fault found later, in the layout runs, changed the floorplan. It is kept in th
      - The spine is 90.72 um high. The slice keeps 46% and becomes 340.848 x 126.900 um, so the top stays 2:1 at
        698.004 x 349.002 um (Specification, Floorplan).
      - floorplan check (spine as derived), runs slice-place-6 and top-place-7, and the top's global route
+   * - B6
+     - Over a slice the top has only M7, so an L2 or emitter pin net can only run down its pin's column. Pins in the
+       columns of the M7 supply straps had no free track there, and the slice's abstract left its borders free below
+       M7, where the global router ran pin nets sideways (2,523 units of overflow, runs top-grt-2 and top-grt-3).
+     - serious
+     - The pins keep out of the straps' columns and stand three tracks apart; each slice is blocked below M7 in full
+       for the global route, except along its spine edge (Specification, Floorplan).
+     - the check in the top's pin placement that the drawn straps lie where the pins expect them, runs top-grt-5 and
+       top-route-2
+   * - B7
+     - The slice's clock pin lies a quarter of an M5 pitch off the tracks, and the top's detailed router found no
+       access point for it on the routed slice's abstract (DRT-0073, run top-route-1).
+     - serious
+     - The top adds an M5 track over each slice's clock pin before its global route (Specification, Slice).
+     - runs top-route-1 (probes) and top-route-2

@@ -649,7 +649,11 @@ pins must lie on the 69 um of edge west of x = 359. A slice has 692 signal pins,
 alternate tracks (692 x 0.096 um = 66 um), and M3 adds tracks.
 
 The L2 pins (324) sit on the south edge over the south-west slice and reach the L2 front end in the spine on M7,
-which the slices leave free. The emitter pins (259) do the same from the north edge over the north-west slice. APB,
+which the slices leave free. The emitter pins (259) do the same from the north edge over the north-west slice. Over
+a slice M7 is the only routing layer, so each pin net runs down its pin's column. The pins therefore keep out of the
+M7 supply straps' columns, with 0.6 um either side of each strap pair, and stand three tracks apart. For the global
+route, each slice is blocked below M7 over its whole outline except 1.08 um along its spine edge, since its abstract
+leaves its borders free (run top-grt-3). APB,
 ``apb_clk``, ``apb_rst_n`` and the test pins enter at the west end of the spine. The two fakeram7_64x256 macros
 (33.25 x 46.8 um) sit in the spine near the L2 front end and leave 9.2 um of its height.
 
@@ -663,7 +667,9 @@ to face its fakeram7_256x32 across a pin channel of about 6 um, because the macr
 the ends. The macro row is 42 um deep and leaves 70 um for logic. Write queues and read registers sit at the mouth of
 each channel, and the offset table, histogram and queue store near the port group. The far bank is about 250 um from
 the ports, which costs a pipeline stage on the return path, added to all banks alike. The clock pin sits
-at the middle of the spine edge, apart from the port group, to halve the insertion delay.
+at the middle of the spine edge, apart from the port group, to halve the insertion delay. Placed by its centre, it
+lies a quarter of an M5 pitch off the tracks. The top's detailed router gives a block's pin access points only on a
+track, so the top adds an M5 track over each slice's clock pin (run top-route-1).
 
 .. list-table::
    :header-rows: 1

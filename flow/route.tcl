@@ -29,8 +29,10 @@ set_global_routing_layer_adjustment M5-$top_layer 0.15
 # access point for the slices' busy pins (DRT-0073, run top-route-1). The slices take the routed
 # slice's abstract here, read under a library name of its own.
 if {[llength [instances_of sort_slice]]} {
-  file copy -force $slice_view_dir/sort_slice.lef $build/sort_slice_routed.lef
-  read_lef $build/sort_slice_routed.lef
+  # The copy stays out of the DEF's folder, whose LEFs the GDS stage's reader also takes.
+  file mkdir $build/routed_abstract
+  file copy -force $slice_view_dir/sort_slice.lef $build/routed_abstract/sort_slice_routed.lef
+  read_lef $build/routed_abstract/sort_slice_routed.lef
   set routed_master [[[ord::get_db] findLib sort_slice_routed] findMaster sort_slice]
   foreach slice [instances_of sort_slice] {
     if {![$slice swapMaster $routed_master]} {
