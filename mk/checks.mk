@@ -64,7 +64,7 @@ targets-sort_slice targets-bvh_sort: targets-%:
 	  FLOW_CHECK_CLOCKS=$(CHECKS_OUT) /usr/bin/time -f "%e s, %M KB" -o $(CHECKS_OUT)/$*/targets.time \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(CHECKS_OUT)/$*/targets.log 2>&1; \
 	status=$$?; \
-	grep -E '^(utilization|north|south|spine|keep-out|SLVT|synthesis|clock groups|l2_|emit_|slice-facing|FLOORPLAN|TARGETS|Error)' \
+	grep -E '^(utilization|north|south|spine|keep-out|patches|SLVT|synthesis|clock groups|l2_|emit_|slice-facing|FLOORPLAN|TARGETS|Error)' \
 	  $(CHECKS_OUT)/$*/targets.log; \
 	echo "time $$(tail -n 1 $(CHECKS_OUT)/$*/targets.time)"; \
 	if [ $$status -ne 0 ] || ! grep -q '^TARGETS CHECK PASS' $(CHECKS_OUT)/$*/targets.log; then \

@@ -211,11 +211,16 @@ proc keepout_check {} {
   }
   set crossing 0
   set wires 0
+  set near {}
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr wires
     set hit [wire_in_box $wire $x1 $y1 $x2 $y2]
+    if {$hit eq "near"} {
+      lappend near [$net getName]
+      continue
+    }
     if {$hit ne ""} {
       incr crossing
       if {$crossing <= 10} {
@@ -223,10 +228,74 @@ proc keepout_check {} {
       }
     }
   }
+  if {[llength $near] > 0} {
+    set hits [def_patches_in_box $near $x1 $y1 $x2 $y2]
+    foreach hit $hits {
+      incr crossing
+      if {$crossing <= 10} {
+        fail "routed net [lindex $hit 0] has a [lindex $hit 1] patch in the keep-out (DEF)"
+      }
+    }
+    puts "patches within 0.2 um of the keep-out, read from the DEF: [llength $near] nets, [llength $hits] inside"
+  }
   if {$crossing > 10} {
     fail "$crossing routed nets enter the keep-out"
   }
   puts [format "keep-out at (%.2f, %.2f) to (%.2f, %.2f) um, %d routed nets read" {*}$wanted $wires]
+}
+
+# The patches (RECT) of the named nets that overlap a box on M1 to M7, read from the DEF beside the
+# checked database, as {net layer} pairs. A missing DEF or a named net that the DEF lacks fails.
+proc def_patches_in_box {names x1 y1 x2 y2} {
+  set def_file [file rootname $::database].def
+  if {![file exists $def_file]} {
+    fail "patches near the keep-out cannot be read: no $def_file"
+    return {}
+  }
+  set wanted {}
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
+  set found {}
+  set hits {}
+  set file [open $def_file]
+  set in_nets 0
+  set current ""
+  while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+      if {[regexp {^NETS } $line]} {
+        set in_nets 1
+      }
+      continue
+    }
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set name [string map {\\ {}} $name]
+      set current [expr {[dict exists $wanted $name] ? $name : ""}]
+      if {$current ne ""} {
+        dict set found $current 1
+      }
+    }
+    if {$current eq ""} continue
+    if {[regexp {(M\d+) \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line \
+           -> layer x y dx1 dy1 dx2 dy2]} {
+      if {$x + $dx1 < $x2 && $x1 < $x + $dx2 && $y + $dy1 < $y2 && $y1 < $y + $dy2 && [layer_number $layer] <= 7} {
+        lappend hits [list $current $layer]
+      }
+    } elseif {[string first RECT $line] >= 0} {
+      fail "unparsed patch in $def_file: [string trim $line]"
+    }
+    if {[string first ";" $line] >= 0} {
+      set current ""
+    }
+  }
+  close $file
+  foreach name [dict keys $wanted] {
+    if {![dict exists $found $name]} {
+      fail "net $name is not in $def_file"
+    }
+  }
+  return [lsort -unique $hits]
 }
 
 # The first wire or via of a routed net that overlaps a box on M1 to M7, as "LAYER wire" or
@@ -274,10 +343,14 @@ proc wire_in_box {wire x1 y1 x2 y2} {
       }
       set layer [expr {$layer eq $lower ? $upper : $lower}]
     } elseif {$opcode == $odb::dbWireDecoder_RECT} {
-      lassign [$decoder getRect] left low right high
+      # The Tcl binding cannot return a patch's offsets (getRect takes them as output arguments), so
+      # a patch within 0.2 um of the box is reported as "near", and the caller reads its rectangle
+      # from the DEF.
+      set reach [dbu 0.2]
       lassign $last x y
-      if {$x ne "" && $x + $left < $x2 && $x1 < $x + $right && $y + $low < $y2 && $y1 < $y + $high} {
-        return "$layer patch"
+      if {$x ne "" && $x - $reach < $x2 && $x1 < $x + $reach && $y - $reach < $y2 && $y1 < $y + $reach
+          && [layer_number $layer] <= 7} {
+        return "near"
       }
     }
   }
