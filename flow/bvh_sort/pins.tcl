@@ -42,7 +42,7 @@ place_pin -pin_name rst_n -layer M7 -location [list [expr {$gap_middle + 2.0}] 0
 # pair took most of a global-route cell's M7 tracks, CUGR ran the nets sideways on M4 in the blocked
 # margin to a free column (2,523 overflow, with 65 of the 583 pins in such columns, run top-grt-3).
 # Each strap pair's span and 0.6 um on either side, a global-route cell, are left out on both edges,
-# and the pins keep three tracks apart.
+# and the pins keep six tracks apart.
 source flow/bvh_sort/straps.tcl
 set core_west [microns [$core xMin]]
 set pair_width [expr {2 * $m7_strap_width + $m7_strap_spacing}]
@@ -80,7 +80,12 @@ foreach net [$block getNets] {
   }
 }
 
-place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 3 -min_distance_in_tracks {*}$excluded
+# Three tracks apart, CUGR still ran 78 of the 583 pin nets sideways below M7 in the die-edge margin
+# rows, and the detailed router left 331 M6 shorts there with the slices' supply pins (top-route-2).
+# In global-route probes on the same database (96 such nets at three tracks), six tracks apart left
+# 29, ten left 7, and six with pins 2 um long on M7 left none (top-grt-6).
+set_pin_length -ver_length 2.0
+place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 6 -min_distance_in_tracks {*}$excluded
 
 # grant and credit registers
 # The grant registers merge the allocator's grants with the emit stage's grants of DRAIN, 200 um away.
