@@ -501,3 +501,23 @@ with it.
      - 820
      - 
      - 
+   * - top-route-2
+     - ba5443d (final at f1d70fc)
+     - bvh_sort
+     - detailed route (64 passes, 2 h), final database, GDS, views, own checks
+     - -73.0 (extracted)
+     - -1,577.7
+     - -15.6 ps (L2 read data inputs)
+     - 813 (its global route)
+     - 351 after routing (331 M6 shorts at the pin columns)
+     - scan shift PASS; clock groups and targets FAIL (port registers 765 ps, slice-facing spread)
+   * - top-grt-6
+     - 0300f7c
+     - bvh_sort
+     - global-route probes of pin spacing and length
+     - 
+     - 
+     - 
+     - 647 with pins 6 tracks apart and 2 um long
+     - 
+     - pin nets below M7 at the die edge: 96, 29, 7, 0
