@@ -2,7 +2,26 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-open_stage_corners $build/5_route.odb
+# The top's database holds two slice masters: the placement's (the clock-tree database's abstract)
+# and the routed slice's, which the slices use since the global route. Sign-off compared the first
+# with the routed slice's LEF (macros, run top-signoff-1), so a master that no instance uses and that
+# shares a used master's name is removed, before any timing.
+read_corner_libraries {SS FF}
+read_db $build/5_route.odb
+set used {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set used [[$inst getMaster] getName] [$inst getMaster]
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[dict exists $used $name] && [dict get $used $name] ne $master} {
+      puts "unused master [$lib getName]/$name removed"
+      odb::dbMaster_destroy $master
+    }
+  }
+}
+source $::platform/setRC.tcl
 file mkdir $build/reports
 
 # nets named as an instance

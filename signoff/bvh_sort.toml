@@ -84,3 +84,39 @@ reason = "unreachable default: the state register holds ten states in a 4-bit co
 # its ECO. The slice is not signed off, so this load follows its next run.
 [power]
 macro_mw.sort_slice = 105.3
+
+# crossings between clk and apb_clk (Specification, Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_build_control.cmd_ack", "u_build_control.core_busy", "u_build_control.status_toggle", "u_lane_allocator.reset"]
+reason = "the start acknowledge, the core's busy, the status toggle and the core's reset state enter the APB side's sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cmd_req"]
+reason = "the start request enters the core's sync_2ff; the four-phase handshake returns on the acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset is asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+reason = "the APB reset is asserted asynchronously and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_released"]
+reason = "the core's released reset reaches the APB side through reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cmd_addr", "u_apb_regs.cmd_count", "u_apb_regs.cmd_id_base", "u_apb_regs.cmd_key63"]
+reason = "the command is held stable while the request is high and copied by the core when it takes the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_build_control.status_error", "u_build_control.status_pass_cycles", "u_bounds_tree.bound_hi", "u_bounds_tree.bound_lo"]
+reason = "the status is held by the core until its next request and captured by the APB side on an edge of the synchronized status toggle"
