@@ -94,7 +94,8 @@ reason = "the start acknowledge, the core's busy, the status toggle and the core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.cmd_req"]
-reason = "the start request enters the core's sync_2ff; the four-phase handshake returns on the acknowledge"
+gated_by = ["core_released"]
+reason = "the start request enters the core's sync_2ff, which the core's reset clears; the four-phase handshake returns on the acknowledge"
 
 [[crossing]]
 scheme = "reset"
@@ -120,3 +121,34 @@ reason = "the command is held stable while the request is high and copied by the
 scheme = "qualified"
 from = ["u_build_control.status_error", "u_build_control.status_pass_cycles", "u_bounds_tree.bound_hi", "u_bounds_tree.bound_lo"]
 reason = "the status is held by the core until its next request and captured by the APB side on an edge of the synchronized status toggle"
+
+# outputs that the interface fixes (Interface, Output stream and L2 read port)
+[[allow]]
+what = "constant_output"
+names = [
+  "emit_data[98]", "emit_data[99]", "emit_data[100]", "emit_data[101]", "emit_data[102]", "emit_data[103]",
+  "emit_data[104]", "emit_data[105]", "emit_data[106]", "emit_data[107]", "emit_data[108]", "emit_data[109]",
+  "emit_data[110]", "emit_data[111]", "emit_data[112]", "emit_data[113]", "emit_data[114]", "emit_data[115]",
+  "emit_data[116]", "emit_data[117]", "emit_data[118]", "emit_data[119]", "emit_data[120]", "emit_data[121]",
+  "emit_data[122]", "emit_data[123]", "emit_data[124]", "emit_data[125]", "emit_data[126]", "emit_data[127]",
+  "emit_data[226]", "emit_data[227]", "emit_data[228]", "emit_data[229]", "emit_data[230]", "emit_data[231]",
+  "emit_data[232]", "emit_data[233]", "emit_data[234]", "emit_data[235]", "emit_data[236]", "emit_data[237]",
+  "emit_data[238]", "emit_data[239]", "emit_data[240]", "emit_data[241]", "emit_data[242]", "emit_data[243]",
+  "emit_data[244]", "emit_data[245]", "emit_data[246]", "emit_data[247]", "emit_data[248]", "emit_data[249]",
+  "emit_data[250]", "emit_data[251]", "emit_data[252]", "emit_data[253]", "emit_data[254]", "emit_data[255]",
+]
+reason = "bits [127:98] of each emitter lane are 0 (Interface, Output stream)"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "l2_araddr[0]", "l2_araddr[1]", "l2_araddr[2]", "l2_araddr[3]", "l2_araddr[4]", "l2_arburst[0]",
+  "l2_arburst[1]", "l2_arid[3]", "l2_arlen[4]", "l2_arlen[5]", "l2_arlen[6]", "l2_arlen[7]",
+  "l2_arsize[0]", "l2_arsize[1]", "l2_arsize[2]",
+]
+reason = "bursts start on 32-byte beats, are INCR of 32-byte beats, carry IDs 0 to 7 and at most 16 beats (Interface, L2 read port)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers sit at word addresses, so the byte offset is not decoded (Interface, Registers)"
