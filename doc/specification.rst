@@ -916,12 +916,13 @@ Open items
 ----------
 
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
-* The top's own logic is about 98,000 cells at synthesis against the 36,000 first planned. The spine is now
-  90.72 um high (Design review, B5), and the top is placed and clocked in it (runs top-place-8 and top-cts-4), but it
-  is not yet routed.
-* The L2 read data inputs miss setup by up to 35 ps after the top's tree (run top-cts-4). About 65 ps of their
-  budget goes to the 5% derate on the two 700 ps clock paths between the port budget's reference register and the
-  capturing one.
+* The top's own logic is about 93,500 cells against the 36,000 first planned. The spine is now 90.72 um high (Design
+  review, B5), and the top is routed in it (run top-route-2). Its detailed route leaves 351 violations at the L2 and
+  emitter pin columns by the die's edges, where the global route ran pin nets below M7. The pins six tracks apart and
+  2 um long keep every pin net on M7 at global route (run top-grt-6), but that layout is not yet routed.
+* The routed top misses setup by 73.0 ps in the lane allocator and hold by 15.6 ps on the L2 read-data inputs
+  (extracted, run top-route-2). Flat timing with the slices misses setup by 90.0 ps (run top-signoff-1).
+* The top's static drop reads 3.45% against 1.5%, with each slice's power drawn at one node (run top-signoff-1).
 * The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a
   branch for the port registers alone came no earlier than 475 ps and cost 354 ps of setup at the emit lane gates,
   whose enables come from later registers (run top-cts-3).
