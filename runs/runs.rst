@@ -521,3 +521,23 @@ with it.
      - 647 with pins 6 tracks apart and 2 um long
      - 
      - pin nets below M7 at the die edge: 96, 29, 7, 0
+   * - top-signoff-1
+     - f1d70fc
+     - bvh_sort
+     - ``signoff run signoff/bvh_sort.toml -j 10 --record`` in full; flat timing
+     - -73.0 (sign-off); flat -90.0
+     - 
+     - -8.2 ps at FF (sign-off and flat)
+     - 
+     - 9 markers (M6 and M7 bends, V6 spacing) at the pin columns and the clk pin
+     - FAIL: 17 pass; structure, crossings, macros, routing, ir (3.45%), drc, lvs, slack, clocks, electrical; open size, levels; 455.9 mW
+   * - top-signoff-2
+     - 65b9b88
+     - bvh_sort
+     - ``--only macros,structure,crossings`` on the final database rebuilt
+     - 
+     - 
+     - 
+     - 
+     - 
+     - macros, structure and crossings pass

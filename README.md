@@ -7,24 +7,27 @@ hardened sort slices, and streams the sorted entries to the hierarchy emitter ov
 registers on their own clock start a build and read its status. The design has two levels: the partition
 `sort_slice` (placed four times, 16 SRAM macros each) and the top `bvh_sort` (two SRAM macros of its own).
 
-![bvh_sort after placement](doc/images/bvh_sort_place.png)
+![bvh_sort after routing](doc/images/bvh_sort_final.png)
 
-*bvh_sort after placement (run top-place-8, on views of the slice's clock-tree database): the slices in the four
-quadrants, the 90.72 um spine between them with the two reorder buffer macros in its north-west part, and the
-keep-out a third in from the east edge. The L2 pins are on the south edge and the emitter pins on the north edge,
-over the western slices.*
+*bvh_sort after detailed routing (run top-route-2): the slices in the four quadrants, the 90.72 um spine between them
+with the two reorder buffer macros in its north-west part and the keep-out a third in from the east edge, and the L2
+(south) and emitter (north) pin nets running straight down M7 over the western slices.*
 
-**Status: not signed off.** The RTL is frozen at commit 1823553 (see below). The spine was raised from 56.43 to
-90.72 um (design review, B5), so both levels were rebuilt from synthesis. The slice is routed clean in 1 h 21 min
-(run slice-route-3) and through the sign-off command in full (run slice-signoff-2): SIGNOFF OPEN with 23 checks
-passing and four open, each in signoff/pending. Setup misses by 90.0 ps on one path group that routing detoured, 22
-pins are over the slew limit, 8 register clock pins reach 62.8 ps of slew at TT against 60, and the cell count stays
-175 over its bound. Hold, port-register skew, DRC, LVS, equivalence, power and static drop pass. The ECO stage that
-repairs the slack and slew got past its pin-access stop but was killed for memory before its route finished (run
-slice-eco-2). The top is placed and clocked on the slice's early views (runs top-place-8
-and top-cts-4, setup -35.1 ps, hold +9.7 ps), but its global route does not yet take the L2 and emitter pin nets
-straight up M7 over the slices (runs top-grt-1 and top-grt-2), so the top has no detailed route, sign-off run, flat
-timing or scan shift of its final netlist. The records of each run are in runs/, the open items in signoff/pending.
+**Status: not signed off.** The RTL is frozen at commit 1823553 (see below). Both levels are routed and have been
+through the sign-off command in full. The slice (run slice-signoff-2) is SIGNOFF OPEN with 23 checks passing. Its
+misses are setup -90.0 ps on one path group, 22 pins over the slew limit, 8 register clock pins at 62.8 ps of slew
+against 60, and 175 cells over its bound. The top routes on the routed slice's abstract. Its L2 and emitter pin nets
+run down M7 over the slices (runs top-grt-3 to top-grt-5). Its detailed route ended after 64 passes with 351
+violations, all at the pin columns by the die's edges, where the global route had run 78 pin nets below M7
+(top-route-2). Extracted, the final database misses setup by 73.0 ps in the lane allocator and hold by 15.6 ps on the
+L2 read-data inputs. The top's full sign-off run (top-signoff-1) ends SIGNOFF FAIL: 17 checks pass. Its misses are listed in signoff/pending, except three that a partial run on the rebuilt final database then passed (macros, structure and crossings, top-signoff-2). Flat timing with the four slices
+misses setup by 90.0 ps (functional mode, SS) and hold by 8.2 ps (FF). The scan shift passes through all 20 chains
+(76,338 flops). The own clock and target checks fail on the port registers (765 ps against 250, design review B3)
+and on the slice-facing registers' spread.
+
+The pins six tracks apart and 2 um long (commit 0300f7c) were judged at global route only (top-grt-6): no pin net runs
+below M7 at the edge. The layout in build/ and the figures above come from the earlier pin placement of commit
+f1d70fc. The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
 
@@ -49,14 +52,19 @@ timing or scan shift of its final netlist. The records of each run are in runs/,
 | slice port registers' clock latency at SS, own script | within 47 ps of the mean (5%) | 431.5 to 481.3 ps, median 443.5 ps | slice-route-3 |
 | slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-route-3 (own checks) |
 | slice utilization | 46% | 46.3% placed, 49.3% routed (within the check's 4 points) | slice-place-6, slice-route-3 |
-| SLVT share | 35% at most | 9.7% (slice, routed), 24.2% (top, placed) | slice-route-3, top-place-8 |
-| top placed WNS at SS | -47 ps or better | -50.0 ps (TNS -269.7 ps), L2 read data inputs | top-place-8, commit fc416a8 |
-| top WNS / hold WNS after the tree | 0 | -35.1 ps (TNS -292.4 ps) / +9.7 ps, 363 hold buffers | top-cts-4, commit fc416a8 |
-| slices against their facing registers, SS | balanced | latest slice 0.3 ps early after six delay stages on the register tree | top-cts-4 |
-| top port registers' clock latency at SS | 250 ps at most | near 780 ps; an early branch for them came no earlier than 475 ps | top-cts-4, top-cts-3 |
-| top global route | no overflow | 71,629 with FastRoute; 2,288 with CUGR, whose pin nets detour round the slices (-961.7 ps) | top-grt-1, top-grt-2 |
-| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 92,723 by sign-off's count at commit 2a39609, 100,135 placed now | size-1; top-place-8 |
-| sign-off verdict | SIGNOFF PASS | slice OPEN (slice-signoff-2); top not run, since it is not routed | |
+| SLVT share | 35% at most | 9.7% (slice, routed), 23.3% (top, routed) | slice-route-3, top-route-2 |
+| top placed WNS at SS | -47 ps or better | -60.0 ps (TNS -409.7 ps) | top-place-9, commit 44dd9a4 |
+| top WNS / hold WNS after the tree | 0 | -21.3 ps (TNS -102.4 ps) / +9.7 ps | top-cts-5, commit 44dd9a4 |
+| top port registers' clock latency at SS, own script | 250 ps at most | L2 707.8 to 765.3 ps, emitter 688.3 to 767.4 ps; an early branch came no earlier than 475 ps | top-route-2 (own checks), top-cts-3 |
+| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of 707.6 ps | 656.1 to 774.1 ps | top-route-2 (own checks) |
+| top global route | no overflow | 820 with CUGR, pin nets on M7 (top-grt-5, commit ba5443d); 647 with the pins six tracks apart and 2 um long (top-grt-6) | top-grt-5, top-grt-6 |
+| top detailed route | no violation | 351 after 64 passes in 2 h, all at the pin columns by the die's edges (331 M6 shorts) | top-route-2, commit ba5443d |
+| top final timing, extracted (SS / FF) | 0 | setup -73.0 ps (TNS -1,577.7 ps), hold -15.6 ps on L2 read-data inputs | top-route-2, commit f1d70fc |
+| flat timing, top with four slices, func (SS / FF) | 0 | setup -90.0 ps (TNS -3,325.1 ps); hold -2.2 ps at SS, -8.2 ps at FF; shift mode met | top-signoff-1 (own checks) |
+| top power and static drop | 1.5% drop | 455.9 mW with the slices; 3.45% (VDD) and 3.21% (VSS), each slice's power drawn at one node | top-signoff-1 |
+| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-route-2 (own checks) |
+| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 93,522 by sign-off's count, routed | top-signoff-1 |
+| sign-off verdict | SIGNOFF PASS | slice OPEN (slice-signoff-2); top FAIL (top-signoff-1), 17 pass; its misses are in signoff/pending, and macros, structure and crossings pass since (top-signoff-2) | slice-signoff-2, top-signoff-1 |
 
 ## Needed tools
 
@@ -92,9 +100,13 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known gaps
 
-- The top is not routed. Neither FastRoute nor CUGR takes the L2 and emitter pin nets straight up M7 over the slices
-  (runs top-grt-1 and top-grt-2), so `make` and `make signoff` stop at the top's global route for now, and flat timing
-  and the top's scan shift have no final netlist to run on.
+- The top's detailed route is not clean: 351 violations at the L2 and emitter pin columns by the die's edges (run
+  top-route-2), which LVS sees as shorts to VSS. The pins six tracks apart and 2 um long (commit 0300f7c) took every
+  pin net onto M7 at global route (top-grt-6), but that layout has not been routed. `make` from this commit builds it.
+- The top's static drop reads 3.45% against 1.5%. The solver draws each slice's 105.3 mW at one node (top-signoff-1),
+  and the path to that node has not been analysed.
+- The top's flow repairs leave the `test_mode` net and the one tie-low net (77 loads) alone, so they break the slew
+  limit (1.38 ns and 1.03 ns). They need the release and buffering that `scan_en` gets, and a tie cell per load.
 - The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route,
   which misses setup by 90.0 ps on one path group and has 22 pins over the slew limit.
 - The port registers' 250 ps target of the design review (B3) is not met, and meeting it needs the emit stage's port
