@@ -541,3 +541,33 @@ with it.
      - 
      - 
      - macros, structure and crossings pass
+   * - top-place-10
+     - 0300f7c
+     - bvh_sort
+     - placement with the pins six tracks apart and 2 um long
+     - -73.6
+     - -725.8
+     - 
+     - 
+     - 
+     - 
+   * - top-cts-6
+     - 0300f7c
+     - bvh_sort
+     - clock tree
+     - -34.2
+     - -104.1
+     - +9.8 ps
+     - 
+     - 
+     - 
+   * - top-grt-7
+     - 0300f7c
+     - bvh_sort
+     - global route and repairs (not yet routed in detail)
+     - -13.3 (repaired nets from placement); -165.4 before the repairs
+     - -62.4
+     - +20.0 ps, 5,312 hold buffers
+     - 668; no pin net below M7 at the edge
+     - 
+     - 

@@ -42,8 +42,20 @@ with guides below M7 in the margin rows::
     PROBE spacing 10 length 0: pin nets 583, with guides below M7 in the margin rows: 7
     PROBE spacing 6 length 2.0: pin nets 583, with guides below M7 in the margin rows: 0   (overflow 647)
 
-At commit 0300f7c the pins are six tracks apart and 2 um long on M7. That run's detailed route has not been made.
-Its placement was started at the end of this session.
+At commit 0300f7c the pins are six tracks apart and 2 um long on M7. ``make FLOW_THREADS=3 bvh_sort-grt`` then
+rebuilt the top from its floorplan in a second build folder (top-place-10, top-cts-6, top-grt-7)::
+
+    worst slack -73.6 ps, total negative slack -725.8 ps (SS, func)                          (top-place-10)
+    setup WNS -34.2 ps, TNS -104.1 ps; hold WNS 9.8 ps, TNS 0.0 ps (func, worst of SS and FF)  (top-cts-6)
+    Total wire overflow:   668                                                               (top-grt-7)
+    worst slack max -165.4
+    worst slack min -56.2
+    [INFO RSZ-0032] Inserted 5312 hold buffers.
+    setup WNS -13.3 ps, TNS -62.4 ps; hold WNS 20.0 ps, TNS 0.0 ps (func, global-route parasitics, the repaired nets estimated from the placement, worst of SS and FF)
+    bvh_sort 5_1_grt: 914.65 s, 4940520 KB
+
+In its first route no L2 or emitter pin net has a guide below M7 in the margin rows (0 of 583). Its detailed route has
+not been made.
 
 Final database (extracted, functional mode)
 -------------------------------------------

@@ -25,8 +25,9 @@ misses setup by 90.0 ps (functional mode, SS) and hold by 8.2 ps (FF). The scan 
 (76,338 flops). The own clock and target checks fail on the port registers (765 ps against 250, design review B3)
 and on the slice-facing registers' spread.
 
-The pins six tracks apart and 2 um long (commit 0300f7c) were judged at global route only (top-grt-6): no pin net runs
-below M7 at the edge. The layout in build/ and the figures above come from the earlier pin placement of commit
+With the pins six tracks apart and 2 um long (commit 0300f7c), the top is placed, clocked and globally routed (runs
+top-place-10 to top-grt-7): no pin net runs below M7 at the edge, 668 units of overflow remain in the spine, and the
+repairs end at -13.3 ps with the changed nets estimated from the placement. Its detailed route has not been made. The layout in build/ and the figures above come from the earlier pin placement of commit
 f1d70fc. The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
