@@ -27,7 +27,7 @@ and on the slice-facing registers' spread.
 
 With the pins six tracks apart and 2 um long (commit 0300f7c), the top is placed, clocked and globally routed (runs
 top-place-10 to top-grt-7): no pin net runs below M7 at the edge, 668 units of overflow remain in the spine, and the
-repairs end at -13.3 ps with the changed nets estimated from the placement. Its detailed route has not been made. The layout in build/ and the figures above come from the earlier pin placement of commit
+repairs end at -13.3 ps with the changed nets estimated from the placement. Its detailed route has not been made. The routed layout and the figures above come from the earlier pin placement of commit
 f1d70fc. The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
