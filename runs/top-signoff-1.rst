@@ -63,9 +63,11 @@ Diagnosis and next fix, by check:
   that they change from the placement, and the detailed-route stage's fresh route read -109.1 ps (top-route-2). Next:
   the ECO stage on the routed top, against extracted parasitics.
 * clocks: two registers' clock pins, ``store_level[1]`` among them, at 79.9 ps of slew at TT.
-* ir: the solver gives each slice one node, at (172.584, 67.683) um in ``u_slice2``, and draws the slice's 105.3 mW
-  there (ir/VDD.voltage.csv has one line for each slice). The drop to that node has not been analysed. The slice's own
-  run read 0.53%.
+* ir: the solver gives each slice one node, at (172.584, 67.683) um in ``u_slice2`` (ir/VDD.voltage.csv has one line
+  for each slice). It draws the slice's 105.3 mW along the slice's M6 supply stripes at its centre column,
+  x = 172.584 um. ir/VDD.current.csv shows 3.5 mA on each stripe between there and the nearest M7 strap at
+  x = 177.632 um, 5.0 um away. The slice's own run read 0.53%. Next: a strap pair over each slice's centre column, or
+  a denser M7 pitch over the slices.
 * macros: the database still held the placement's slice master beside the routed one. The final stage now removes a
   master that no instance uses and that shares a used master's name (commit 65b9b88).
 * structure, crossings: the top's configuration listed no crossings and no constant outputs. Entries from the

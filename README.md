@@ -104,8 +104,9 @@ report, a review finding or a failing test, named in its commit message.
 - The top's detailed route is not clean: 351 violations at the L2 and emitter pin columns by the die's edges (run
   top-route-2), which LVS sees as shorts to VSS. The pins six tracks apart and 2 um long (commit 0300f7c) took every
   pin net onto M7 at global route (top-grt-6), but that layout has not been routed. `make` from this commit builds it.
-- The top's static drop reads 3.45% against 1.5%. The solver draws each slice's 105.3 mW at one node (top-signoff-1),
-  and the path to that node has not been analysed.
+- The top's static drop reads 3.45% against 1.5% (top-signoff-1). The solver draws each slice's 105.3 mW along its M6
+  stripes at the slice's centre column, 5.0 um from the nearest M7 strap pair; a strap pair there, or a denser M7
+  pitch, is the next change.
 - The top's flow repairs leave the `test_mode` net and the one tie-low net (77 loads) alone, so they break the slew
   limit (1.38 ns and 1.03 ns). They need the release and buffering that `scan_en` gets, and a tie cell per load.
 - The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route,
