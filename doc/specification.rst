@@ -922,7 +922,8 @@ Open items
   2 um long keep every pin net on M7 at global route (run top-grt-6), but that layout is not yet routed.
 * The routed top misses setup by 73.0 ps in the lane allocator and hold by 15.6 ps on the L2 read-data inputs
   (extracted, run top-route-2). Flat timing with the slices misses setup by 90.0 ps (run top-signoff-1).
-* The top's static drop reads 3.45% against 1.5%, with each slice's power drawn at one node (run top-signoff-1).
+* The top's static drop reads 3.45% against 1.5%, with each slice's power drawn at its centre column, 5.0 um from the
+  nearest M7 strap pair (run top-signoff-1).
 * The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a
   branch for the port registers alone came no earlier than 475 ps and cost 354 ps of setup at the emit lane gates,
   whose enables come from later registers (run top-cts-3).
