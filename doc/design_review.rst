@@ -229,10 +229,12 @@ A fault found later, in the layout runs, changed the floorplan. It is kept in th
        columns of the M7 supply straps had no free track there, and the slice's abstract left its borders free below
        M7, where the global router ran pin nets sideways (2,523 units of overflow, runs top-grt-2 and top-grt-3).
      - serious
-     - The pins keep out of the straps' columns and stand three tracks apart; each slice is blocked below M7 in full
-       for the global route, except along its spine edge (Specification, Floorplan).
-     - the check in the top's pin placement that the drawn straps lie where the pins expect them, runs top-grt-5 and
-       top-route-2
+     - The pins keep out of the straps' columns; each slice is blocked below M7 in full for the global route, except
+       along its spine edge (Specification, Floorplan). Three tracks apart, 78 pin nets still ran below M7 in the
+       die-edge margin and left 351 violations there (top-route-2), so the pins now stand six tracks apart and are
+       2 um long on M7.
+     - the check in the top's pin placement that the drawn straps lie where the pins expect them; runs top-grt-6 and
+       top-grt-7 (no pin net below M7 at the edge); the detailed route of that layout is not yet made
    * - B7
      - The slice's clock pin lies a quarter of an M5 pitch off the tracks, and the top's detailed router found no
        access point for it on the routed slice's abstract (DRT-0073, run top-route-1).

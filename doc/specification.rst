@@ -651,7 +651,8 @@ alternate tracks (692 x 0.096 um = 66 um), and M3 adds tracks.
 The L2 pins (324) sit on the south edge over the south-west slice and reach the L2 front end in the spine on M7,
 which the slices leave free. The emitter pins (259) do the same from the north edge over the north-west slice. Over
 a slice M7 is the only routing layer, so each pin net runs down its pin's column. The pins therefore keep out of the
-M7 supply straps' columns, with 0.6 um either side of each strap pair, and stand three tracks apart. For the global
+M7 supply straps' columns, with 0.6 um either side of each strap pair, stand six tracks apart and are 2 um long on M7
+(runs top-grt-6 and top-grt-7). For the global
 route, each slice is blocked below M7 over its whole outline except 1.08 um along its spine edge, since its abstract
 leaves its borders free (run top-grt-3). APB,
 ``apb_clk``, ``apb_rst_n`` and the test pins enter at the west end of the spine. The two fakeram7_64x256 macros
