@@ -77,18 +77,90 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# scan enable tree
+# tie cells, one a load (top)
+# The top's one tie-low net reached 77 loads over the die, the slices' next_shift[0] pins and the
+# buffers of the constant output ports, with a 1.03 ns edge (run top-signoff-1); the repairs leave
+# tie nets alone. Each load now gets a tie cell of its own beside it.
+if {[llength [instances_of sort_slice]]} {
+  foreach {cell port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+    set lib_cell [lindex [get_lib_cells */$cell] 0]
+    repair_tie_fanout -separation 1 [get_name [get_property $lib_cell library]]/$cell/$port
+  }
+  set ties 0
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      incr ties
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} {
+          error "[$inst getName] still drives [expr {[llength [[$iterm getNet] getITerms]] - 1}] loads"
+        }
+      }
+    }
+  }
+  puts "tie cells after the repair: $ties"
+}
+
+# clock pins far from their leaf (top)
+# The tree's clustering left store_level[1] 77 um from the leaf buffer of its twelve neighbours,
+# with 79.9 ps at its clock pin against 60 (run top-signoff-1). A register more than 60 um from its
+# leaf driver takes a buffer of its own beside it, fed from the net above that leaf, so that its
+# arrival stays near the leaf's.
+if {[llength [instances_of sort_slice]]} {
+  set far_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$primary_vt]
+  set far_index 0
+  set far_sinks {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 60]} {
+        lappend far_sinks [list $iterm [[[$driver getInst] findITerm A] getNet]]
+      }
+    }
+  }
+  foreach entry $far_sinks {
+    lassign $entry iterm feed
+    set flop [$iterm getInst]
+    lassign [$flop getLocation] x y
+    set buffer [odb::dbInst_create $block $far_master far_clock_buffer_$far_index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block far_clock_$far_index]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    puts "[$flop getName] on its own clock buffer from [$feed getName]"
+    incr far_index
+  }
+  puts "registers given their own clock buffer: $far_index"
+}
+
+# scan enable and test mode trees
 # Case analysis holds the scan enable in functional mode, so buffer_ports and repair_design leave it
 # alone, and it reached every scan flop straight from the port. It is released here, given a
-# buffer at the port and repaired, so that shift gets a tree.
-set scan_enable [$block findBTerm scan_en]
-set pin_box [$scan_enable getBBox]
-unset_case_analysis [get_ports scan_en]
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [get_nets scan_en] \
-  -location [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]] -buffer_name scan_en_port_buffer
+# buffer at the port and repaired, so that shift gets a tree. At the top the test mode input,
+# held the same way, ran unbuffered from the west edge to the four slices, with a 1.377 ns edge
+# (run top-signoff-1); it is released and buffered with the scan enable.
+set test_ports scan_en
+if {[llength [instances_of sort_slice]]} {
+  lappend test_ports test_mode
+}
+foreach port $test_ports {
+  set pin_box [[$block findBTerm $port] getBBox]
+  unset_case_analysis [get_ports $port]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_$primary_vt -net [get_nets $port] \
+    -location [list [microns [$pin_box xMin]] [microns [$pin_box yMin]]] -buffer_name ${port}_port_buffer
+}
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+foreach port $test_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 detailed_placement
 global_connect
 step_done "scan enable tree"
