@@ -45,16 +45,17 @@ clock-groups-sort_slice clock-groups-bvh_sort: clock-groups-%:
 	echo "CLOCK GROUPS PASS: $* at SS and FF"
 
 # flat timing of the top with the slices' netlists and parasitics, from the sign-off runs when both
-# levels have one, otherwise from the flow's final files
-flat_signoff = $(and $(wildcard $(SIGNOFF_OUT)/bvh_sort/layout/final.v),$(wildcard $(SIGNOFF_OUT)/sort_slice/layout/final.v))
-FLAT_TOP_NETLIST ?= $(if $(flat_signoff),$(SIGNOFF_OUT)/bvh_sort/layout/final.v,build/bvh_sort/6_final.v)
-FLAT_SLICE_NETLIST ?= $(if $(flat_signoff),$(SIGNOFF_OUT)/sort_slice/layout/final.v,build/sort_slice/6_final.v)
-FLAT_TOP_SPEF ?= $(if $(flat_signoff),$(SIGNOFF_OUT)/bvh_sort/parasitics/CORNER.spef,build/bvh_sort/6_final.spef)
-FLAT_SLICE_SPEF ?= $(if $(flat_signoff),$(SIGNOFF_OUT)/sort_slice/parasitics/CORNER.spef,build/sort_slice/6_final.spef)
+# levels have one, otherwise from the flow's final files. The choice is made when the recipe runs,
+# since make's file cache may not see sign-off runs made earlier in the same invocation.
+flat_pick = $$( if [ -f $(SIGNOFF_OUT)/bvh_sort/layout/final.v ] && [ -f $(SIGNOFF_OUT)/sort_slice/layout/final.v ]; \
+  then echo $(1); else echo $(2); fi )
 
 flat-timing:
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	  FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) scripts/flat_timing.sh $(CHECKS_OUT)/flat_timing
+	FLAT_TOP_NETLIST=$(or $(FLAT_TOP_NETLIST),$(call flat_pick,$(SIGNOFF_OUT)/bvh_sort/layout/final.v,build/bvh_sort/6_final.v)) \
+	  FLAT_SLICE_NETLIST=$(or $(FLAT_SLICE_NETLIST),$(call flat_pick,$(SIGNOFF_OUT)/sort_slice/layout/final.v,build/sort_slice/6_final.v)) \
+	  FLAT_TOP_SPEF=$(or $(FLAT_TOP_SPEF),$(call flat_pick,$(SIGNOFF_OUT)/bvh_sort/parasitics/CORNER.spef,build/bvh_sort/6_final.spef)) \
+	  FLAT_SLICE_SPEF=$(or $(FLAT_SLICE_SPEF),$(call flat_pick,$(SIGNOFF_OUT)/sort_slice/parasitics/CORNER.spef,build/sort_slice/6_final.spef)) \
+	  scripts/flat_timing.sh $(CHECKS_OUT)/flat_timing
 
 # floorplan and project targets on the final database (TARGETS_DB replaces it); the top's clock
 # targets read both levels' clock groups reports

@@ -1,4 +1,4 @@
-# Full sign-off of both levels: make -k signoff runs every part and fails if any part fails
+# Full sign-off of both levels: make signoff runs every part, whatever another part gave, and fails if any part fails
 
 SIGNOFF_THREADS ?= 8
 
@@ -11,6 +11,29 @@ signoff-sort_slice: build/sort_slice/6_final.gds build/sort_slice/6_final.odb
 signoff-bvh_sort: build/bvh_sort/6_final.gds build/bvh_sort/6_final.odb
 	signoff run signoff/bvh_sort.toml -j $(SIGNOFF_THREADS)
 
-# the project's own checks follow: scan shift, clock groups, targets and flat timing
-signoff: signoff-sort_slice signoff-bvh_sort scan-shift-sort_slice scan-shift-bvh_sort clock-groups-sort_slice \
-  clock-groups-bvh_sort targets-sort_slice targets-bvh_sort flat-timing
+# make signoff: both levels' runs and the project's own checks (scan shift, clock groups, targets,
+# flat timing). Every part runs whatever another part gave, each part's exit status is kept in
+# build/signoff_status, and make signoff fails if any part failed. The slice is finished first; then
+# the slice's run and own checks go beside the top's layout, and the top's run, which reads the
+# slice's, follows both. Flat timing reads both runs' netlists and parasitics, so it comes last.
+SIGNOFF_STATUS = build/signoff_status
+SIGNOFF_SLICE_PARTS = signoff-sort_slice clock-groups-sort_slice targets-sort_slice scan-shift-sort_slice
+SIGNOFF_TOP_PARTS = signoff-bvh_sort clock-groups-bvh_sort targets-bvh_sort scan-shift-bvh_sort flat-timing
+
+signoff:
+	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
+	@part() { if $(MAKE) --no-print-directory $$1; then echo 0 > $(SIGNOFF_STATUS)/$$1; \
+	  else echo 1 > $(SIGNOFF_STATUS)/$$1; fi; }; \
+	part slice-layout; \
+	{ for name in $(SIGNOFF_SLICE_PARTS); do part $$name; done; } & \
+	part top-layout; wait; \
+	for name in $(SIGNOFF_TOP_PARTS); do part $$name; done
+	@status=0; for name in slice-layout $(SIGNOFF_SLICE_PARTS) top-layout $(SIGNOFF_TOP_PARTS); do \
+	  result=$$(cat $(SIGNOFF_STATUS)/$$name 2>/dev/null || echo missing); \
+	  echo "make signoff: $$name $$( [ "$$result" = 0 ] && echo passed || echo "failed ($$result)")"; \
+	  [ "$$result" = 0 ] || status=1; \
+	done; exit $$status
+
+.PHONY: slice-layout top-layout
+slice-layout: build/sort_slice/6_final.gds build/sort_slice/6_final.odb $(SLICE_VIEWS)
+top-layout: build/bvh_sort/6_final.gds build/bvh_sort/6_final.odb
