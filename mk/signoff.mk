@@ -11,14 +11,20 @@ signoff-sort_slice: build/sort_slice/6_final.gds build/sort_slice/6_final.odb
 signoff-bvh_sort: build/bvh_sort/6_final.gds build/bvh_sort/6_final.odb
 	signoff run signoff/bvh_sort.toml -j $(SIGNOFF_THREADS)
 
+# the same runs on a layout already built: no stamp is looked at, so that one can go beside a make
+# that builds the other level (two makes that hash the same stamp race on its temporary file)
+.PHONY: run-signoff-sort_slice run-signoff-bvh_sort
+run-signoff-sort_slice run-signoff-bvh_sort: run-signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS)
+
 # make signoff: both levels' runs and the project's own checks (scan shift, clock groups, targets,
 # flat timing). Every part runs whatever another part gave, each part's exit status is kept in
-# build/signoff_status, and make signoff fails if any part failed. The slice is finished first; then
-# the slice's run and own checks go beside the top's layout, and the top's run, which reads the
-# slice's, follows both. Flat timing reads both runs' netlists and parasitics, so it comes last.
+# build/signoff_status, and make signoff fails if any part failed. The slice's layout is built first;
+# then the slice's run and own checks, which look at no stamp, go beside the make that builds the
+# top's layout, and the top's run, which reads the slice's, follows both. Flat timing reads both runs' netlists and parasitics, so it comes last.
 SIGNOFF_STATUS = build/signoff_status
-SIGNOFF_SLICE_PARTS = signoff-sort_slice clock-groups-sort_slice targets-sort_slice scan-shift-sort_slice
-SIGNOFF_TOP_PARTS = signoff-bvh_sort clock-groups-bvh_sort targets-bvh_sort scan-shift-bvh_sort flat-timing
+SIGNOFF_SLICE_PARTS = run-signoff-sort_slice clock-groups-sort_slice targets-sort_slice scan-shift-sort_slice
+SIGNOFF_TOP_PARTS = run-signoff-bvh_sort clock-groups-bvh_sort targets-bvh_sort scan-shift-bvh_sort flat-timing
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS); mkdir -p $(SIGNOFF_STATUS)
