@@ -571,3 +571,13 @@ with it.
      - 668; no pin net below M7 at the edge
      - 
      - 
+   * - bench-6
+     - e149adc
+     - sort_slice RTL in the top's bench
+     - slice survivors 14 and 105 probed on a scratch copy, ``--only bench``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 runs pass; neither survivor changes the top's outputs, no test added

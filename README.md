@@ -116,5 +116,9 @@ report, a review finding or a failing test, named in its commit message.
 - The bench catches 27 of 30 mutants on the top's configuration. Survivors 8, 22, 28 and control 90 have no test that
   fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. The pair-pile case added for draw 28
   catches nothing, and the bench does not see the allocator's credits.
+- The slice's own mutant draw leaves survivor 14 (the queue store's busy term) and control survivor 105 (the DRAIN
+  index). Neither changes the top's outputs, for the reasons in runs/bench-6.rst, so the bench has no test for them.
+- The interface document (Slice ports) gives a slice's `out_pos` in DRAIN as slice x 1024 plus the local index, but
+  every slice gives the local index alone, which the drain needs (run bench-6). The document has not been corrected.
 - Several build stamps hash flow/common.tcl and mk/flow.mk, so an edit to either rebuilds both levels from
   synthesis.
