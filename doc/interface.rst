@@ -532,7 +532,7 @@ the top. Widths are for ``DIGIT_BITS`` = 6.
      - out
      - 2, 2 x 96, 2 x 12
      - granted entries, lane 0 older, ``{key, id}`` with the key in [95:32], global destination position (in DRAIN
-       ``slice x 1024 + local index``)
+       the local index alone, so that bits 11:10 keep every drained entry in queue 0)
    * - ``in_valid``, ``in_entry``, ``in_pos``
      - in
      - 2, 2 x 96, 2 x 10

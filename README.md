@@ -118,7 +118,5 @@ report, a review finding or a failing test, named in its commit message.
   catches nothing, and the bench does not see the allocator's credits.
 - The slice's own mutant draw leaves survivor 14 (the queue store's busy term) and control survivor 105 (the DRAIN
   index). Neither changes the top's outputs, for the reasons in runs/bench-6.rst, so the bench has no test for them.
-- The interface document (Slice ports) gives a slice's `out_pos` in DRAIN as slice x 1024 plus the local index, but
-  every slice gives the local index alone, which the drain needs (run bench-6). The document has not been corrected.
 - Several build stamps hash flow/common.tcl and mk/flow.mk, so an edit to either rebuilds both levels from
   synthesis.
