@@ -57,7 +57,7 @@ floorplan-sizes: build/sort_slice/1_synth.v
 # own stages: floorplan, scan flops, power grid, placement
 define flow_level
 build/$(1)/stamps/floorplan.hash: FORCE_HASH build/$(1)/1_synth.v
-	$$(call flow_stamp,build/$(1)/1_synth.v flow/floorplan_sizes.txt flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/config.mk $(FLOW_COMMON) $(2))
+	$$(call flow_stamp,build/$(1)/1_synth.v flow/floorplan_sizes.txt flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/straps.tcl) flow/$(1)/config.mk $(FLOW_COMMON) $(2))
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.hash
 	$(3) $(FLOW_STAGE) $(1) 2_floorplan flow/$(1)/floorplan.tcl
 
@@ -67,12 +67,12 @@ build/$(1)/2_scan.odb: build/$(1)/stamps/scan.hash
 	$(3) $(FLOW_STAGE) $(1) 2_scan flow/scan_swap.tcl
 
 build/$(1)/stamps/pdn.hash: FORCE_HASH build/$(1)/2_scan.odb
-	$$(call flow_stamp,build/$(1)/2_scan.odb flow/$(1)/pdn.tcl $(FLOW_COMMON))
+	$$(call flow_stamp,build/$(1)/2_scan.odb flow/$(1)/pdn.tcl $(wildcard flow/$(1)/straps.tcl) $(FLOW_COMMON))
 build/$(1)/2_pdn.odb: build/$(1)/stamps/pdn.hash
 	$(3) $(FLOW_STAGE) $(1) 2_pdn flow/$(1)/pdn.tcl
 
 build/$(1)/stamps/place.hash: FORCE_HASH build/$(1)/2_pdn.odb
-	$$(call flow_stamp,build/$(1)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/chains.tcl flow/$(1)/pins.tcl flow/$(1)/config.mk constraints/$(1)_func.sdc $(FLOW_COMMON))
+	$$(call flow_stamp,build/$(1)/2_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/$(1)/chains.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/straps.tcl) flow/$(1)/config.mk constraints/$(1)_func.sdc $(FLOW_COMMON))
 build/$(1)/3_place.odb: build/$(1)/stamps/place.hash
 	$(3) $(FLOW_STAGE) $(1) 3_place flow/place.tcl
 

@@ -19,6 +19,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 source flow/bvh_sort/straps.tcl
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $m7_strap_pitch \
   -offset $m7_strap_offset
+# a strap pair centred over each slice column (straps.tcl)
+set columns [slice_centre_columns]
+if {[llength $columns] != 2} {
+  error "found slice columns at $columns um, expected two"
+}
+set core_west [microns [[[ord::get_db_block] getCoreArea] xMin]]
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+  -pitch [expr {[lindex $columns 1] - [lindex $columns 0]}] -offset [expr {[centre_pair_first [lindex $columns 0]] - $core_west}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -58,6 +58,14 @@ for {set centre [expr {$core_west + $m7_strap_offset}]} {$centre < $width} \
       [expr {min($width, $high + 0.6)}]]
   }
 }
+foreach column [slice_centre_columns] {
+  set low [expr {[centre_pair_first $column] - $m7_strap_width / 2.0}]
+  set high [expr {$low + $pair_width}]
+  lappend strap_spans [list $low $high]
+  foreach edge {top bottom} {
+    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge [expr {$low - 0.6}] [expr {$high + 0.6}]]
+  }
+}
 # Once the grid is built (the placement stage), each drawn M7 strap must lie in a span above.
 foreach net [$block getNets] {
   if {![$net isSpecial]} continue
