@@ -232,12 +232,23 @@ A fault found later, in the layout runs, changed the floorplan. It is kept in th
      - The pins keep out of the straps' columns; each slice is blocked below M7 in full for the global route, except
        along its spine edge (Specification, Floorplan). Three tracks apart, 78 pin nets still ran below M7 in the
        die-edge margin and left 351 violations there (top-route-2), so the pins now stand six tracks apart and are
-       2 um long on M7.
-     - the check in the top's pin placement that the drawn straps lie where the pins expect them; runs top-grt-6 and
-       top-grt-7 (no pin net below M7 at the edge); the detailed route of that layout is not yet made
+       2 um long on M7. Routed so, 157 violations remained just inside the slices' edges, where a pin net steps on M6
+       from its pin's column to its M7 guide's (top-route-3), so each pin net gets an M7 guide in its own column before
+       the detailed route.
+     - the check in the top's pin placement that the drawn straps lie where the pins expect them; runs top-grt-6 to
+       top-grt-8 (no pin net below M7 at the edge) and top-route-3; the detailed route with the pin-column guides is
+       not yet made
    * - B7
      - The slice's clock pin lies a quarter of an M5 pitch off the tracks, and the top's detailed router found no
        access point for it on the routed slice's abstract (DRT-0073, run top-route-1).
      - serious
      - The top adds an M5 track over each slice's clock pin before its global route (Specification, Slice).
      - runs top-route-1 (probes) and top-route-2
+   * - B8
+     - The top joins each slice's M6 supply pins only where its M7 strap pairs cross them, 10.8 um apart. Sign-off
+       draws each slice's 105.3 mW on those pins at the slice's centre column, which lay 5.0 um from the nearest VDD
+       strap, and read 3.45% of drop against 1.5% (runs top-signoff-1 and top-signoff-3).
+     - serious
+     - A strap pair centred over each slice column, its gap on the centre, and the pins out of those columns
+       (Specification, Floorplan).
+     - grid probe top-ir-1 (0.62% at the slices); not yet in a sign-off run

@@ -652,7 +652,8 @@ The L2 pins (324) sit on the south edge over the south-west slice and reach the 
 which the slices leave free. The emitter pins (259) do the same from the north edge over the north-west slice. Over
 a slice M7 is the only routing layer, so each pin net runs down its pin's column. The pins therefore keep out of the
 M7 supply straps' columns, with 0.6 um either side of each strap pair, stand six tracks apart and are 2 um long on M7
-(runs top-grt-6 and top-grt-7). For the global
+(runs top-grt-6 and top-grt-7). Before the detailed route each pin net gets an M7 guide in its pin's own column, so
+that it need not step across inside a slice's edge (run top-route-3). For the global
 route, each slice is blocked below M7 over its whole outline except 1.08 um along its spine edge, since its abstract
 leaves its borders free (run top-grt-3). APB,
 ``apb_clk``, ``apb_rst_n`` and the test pins enter at the west end of the spine. The two fakeram7_64x256 macros
@@ -760,8 +761,9 @@ Power and IR drop
 -----------------
 
 The slice grid has M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6. The macros' M4 supply
-stripes join the M5 straps. The top's M7 straps cross the slices, join their M6 pins and stop at the keep-out. The top's
-supply pins are its M7 straps.
+stripes join the M5 straps. The top's M7 straps, one pair every 10.8 um, cross the slices, join their M6 pins and stop
+at the keep-out. A further pair is centred over each slice column, because sign-off draws each slice's power at the
+slice's centre column (Design review, B8). The top's supply pins are its M7 straps.
 
 The static drop allowed is 3% of the supply per rail, split as 1.5% inside a slice and 1.5% in the top, because the two
 levels' drops add. Macro loads are 3 mW per fakeram_256x64, 2 mW per fakeram7_256x32 and 4 mW per fakeram7_64x256. A
@@ -918,13 +920,14 @@ Open items
 
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
 * The top's own logic is about 93,500 cells against the 36,000 first planned. The spine is now 90.72 um high (Design
-  review, B5), and the top is routed in it (run top-route-2). Its detailed route leaves 351 violations at the L2 and
-  emitter pin columns by the die's edges, where the global route ran pin nets below M7. The pins six tracks apart and
-  2 um long keep every pin net on M7 at global route (run top-grt-6), but that layout is not yet routed.
-* The routed top misses setup by 73.0 ps in the lane allocator and hold by 15.6 ps on the L2 read-data inputs
-  (extracted, run top-route-2). Flat timing with the slices misses setup by 90.0 ps (run top-signoff-1).
-* The top's static drop reads 3.45% against 1.5%, with each slice's power drawn at its centre column, 5.0 um from the
-  nearest M7 strap pair (run top-signoff-1).
+  review, B5), and the top is routed in it (run top-route-3). Its detailed route leaves 157 violations at the L2 and
+  emitter pin columns just inside the slices' edges and at the clk and rst_n stubs. The pin-column guides that should
+  remove the first are not yet routed.
+* The routed top misses setup by 66.0 ps in the lane allocator and hold by 19.9 ps at the emit_ready and L2 read-data
+  inputs (run top-signoff-3), and it has not been through its ECO stage. Flat timing with the slices misses setup by 90.0 ps and
+  hold by 36.8 ps (run top-signoff-3).
+* The top's static drop reads 3.45% against 1.5% (run top-signoff-3). The strap pair over each slice column read
+  0.62% at the slices in a probe of the grid (run top-ir-1), and is not yet in a sign-off run.
 * The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a
   branch for the port registers alone came no earlier than 475 ps and cost 354 ps of setup at the emit lane gates,
   whose enables come from later registers (run top-cts-3).

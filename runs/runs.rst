@@ -581,3 +581,83 @@ with it.
      - 
      - 
      - 11 runs pass; neither survivor changes the top's outputs, no test added
+   * - slice-signoff-3
+     - e149adc
+     - sort_slice
+     - ``make signoff``: the slice's final stage again, ``signoff run`` in full, own checks
+     - -90.0
+     - 
+     - +7.2 ps at FF
+     - 
+     - 0
+     - OPEN: size, slack, clocks, electrical; 24 pass; survivors 14 and 105
+   * - top-grt-8
+     - e149adc
+     - bvh_sort
+     - global route and repairs with a tie cell a load, far clock pins on their own buffers, ``test_mode`` buffered
+     - -40.7 (repaired nets from placement); -197.0 before the repairs
+     - -2,172.1
+     - +20.0 ps, 3,218 hold buffers
+     - 610
+     - 
+     - 91 tie cells, 2 clock buffers
+   * - top-route-3
+     - e149adc
+     - bvh_sort
+     - detailed route (64 passes, 1 h 28 min), final database, GDS, views
+     - -66.0 (extracted); -85.6 at its global route
+     - -4,100.9
+     - -21.4 ps
+     - 
+     - 157 after routing (135 M6 shorts at the pin columns inside the slices' edges)
+     - 
+   * - top-signoff-3
+     - e149adc
+     - bvh_sort
+     - ``make signoff``: ``signoff run`` in full, own checks, flat timing
+     - -66.0 (sign-off)
+     - 
+     - -19.9 ps at SS, -12.7 ps at FF
+     - 
+     - 4 markers (3 M7 bends at the clk and rst_n stubs, 1 V6 spacing at a pin column)
+     - OPEN: 21 pass; size, routing, ir (3.45%), drc, lvs, slack, clocks, electrical, levels; 456.1 mW
+   * - top-ir-1
+     - 67e404b
+     - bvh_sort
+     - grid probe (scripts/grid_probe.tcl) on the old and new grid
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drop at the slices 3.45% on the old grid, 0.62% with a strap pair over each slice column
+   * - top-place-11
+     - 67e404b
+     - bvh_sort
+     - placement with the new grid and the pins out of its columns
+     - -84.0
+     - -678.8
+     - 
+     - 
+     - 
+     - 100,264 cells, SLVT 24.2%, 79.1%
+   * - top-cts-7
+     - 67e404b
+     - bvh_sort
+     - clock tree
+     - -17.1
+     - -71.5
+     - +9.6 ps
+     - 
+     - 
+     - 
+   * - top-grt-9
+     - 67e404b
+     - bvh_sort
+     - global route and repairs (not yet routed in detail)
+     - -75.6 (repaired nets from placement); -222.2 before the repairs
+     - -521.4
+     - +20.0 ps, 3,399 hold buffers
+     - 554
+     - 
+     - 

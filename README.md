@@ -9,26 +9,32 @@ registers on their own clock start a build and read its status. The design has t
 
 ![bvh_sort after routing](doc/images/bvh_sort_final.png)
 
-*bvh_sort after detailed routing (run top-route-2): the slices in the four quadrants, the 90.72 um spine between them
-with the two reorder buffer macros in its north-west part and the keep-out a third in from the east edge, and the L2
-(south) and emitter (north) pin nets running straight down M7 over the western slices.*
+*bvh_sort after detailed routing (run top-route-3): the slices in the four quadrants, the 90.72 um spine between them
+with the two reorder buffer macros in its west part and the keep-out a third in from the east edge, and the L2 (south)
+and emitter (north) pin nets running straight down M7 over the western slices.*
 
-**Status: not signed off.** The RTL is frozen at commit 1823553 (see below). Both levels are routed and have been
-through the sign-off command in full. The slice (run slice-signoff-2) is SIGNOFF OPEN with 23 checks passing. Its
-misses are setup -90.0 ps on one path group, 22 pins over the slew limit, 8 register clock pins at 62.8 ps of slew
-against 60, and 175 cells over its bound. The top routes on the routed slice's abstract. Its L2 and emitter pin nets
-run down M7 over the slices (runs top-grt-3 to top-grt-5). Its detailed route ended after 64 passes with 351
-violations, all at the pin columns by the die's edges, where the global route had run 78 pin nets below M7
-(top-route-2). Extracted, the final database misses setup by 73.0 ps in the lane allocator and hold by 15.6 ps on the
-L2 read-data inputs. The top's full sign-off run (top-signoff-1) ends SIGNOFF FAIL: 17 checks pass. Its misses are listed in signoff/pending, except three that a partial run on the rebuilt final database then passed (macros, structure and crossings, top-signoff-2). Flat timing with the four slices
-misses setup by 90.0 ps (functional mode, SS) and hold by 8.2 ps (FF). The scan shift passes through all 20 chains
-(76,338 flops). The own clock and target checks fail on the port registers (765 ps against 250, design review B3)
-and on the slice-facing registers' spread.
+**Status: not signed off.** The RTL is frozen at commit 1823553 (see below). `make signoff` has run both levels to a
+verdict in one invocation, on a clean worktree of commit e149adc (run top-signoff-3). Its build folder was seeded
+with earlier stage results, which make keeps or redoes by the content of their inputs, and it redid the slice's final
+stage and the top from its global route on. The run record says which stamp was written by hand and why.
 
-With the pins six tracks apart and 2 um long (commit 0300f7c), the top is placed, clocked and globally routed (runs
-top-place-10 to top-grt-7): no pin net runs below M7 at the edge, 668 units of overflow remain in the spine, and the
-repairs end at -13.3 ps with the changed nets estimated from the placement. Its detailed route has not been made. The routed layout and the figures above come from the earlier pin placement of commit
-f1d70fc. The records of each run are in runs/, the open items in signoff/pending.
+- The slice is SIGNOFF OPEN with 24 checks passing (slice-signoff-3, the layout of slice-signoff-2). Its misses are
+  setup -90.0 ps on one path group, 22 pins over the slew limit, 8 register clock pins at 62.8 ps of slew against 60,
+  and 175 cells over its bound.
+- The top is SIGNOFF OPEN with 21 checks passing (top-signoff-3), every miss listed in signoff/pending. The detailed
+  route left 157 violations (351 before), all at the L2 and emitter pin columns just inside the slices' outer edges
+  and at the clk and rst_n stubs, which LVS sees as shorts to VSS. Extracted, setup misses by 66.0 ps in the lane
+  allocator and hold by 19.9 ps at the emit_ready input (SS). The static drop reads 3.45% against 1.5%. 67 pins break
+  the slew limit, one register clock pin reads 88.2 ps, and one port register is 50.4 ps off its group's mean.
+- Own checks: flat timing with the four slices misses setup by 90.0 ps, the slice's path (functional mode, SS), and
+  hold by 36.8 ps at SS at the emit_ready input and 16.2 ps at FF at the L2 read-data inputs, where the port registers'
+  late clock (design review B3) meets a budget timed from the clock's mean arrival. The scan shift passes through all 20 chains. The clock and target checks fail on the port
+  registers (716.6 and 734.7 ps against 250, design review B3) and on the slice-facing registers' spread.
+
+The commits after e149adc add two layout changes that have not been routed: an M7 strap pair over each slice column,
+which brings the drop at the slices to 0.62% in a probe of the grid (top-ir-1), and an M7 guide in each pin net's own
+column for the detailed route. With them the top is placed, clocked and globally routed (top-place-11 to top-grt-9).
+The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
 
@@ -46,26 +52,26 @@ f1d70fc. The records of each run are in runs/, the open items in signoff/pending
 | slice detailed route | no violation | 0 violations after 8 passes in 1 h 21 min, no antenna violation | slice-route-3 |
 | slice final timing, extracted (SS / FF) | 0 | setup -90.0 ps (TNS -584.9 ps) on one path group, hold +7.2 ps | slice-route-3 |
 | slice ECO on the routed database | no miss | repairs to setup +5.9 ps (estimated, 32 new and 40 resized cells); its incremental route passed DRT-1231 on a retry and was killed for memory at 2,370 violations | slice-eco-2 |
-| slice sign-off, full | SIGNOFF PASS | OPEN: slack (setup -90.0 ps on 27 endpoints, output -22.2 ps; hold met), clocks (pin slew 62.8 ps at TT on 8 registers), electrical (22 pins over 320 ps), size; 23 checks pass, DRC 0 | slice-signoff-2, commit 44301dd |
+| slice sign-off, full | SIGNOFF PASS | OPEN: slack (setup -90.0 ps on 27 endpoints, output -22.2 ps; hold met), clocks (pin slew 62.8 ps at TT on 8 registers), electrical (22 pins over 320 ps), size; 24 checks pass, DRC 0 | slice-signoff-3, commit e149adc (slice-signoff-2 gave the same figures) |
 | slice clock pin slew at TT | 60 ps | 62.8 ps on 8 of 16,023 registers | slice-signoff-2 |
 | slice power and static drop | 1.5% drop | 105.3 mW, 0.53% | slice-signoff-2 |
 | slice mutants and coverage | 85%, 90% | 29 of 30, 100% lines and branches | slice-signoff-2 |
 | slice port registers' clock latency at SS, own script | within 47 ps of the mean (5%) | 431.5 to 481.3 ps, median 443.5 ps | slice-route-3 |
 | slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-route-3 (own checks) |
 | slice utilization | 46% | 46.3% placed, 49.3% routed (within the check's 4 points) | slice-place-6, slice-route-3 |
-| SLVT share | 35% at most | 9.7% (slice, routed), 23.3% (top, routed) | slice-route-3, top-route-2 |
+| SLVT share | 35% at most | 9.7% (slice, routed), 23.1% (top, routed) | slice-signoff-3, top-signoff-3 (own checks) |
 | top placed WNS at SS | -47 ps or better | -60.0 ps (TNS -409.7 ps) | top-place-9, commit 44dd9a4 |
 | top WNS / hold WNS after the tree | 0 | -21.3 ps (TNS -102.4 ps) / +9.7 ps | top-cts-5, commit 44dd9a4 |
-| top port registers' clock latency at SS, own script | 250 ps at most | L2 707.8 to 765.3 ps, emitter 688.3 to 767.4 ps; an early branch came no earlier than 475 ps | top-route-2 (own checks), top-cts-3 |
-| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of 707.6 ps | 656.1 to 774.1 ps | top-route-2 (own checks) |
-| top global route | no overflow | 820 with CUGR, pin nets on M7 (top-grt-5, commit ba5443d); 647 with the pins six tracks apart and 2 um long (top-grt-6) | top-grt-5, top-grt-6 |
-| top detailed route | no violation | 351 after 64 passes in 2 h, all at the pin columns by the die's edges (331 M6 shorts) | top-route-2, commit ba5443d |
-| top final timing, extracted (SS / FF) | 0 | setup -73.0 ps (TNS -1,577.7 ps), hold -15.6 ps on L2 read-data inputs | top-route-2, commit f1d70fc |
-| flat timing, top with four slices, func (SS / FF) | 0 | setup -90.0 ps (TNS -3,325.1 ps); hold -2.2 ps at SS, -8.2 ps at FF; shift mode met | top-signoff-1 (own checks) |
-| top power and static drop | 1.5% drop | 455.9 mW with the slices; 3.45% (VDD) and 3.21% (VSS), each slice's power drawn at one node | top-signoff-1 |
-| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-route-2 (own checks) |
-| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 93,522 by sign-off's count, routed | top-signoff-1 |
-| sign-off verdict | SIGNOFF PASS | slice OPEN (slice-signoff-2); top FAIL (top-signoff-1), 17 pass; its misses are in signoff/pending, and macros, structure and crossings pass since (top-signoff-2) | slice-signoff-2, top-signoff-1 |
+| top port registers' clock latency at SS, own script | 250 ps at most | L2 665.4 to 716.6 ps, emitter 662.9 to 734.7 ps; an early branch came no earlier than 475 ps | top-signoff-3 (own checks), top-cts-3 |
+| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of 709.6 ps | 600.7 to 788.0 ps | top-signoff-3 (own checks) |
+| top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b) | top-grt-8, top-grt-9 |
+| top detailed route | no violation | 157 after 64 passes in 1 h 28 min (351 in top-route-2): 135 M6 shorts and 16 V6 spacings at the pin columns just inside the slices' edges, 6 at the clk and rst_n stubs | top-route-3, commit e149adc |
+| top final timing, extracted (SS / FF) | 0 | setup -66.0 ps (TNS -4,100.9 ps), hold -21.4 ps | top-route-3, commit e149adc |
+| flat timing, top with four slices, func (SS / FF) | 0 | setup -90.0 ps (TNS -6,548.9 ps); hold -36.8 ps at SS, -16.2 ps at FF; shift mode setup met, hold -26.9 ps at SS | top-signoff-3 (own checks) |
+| top power and static drop | 1.5% drop | 456.1 mW with the slices; 3.45% (VDD) and 3.21% (VSS) at u_slice2's centre column; 0.62% there in a probe of the new grid (commit 67e404b, not yet routed) | top-signoff-3, top-ir-1 |
+| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-3 (own checks) |
+| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 93,522 by sign-off's count, routed | top-signoff-3 |
+| sign-off verdict | SIGNOFF PASS | slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc | slice-signoff-3, top-signoff-3 |
 
 ## Needed tools
 
@@ -87,7 +93,7 @@ f1d70fc. The records of each run are in runs/, the open items in signoff/pending
 | `make LEVEL-eco` | extraction of the routed database and the ECO stage (repairs, incremental route) to build/LEVEL/5_2_eco.odb; not yet read by the final stage, because its route has not finished (it needs about 36 GB, run slice-eco-2) |
 | `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
 | `make` | both levels to GDS with their hand-off sets in build/handoff (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
-| `make -k signoff` | the sign-off command on both levels, then the own checks below |
+| `make signoff` | both levels' layouts, the sign-off command on each, and the own checks below; every part runs whatever another gave, and build/signoff_status holds each part's exit status |
 | `make scan-shift-LEVEL`, `clock-groups-LEVEL`, `targets-LEVEL`, `flat-timing` | own checks of what the sign-off command does not measure: a flush through every scan chain, clock latency by register group, the floorplan and review targets, and flat timing of the top with its four slices |
 | `make xsim` | four-state Icarus run of the RTL after both resets |
 | `make flow-place` | both levels placed, with pictures and the floorplan checks |
@@ -101,14 +107,19 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known gaps
 
-- The top's detailed route is not clean: 351 violations at the L2 and emitter pin columns by the die's edges (run
-  top-route-2), which LVS sees as shorts to VSS. The pins six tracks apart and 2 um long (commit 0300f7c) took every
-  pin net onto M7 at global route (top-grt-6), but that layout has not been routed. `make` from this commit builds it.
-- The top's static drop reads 3.45% against 1.5% (top-signoff-1). The solver draws each slice's 105.3 mW along its M6
-  stripes at the slice's centre column, 5.0 um from the nearest M7 strap pair; a strap pair there, or a denser M7
-  pitch, is the next change.
-- The top's flow repairs leave the `test_mode` net and the one tie-low net (77 loads) alone, so they break the slew
-  limit (1.38 ns and 1.03 ns). They need the release and buffering that `scan_en` gets, and a tie cell per load.
+- The routed top (run top-route-3, commit e149adc) is not clean: 157 violations at the L2 and emitter pin columns
+  just inside the slices' outer edges, where pin nets step on M6 from their pin's column to their M7 guide's, and at
+  the clk and rst_n stubs. LVS sees the first as shorts to VSS. The M7 guide in each pin's column (commit de52eb8) is
+  meant to remove them; it has not been through a detailed route.
+- The top's static drop reads 3.45% against 1.5% (top-signoff-3). The strap pair over each slice column (commit
+  67e404b) read 0.62% at the slices in a probe of the grid alone (top-ir-1), not yet in a sign-off run. The commits
+  after e149adc therefore build a layout that has not been routed: `make` from the head of the repository places it
+  again from its floorplan.
+- The top has not been through its ECO stage. Its final database misses setup by 66.0 ps in the lane allocator and
+  hold by 19.9 ps at the emit_ready and L2 read-data inputs, and 67 pins break the slew limit, mostly nets that the
+  detailed route lengthened.
+- One top register clock pin (u_lane_allocator.variant[62], 46 um from its leaf buffer) reads 88.2 ps of slew against
+  60, below the 60 um at which the global-route stage gives a register its own clock buffer.
 - The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route,
   which misses setup by 90.0 ps on one path group and has 22 pins over the slew limit.
 - The port registers' 250 ps target of the design review (B3) is not met, and meeting it needs the emit stage's port
@@ -119,4 +130,6 @@ report, a review finding or a failing test, named in its commit message.
 - The slice's own mutant draw leaves survivor 14 (the queue store's busy term) and control survivor 105 (the DRAIN
   index). Neither changes the top's outputs, for the reasons in runs/bench-6.rst, so the bench has no test for them.
 - Several build stamps hash flow/common.tcl and mk/flow.mk, so an edit to either rebuilds both levels from
-  synthesis.
+  synthesis. After edits that act only at the top (route.tcl, detail_route.tcl and the floorplan stamps' new
+  straps.tcl entry), the slice's stamps were written by hand on this machine rather than rebuilt; a clean build
+  redoes them.
