@@ -233,11 +233,10 @@ A fault found later, in the layout runs, changed the floorplan. It is kept in th
        along its spine edge (Specification, Floorplan). Three tracks apart, 78 pin nets still ran below M7 in the
        die-edge margin and left 351 violations there (top-route-2), so the pins now stand six tracks apart and are
        2 um long on M7. Routed so, 157 violations remained just inside the slices' edges, where a pin net steps on M6
-       from its pin's column to its M7 guide's (top-route-3), so each pin net gets an M7 guide in its own column before
-       the detailed route.
+       from its pin's column to another (top-route-3). An M7 guide in each pin's own column did not keep the nets
+       there (top-route-4), so this is still open.
      - the check in the top's pin placement that the drawn straps lie where the pins expect them; runs top-grt-6 to
-       top-grt-8 (no pin net below M7 at the edge) and top-route-3; the detailed route with the pin-column guides is
-       not yet made
+       top-grt-8 (no pin net below M7 at the edge), top-route-3 and top-route-4
    * - B7
      - The slice's clock pin lies a quarter of an M5 pitch off the tracks, and the top's detailed router found no
        access point for it on the routed slice's abstract (DRT-0073, run top-route-1).

@@ -652,8 +652,7 @@ The L2 pins (324) sit on the south edge over the south-west slice and reach the 
 which the slices leave free. The emitter pins (259) do the same from the north edge over the north-west slice. Over
 a slice M7 is the only routing layer, so each pin net runs down its pin's column. The pins therefore keep out of the
 M7 supply straps' columns, with 0.6 um either side of each strap pair, stand six tracks apart and are 2 um long on M7
-(runs top-grt-6 and top-grt-7). Before the detailed route each pin net gets an M7 guide in its pin's own column, so
-that it need not step across inside a slice's edge (run top-route-3). For the global
+(runs top-grt-6 and top-grt-7). For the global
 route, each slice is blocked below M7 over its whole outline except 1.08 um along its spine edge, since its abstract
 leaves its borders free (run top-grt-3). APB,
 ``apb_clk``, ``apb_rst_n`` and the test pins enter at the west end of the spine. The two fakeram7_64x256 macros
@@ -921,8 +920,8 @@ Open items
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
 * The top's own logic is about 93,500 cells against the 36,000 first planned. The spine is now 90.72 um high (Design
   review, B5), and the top is routed in it (run top-route-3). Its detailed route leaves 157 violations at the L2 and
-  emitter pin columns just inside the slices' edges and at the clk and rst_n stubs. The pin-column guides that should
-  remove the first are not yet routed.
+  emitter pin columns just inside the slices' edges, where pin nets step across on M6, and at the clk and rst_n stubs
+  (runs top-route-3 and top-route-4).
 * The routed top misses setup by 66.0 ps in the lane allocator and hold by 19.9 ps at the emit_ready and L2 read-data
   inputs (run top-signoff-3), and it has not been through its ECO stage. Flat timing with the slices misses setup by 90.0 ps and
   hold by 36.8 ps (run top-signoff-3).

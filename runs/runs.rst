@@ -661,3 +661,13 @@ with it.
      - 554
      - 
      - 
+   * - top-route-4
+     - de52eb8
+     - bvh_sort
+     - trial detailed route of the next layout with an M7 guide in each pin net's own column (stopped in pass 46)
+     - 
+     - 
+     - 
+     - 681 at its global route
+     - 182 from pass 4 to pass 45 (162 M6 shorts, 14 V6 spacings, 6 M7 rect-only)
+     - the guides were taken out again

@@ -53,8 +53,8 @@ Top: detailed route (top-route-3)
 The M6 shorts and V6 cut spacings lie at the L2 and emitter pin columns within 3 um of the slices' outer edges
 (42 shorts near y = 2 to 3.4 um in the south, 93 near y = 343.8 to 346.6 um in the north), against the slices'
 obstructions and VSS. The pin nets no longer run
-below M7 in the margin. Instead, a net whose M7 guide lies in the column next to its pin steps across on M6 a few um
-into the slice, where only M7 is free: ``l2_rdata[22]`` leaves its pin at x = 85.072 um on M7, steps on M6 at
+below M7 in the margin. Instead, some step across on M6 to another M7 column a few um into the slice, where only M7
+is free: ``l2_rdata[22]`` leaves its pin at x = 85.072 um on M7, steps on M6 at
 y = 3.344 um to x = 85.584 um, and runs up M7 there. The M7 rect-only markers are the ``clk`` and ``rst_n`` stubs at
 the die's edge, as before.
 
@@ -162,8 +162,10 @@ The scan shift passes through 20 chains, 76,338 flops, 16 of them through the sl
 Next
 ----
 
-- Pin columns: each pin net gets an M7 guide in its own column before the detailed route (commit de52eb8). In a
-  probe of the stage up to the guides on the next layout, all 583 pin nets took one.
+- Pin columns: the pin's own M7 column is free of other wires up to the spine in this layout, so the cause of the
+  step is not yet known. A trial with an M7 guide in each pin net's own column (commit de52eb8, run top-route-4 on
+  the next layout) had 182 violations from pass 4 to pass 45, 162 of them M6 shorts, and the guides were taken out
+  again (8fc0b27).
 - Static drop: a strap pair over each slice column (commit 67e404b, grid probe top-ir-1: 0.62% at the slices).
 - Hold at the L2 and emitter inputs, setup in the lane allocator and the slew misses: the ECO stage on the routed
   top, which has not run.

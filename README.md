@@ -31,9 +31,10 @@ stage and the top from its global route on. The run record says which stamp was 
   late clock (design review B3) meets a budget timed from the clock's mean arrival. The scan shift passes through all 20 chains. The clock and target checks fail on the port
   registers (716.6 and 734.7 ps against 250, design review B3) and on the slice-facing registers' spread.
 
-The commits after e149adc add two layout changes that have not been routed: an M7 strap pair over each slice column,
-which brings the drop at the slices to 0.62% in a probe of the grid (top-ir-1), and an M7 guide in each pin net's own
-column for the detailed route. With them the top is placed, clocked and globally routed (top-place-11 to top-grt-9).
+The commits after e149adc add an M7 strap pair over each slice column, which brings the drop at the slices to 0.62% in
+a probe of the grid (top-ir-1). With it the top is placed, clocked and globally routed (top-place-11 to top-grt-9), and
+a trial detailed route of that layout with an M7 guide in each pin net's own column (top-route-4) was stopped in pass
+46 with 182 violations, so the guides were taken out again.
 The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
@@ -108,9 +109,9 @@ report, a review finding or a failing test, named in its commit message.
 ## Known gaps
 
 - The routed top (run top-route-3, commit e149adc) is not clean: 157 violations at the L2 and emitter pin columns
-  just inside the slices' outer edges, where pin nets step on M6 from their pin's column to their M7 guide's, and at
-  the clk and rst_n stubs. LVS sees the first as shorts to VSS. The M7 guide in each pin's column (commit de52eb8) is
-  meant to remove them; it has not been through a detailed route.
+  just inside the slices' outer edges, where pin nets step across on M6 between two M7 columns, and at the clk and
+  rst_n stubs. LVS sees the first as shorts to VSS. Why the router leaves the pin's own column, which no other wire
+  uses, is not known: an M7 guide in that column did not keep it there (top-route-4).
 - The top's static drop reads 3.45% against 1.5% (top-signoff-3). The strap pair over each slice column (commit
   67e404b) read 0.62% at the slices in a probe of the grid alone (top-ir-1), not yet in a sign-off run. The commits
   after e149adc therefore build a layout that has not been routed: `make` from the head of the repository places it
