@@ -1,5 +1,5 @@
 top-ir-1: the top's static drop at the slices, old and new grid
-==============================================================
+===============================================================
 
 Command: ``FLOW_LEVEL=bvh_sort GRID_DB=<database> openroad -exit -no_init -threads 1 scripts/grid_probe.tcl`` on two
 grid databases (``2_pdn.odb``) of the top with the same floorplan otherwise:
