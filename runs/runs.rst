@@ -671,3 +671,13 @@ with it.
      - 681 at its global route
      - 182 from pass 4 to pass 45 (162 M6 shorts, 14 V6 spacings, 6 M7 rect-only)
      - the guides were taken out again
+   * - top-eco-1
+     - e149adc
+     - bvh_sort
+     - ECO stage on the routed top (``make bvh_sort-eco``), stopped in its incremental global route
+     - +5.2 (estimated); -66.0 before
+     - 
+     - +8.0 ps (estimated), 633 hold buffers
+     - 
+     - not routed
+     - 659 new and 122 resized cells; 104 slew misses repaired with 25 buffers and 23 resized cells

@@ -168,4 +168,9 @@ Next
   again (8fc0b27).
 - Static drop: a strap pair over each slice column (commit 67e404b, grid probe top-ir-1: 0.62% at the slices).
 - Hold at the L2 and emitter inputs, setup in the lane allocator and the slew misses: the ECO stage on the routed
-  top, which has not run.
+  top. Its first run (top-eco-1, ``make bvh_sort-eco`` on this layout) read -66.0 ps and hold -21.1 ps on the
+  extracted parasitics, and its repairs reached an estimated +5.2 ps of setup and +8.0 ps of hold with 633 hold
+  buffers, 25 slew buffers and 103 resized cells (659 new and 122 resized cells in all, 3,933 nets unwired). Its
+  incremental global route, which is FastRoute's at this stage, had not ended after 15 minutes with no output and was
+  stopped. At the top the global route is CUGR's, whose incremental mode stops on GRT-0703 (route.tcl), so the ECO
+  stage needs another way to route its changed nets there.

@@ -116,9 +116,11 @@ report, a review finding or a failing test, named in its commit message.
   67e404b) read 0.62% at the slices in a probe of the grid alone (top-ir-1), not yet in a sign-off run. The commits
   after e149adc therefore build a layout that has not been routed: `make` from the head of the repository places it
   again from its floorplan.
-- The top has not been through its ECO stage. Its final database misses setup by 66.0 ps in the lane allocator and
-  hold by 19.9 ps at the emit_ready and L2 read-data inputs, and 67 pins break the slew limit, mostly nets that the
-  detailed route lengthened.
+- The top's ECO stage does not finish. Its final database misses setup by 66.0 ps in the lane allocator and hold by
+  19.9 ps at the emit_ready and L2 read-data inputs, and 67 pins break the slew limit, mostly nets that the detailed
+  route lengthened. The ECO stage's repairs reach an estimated +5.2 ps and +8.0 ps of hold, but its incremental
+  global route (FastRoute's, since CUGR's incremental mode stops at the top) had not ended after 15 minutes and was
+  stopped (run top-eco-1).
 - One top register clock pin (u_lane_allocator.variant[62], 46 um from its leaf buffer) reads 88.2 ps of slew against
   60, below the 60 um at which the global-route stage gives a register its own clock buffer.
 - The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route,
