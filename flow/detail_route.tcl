@@ -19,7 +19,12 @@ if {[llength [instances_of sort_slice]]} {
   set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4 0.25
   set_global_routing_layer_adjustment M5-$top_layer 0.15
+  source flow/pin_columns.tcl
+  redraw_edge_pins {clk rst_n}
   global_route -use_cugr -allow_congestion -verbose
+  # each L2 and emitter pin net on its own pin's M7 track over the slice (flow/pin_columns.tcl)
+  pin_column_guides
+  set pin_obstructions [block_pin_columns]
   estimate_parasitics -global_routing
   set out [open $build/reports/drt_grt_summary.rpt w]
   puts $out [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (func, global-route parasitics after the repairs, worst of SS and FF)" \
@@ -36,6 +41,10 @@ if {[llength [instances_of sort_slice]]} {
 set_thread_count $::env(FLOW_THREADS)
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 step_done "detailed route"
+# The obstructions served the router only; the routed database keeps none.
+if {[info exists pin_obstructions]} {
+  unblock_pin_columns $pin_obstructions
+}
 check_antennas -report_file $build/reports/antenna.rpt
 
 write_stage $build/5_route.odb

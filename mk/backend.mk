@@ -24,7 +24,7 @@ build/$(1)/5_1_grt.odb: build/$(1)/stamps/grt.hash
 	$$(FLOW_STAGE) $(1) 5_1_grt flow/route.tcl
 
 build/$(1)/stamps/route.hash: FORCE_HASH build/$(1)/5_1_grt.odb
-	$$(call flow_stamp,build/$(1)/5_1_grt.odb flow/detail_route.tcl $(BACKEND_COMMON))
+	$$(call flow_stamp,build/$(1)/5_1_grt.odb flow/detail_route.tcl flow/pin_columns.tcl $(BACKEND_COMMON))
 build/$(1)/5_route.odb: build/$(1)/stamps/route.hash
 	$$(FLOW_STAGE) $(1) 5_route flow/detail_route.tcl
 
