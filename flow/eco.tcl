@@ -1,4 +1,5 @@
 # ECO on the routed database: repairs against extracted parasitics, then an incremental route
+# (at the top, a route of its own in flow/eco_route.tcl)
 #
 # The parasitics come from the extraction stage before this one. Slew, setup and hold are repaired
 # at both corners. The scan enable is released from its case analysis for the hold repair, so that
@@ -62,6 +63,48 @@ step_done "timing before"
 # The repair sees the extracted parasitics of the nets it leaves alone; the nets it changes are
 # estimated from the incremental global route.
 global_route -start_incremental
+
+# clock pins far from their leaf buffer (top)
+# The global-route stage gives a register more than 60 um from its leaf buffer a buffer of its own.
+# One at 46 um still had 88.2 ps at its clock pin against 60 (u_lane_allocator.variant[62], run
+# top-signoff-3), so here every clock pin more than 35 um from its leaf buffer, a register's or a
+# clock gate's, gets a buffer of its own beside it, fed from the net above the leaf.
+if {[llength [instances_of sort_slice]]} {
+  set far_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$primary_vt]
+  set far_sinks {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu 35]} {
+        lappend far_sinks [list $iterm [[[$driver getInst] findITerm A] getNet]]
+      }
+    }
+  }
+  set far_index 0
+  foreach entry $far_sinks {
+    lassign $entry iterm feed
+    set sink [$iterm getInst]
+    lassign [$sink getLocation] x y
+    set buffer [odb::dbInst_create $block $far_master eco_clock_buffer_$far_index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block eco_clock_$far_index]
+    $output setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    puts "[$sink getName] on its own clock buffer from [$feed getName]"
+    incr far_index
+  }
+  puts "clock pins given their own buffer: $far_index"
+  step_done "far clock pins"
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 step_done "repair_design"
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -172,6 +215,21 @@ foreach inst $touched {
 }
 puts "nets of neighbouring cells added: $neighbours"
 
+# nets in the detailed route's last violations
+# The routed database's remaining markers (route_drc.rpt) name their nets; those lose their wires too
+# and are routed again with the ECO's nets.
+set marked 0
+set file [open $build/reports/route_drc.rpt]
+set text [read $file]
+close $file
+foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $changed $name]} continue
+  dict set changed $name 1
+  incr marked
+}
+puts "nets in the detailed route's remaining violations added: $marked"
+
 set removed [expr {[dict size $before_insts] - ([llength [$block getInsts]] - $new_insts)}]
 set unwired 0
 foreach name [dict keys $changed] {
@@ -185,6 +243,14 @@ foreach name [dict keys $changed] {
 }
 puts "ECO: $new_insts new, $resized resized, $moved moved and $removed removed instances; $unwired nets unwired for routing"
 step_done "legalisation"
+
+# The top is routed again in a session of its own (flow/eco_route.tcl): FastRoute's incremental
+# route at the top had printed nothing after 15 minutes (run top-eco-1), CUGR's incremental mode
+# stops there (GRT-0703), and CUGR does not route again in a session that has routed before.
+if {[llength [instances_of sort_slice]]} {
+  write_stage $build/5_2_eco_repaired.odb
+  exit 0
+}
 
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 step_done "incremental global route"

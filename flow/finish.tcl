@@ -7,7 +7,13 @@ source flow/corners.tcl
 # with the routed slice's LEF (macros, run top-signoff-1), so a master that no instance uses and that
 # shares a used master's name is removed, before any timing.
 read_corner_libraries {SS FF}
-read_db $build/5_route.odb
+# The routed database, or the ECO's where the make file names it (FLOW_FINAL_SOURCE)
+set source 5_route
+if {[info exists ::env(FLOW_FINAL_SOURCE)] && $::env(FLOW_FINAL_SOURCE) ne ""} {
+  set source $::env(FLOW_FINAL_SOURCE)
+}
+puts "final database from $source.odb"
+read_db $build/$source.odb
 set used {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set used [[$inst getMaster] getName] [$inst getMaster]

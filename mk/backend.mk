@@ -29,22 +29,23 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route.hash
 	$$(FLOW_STAGE) $(1) 5_route flow/detail_route.tcl
 
 # ECO on the routed database: the last repairs and an incremental route
-# Its detailed route still stops on a pin without access (DRT-1231, run slice-eco-1), so the final
-# stage reads the routed database until the ECO routes clean.
+# The top's final stage reads the ECO's database. The slice's ECO route needed the machine to itself
+# and was stopped for memory (run slice-eco-2), so the slice's final stage reads its routed database.
 build/$(1)/stamps/extract.hash: FORCE_HASH build/$(1)/5_route.odb
 	$$(call flow_stamp,build/$(1)/5_route.odb flow/extract.tcl $(BACKEND_COMMON))
 build/$(1)/5_route.spef: build/$(1)/stamps/extract.hash
 	$$(FLOW_STAGE) $(1) 5_route_extract flow/extract.tcl
 
 build/$(1)/stamps/eco.hash: FORCE_HASH build/$(1)/5_route.odb build/$(1)/5_route.spef
-	$$(call flow_stamp,build/$(1)/5_route.odb build/$(1)/5_route.spef flow/eco.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON))
+	$$(call flow_stamp,build/$(1)/5_route.odb build/$(1)/5_route.spef build/$(1)/reports/route_drc.rpt flow/eco.tcl $(5) constraints/$(1)_func.sdc $(BACKEND_COMMON))
 build/$(1)/5_2_eco.odb: build/$(1)/stamps/eco.hash
 	$$(FLOW_STAGE) $(1) 5_2_eco flow/eco.tcl
+	$(if $(5),$$(FLOW_STAGE) $(1) 5_2_eco_route flow/eco_route.tcl)
 
-build/$(1)/stamps/finish.hash: FORCE_HASH build/$(1)/5_route.odb
-	$$(call flow_stamp,build/$(1)/5_route.odb flow/finish.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON))
+build/$(1)/stamps/finish.hash: FORCE_HASH build/$(1)/$(6).odb
+	$$(call flow_stamp,build/$(1)/$(6).odb flow/finish.tcl constraints/$(1)_func.sdc $(BACKEND_COMMON))
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/stamps/finish.hash
-	$$(FLOW_STAGE) $(1) 6_final flow/finish.tcl
+	FLOW_FINAL_SOURCE=$(6) $$(FLOW_STAGE) $(1) 6_final flow/finish.tcl
 
 # The layer file finds its LEFs relative to the DEF's folder.
 build/$(1)/stamps/gds.hash: FORCE_HASH build/$(1)/6_final.def
@@ -72,8 +73,9 @@ $(1)-final: build/$(1)/6_final.odb build/$(1)/final.png
 $(1)-gds: build/$(1)/6_final.gds
 endef
 
-$(eval $(call backend_level,sort_slice,))
-$(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS)))
+$(eval $(call backend_level,sort_slice,,,,,5_route))
+# The top's ECO is routed in a stage of its own (flow/eco_route.tcl).
+$(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS),flow/eco_route.tcl flow/pin_columns.tcl,5_2_eco))
 
 # hand-off views of the top, one corner a session (the slice's are made for the top in mk/flow.mk)
 TOP_VIEWS = build/bvh_sort/bvh_sort.lef build/bvh_sort/bvh_sort_slow.lib build/bvh_sort/bvh_sort_typ.lib \

@@ -1,0 +1,153 @@
+# Route of the top's ECO: guides for the nets without wires, then their detailed route
+#
+# eco.tcl repaired the routed top and took the wires off every net whose pins changed or moved, off
+# its neighbours' nets and off the nets of the detailed route's last violations. The detailed router
+# keeps the wires that are left and routes the rest. Each L2 and emitter pin net gets its pin's
+# column again, and M7 over the slices is blocked beside the pin tracks while the router runs
+# (flow/pin_columns.tcl).
+
+source flow/common.tcl
+source flow/corners.tcl
+open_stage_corners $build/5_2_eco_repaired.odb
+set block [ord::get_db_block]
+file mkdir $build/reports
+set top_layer [config_value MAX_ROUTING_LAYER]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_thread_count $::env(FLOW_THREADS)
+
+source flow/pin_columns.tcl
+
+# guides of the nets without wires
+# A new global route at the top stopped on nets that CUGR left without a route (GRT-0076): with the
+# last detailed route's access points stored, on a net from an old cell to a new hold buffer; with
+# them cleared, on a macro's output net beside its new hold buffer (trials on the top-route-3 and
+# top-route-5 databases). So there is no global route here. The database keeps the detailed route's
+# guides: a net without wires keeps them where they still join all its pins, and a new or changed
+# net gets a guide on every layer over its pins' box, widened by a global-route cell on each side.
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set gcell [$block getGCellGrid]
+set grid_x [$gcell getGridX]
+set grid_y [$gcell getGridY]
+lappend grid_x [$die xMax]
+lappend grid_y [$die yMax]
+# the gridline at or below a value, and the one at or above it, each moved out by one cell
+proc grid_out {lines value direction} {
+  set index 0
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {[lindex $lines $i] <= $value} {
+      set index $i
+    }
+  }
+  if {$direction < 0} {
+    return [lindex $lines [expr {max(0, $index - 1)}]]
+  }
+  if {[lindex $lines $index] < $value} {
+    incr index
+  }
+  return [lindex $lines [expr {min([llength $lines] - 1, $index + 1)}]]
+}
+set levels {}
+for {set level 1} {$level <= [[$tech findLayer $top_layer] getRoutingLevel]} {incr level} {
+  lappend levels $level
+}
+set unwired 0
+set kept 0
+set boxed 0
+set long 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+  incr unwired
+  set areas {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $boxes] && [guides_joined $boxes $areas]} {
+    incr kept
+    continue
+  }
+  set x0 [lindex $areas 0 0]
+  set y0 [lindex $areas 0 1]
+  set x1 [lindex $areas 0 2]
+  set y1 [lindex $areas 0 3]
+  foreach area $areas {
+    lassign $area ax0 ay0 ax1 ay1
+    set x0 [expr {min($x0, $ax0)}]
+    set y0 [expr {min($y0, $ay0)}]
+    set x1 [expr {max($x1, $ax1)}]
+    set y1 [expr {max($y1, $ay1)}]
+  }
+  set x0 [grid_out $grid_x $x0 -1]
+  set y0 [grid_out $grid_y $y0 -1]
+  set x1 [grid_out $grid_x $x1 1]
+  set y1 [grid_out $grid_y $y1 1]
+  if {$x1 - $x0 + $y1 - $y0 > [dbu 40]} {
+    incr long
+  }
+  $net clearGuides
+  foreach level $levels {
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer $level] $box 0
+  }
+  incr boxed
+}
+puts "nets to route: $unwired; $kept keep the detailed route's guides, $boxed get a box over their pins\
+  ($long of them longer than 40 um, half-perimeter)"
+pin_column_guides
+set pin_obstructions [block_pin_columns]
+
+step_done "guides"
+
+# A pin still without access stops the router (DRT-1231): the old wires of other nets cover its
+# access points once its own net is unwired. Every net whose pins span the cell loses its wire,
+# and the route runs again, at most three times.
+set log_file $build/logs/5_2_eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/route_drc_eco.rpt -verbose 1} message]} break
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
+    error $message
+  }
+  set file [open $log_file]
+  set text [read $file]
+  close $file
+  set retried 0
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set box [[$iterm getInst] getBBox]
+    set x0 [expr {[$box xMin] - [dbu 1.0]}]
+    set y0 [expr {[$box yMin] - [dbu 1.0]}]
+    set x1 [expr {[$box xMax] + [dbu 1.0]}]
+    set y1 [expr {[$box yMax] + [dbu 1.0]}]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      set area [$net getTermBBox]
+      if {[$area xMax] < $x0 || [$area xMin] > $x1 || [$area yMax] < $y0 || [$area yMin] > $y1} continue
+      odb::dbWire_destroy $wire
+      incr retried
+    }
+  }
+  if {!$retried} {
+    error $message
+  }
+  puts "detailed route stopped on a pin without access; $retried nets unwired, attempt [expr {$attempt + 1}]"
+}
+step_done "detailed route"
+unblock_pin_columns $pin_obstructions
+check_antennas -report_file $build/reports/antenna_eco.rpt
+
+write_stage $build/5_2_eco.odb
