@@ -233,10 +233,11 @@ A fault found later, in the layout runs, changed the floorplan. It is kept in th
        along its spine edge (Specification, Floorplan). Three tracks apart, 78 pin nets still ran below M7 in the
        die-edge margin and left 351 violations there (top-route-2), so the pins now stand six tracks apart and are
        2 um long on M7. Routed so, 157 violations remained just inside the slices' edges, where a pin net steps on M6
-       from its pin's column to another (top-route-3). An M7 guide in each pin's own column did not keep the nets
-       there (top-route-4), so this is still open.
+       from its pin's column to another (top-route-3): the track assignment had put its M7 run on another track of
+       its global-route cell. The detailed-route stage now gives each pin net guides in its pin's own column and
+       blocks M7 over the slice beside the pin tracks while it routes (Specification, Floorplan).
      - the check in the top's pin placement that the drawn straps lie where the pins expect them; runs top-grt-6 to
-       top-grt-8 (no pin net below M7 at the edge), top-route-3 and top-route-4
+       top-grt-8 (no pin net below M7 at the edge), top-route-3 and top-route-4, and top-route-5 (no violation)
    * - B7
      - The slice's clock pin lies a quarter of an M5 pitch off the tracks, and the top's detailed router found no
        access point for it on the routed slice's abstract (DRT-0073, run top-route-1).
@@ -250,4 +251,5 @@ A fault found later, in the layout runs, changed the floorplan. It is kept in th
      - serious
      - A strap pair centred over each slice column, its gap on the centre, and the pins out of those columns
        (Specification, Floorplan).
-     - grid probe top-ir-1 (0.62% at the slices); not yet in a sign-off run
+     - grid probe top-ir-1 (0.62% at the slices); sign-off's ir check on the routed top, run top-signoff-4 (0.62% on
+       VDD, 1.25% on VSS, the latter beside the keep-out)

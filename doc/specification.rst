@@ -654,7 +654,10 @@ a slice M7 is the only routing layer, so each pin net runs down its pin's column
 M7 supply straps' columns, with 0.6 um either side of each strap pair, stand six tracks apart and are 2 um long on M7
 (runs top-grt-6 and top-grt-7). For the global
 route, each slice is blocked below M7 over its whole outline except 1.08 um along its spine edge, since its abstract
-leaves its borders free (run top-grt-3). APB,
+leaves its borders free (run top-grt-3). For the detailed route, each pin net's guides over the slice lie in its pin's
+own column, and M7 over the slice is blocked beside the pin tracks and the straps, so that the track assignment puts
+each pin net on its own pin's track (Design review, B6; run top-route-5). ``clk`` and ``rst_n`` enter between the
+southern slices on M7 tracks, 0.032 by 2.0 um like the other pins. APB,
 ``apb_clk``, ``apb_rst_n`` and the test pins enter at the west end of the spine. The two fakeram7_64x256 macros
 (33.25 x 46.8 um) sit in the spine near the L2 front end and leave 9.2 um of its height.
 
@@ -919,14 +922,13 @@ Open items
 
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
 * The top's own logic is about 93,500 cells against the 36,000 first planned. The spine is now 90.72 um high (Design
-  review, B5), and the top is routed in it (run top-route-3). Its detailed route leaves 157 violations at the L2 and
-  emitter pin columns just inside the slices' edges, where pin nets step across on M6, and at the clk and rst_n stubs
-  (runs top-route-3 and top-route-4).
-* The routed top misses setup by 66.0 ps in the lane allocator and hold by 19.9 ps at the emit_ready and L2 read-data
-  inputs (run top-signoff-3), and it has not been through its ECO stage. Flat timing with the slices misses setup by 90.0 ps and
-  hold by 36.8 ps (run top-signoff-3).
-* The top's static drop reads 3.45% against 1.5% (run top-signoff-3). The strap pair over each slice column read
-  0.62% at the slices in a probe of the grid (run top-ir-1), and is not yet in a sign-off run.
+  review, B5), and the top is routed in it without violation (run top-route-5).
+* The routed top misses setup by 94.5 ps in the lane allocator and hold by 22.9 ps (SS) to 34.0 ps (FF) at the L2
+  read-data inputs, and 60 pins break the slew limit (run top-signoff-4). The ECO stage's repairs would cover them, but
+  its detailed route does not yet converge (run top-eco-2). Flat timing with the slices misses setup by 94.5 ps and
+  hold by 91.8 ps (run top-signoff-4).
+* The top's static drop reads 0.62% (VDD) and 1.25% (VSS) with the strap pair over each slice column (run
+  top-signoff-4). The sign-off command's drc check has not been run on that layout.
 * The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a
   branch for the port registers alone came no earlier than 475 ps and cost 354 ps of setup at the emit lane gates,
   whose enables come from later registers (run top-cts-3).

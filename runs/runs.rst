@@ -681,3 +681,35 @@ with it.
      - 
      - not routed
      - 659 new and 122 resized cells; 104 slew misses repaired with 25 buffers and 23 resized cells
+   * - top-route-5
+     - b91077e
+     - bvh_sort
+     - detailed route of the strap-pair layout with the pin-column guides and M7 obstructions (20 passes, 1 h 39 min,
+       27.5 GB), final database
+     - -94.5 (extracted); -118.9 at its global route
+     - -3,902.1
+     - -36.8 ps
+     - 662 at its global route
+     - 0 after routing (21 from pass 9 to pass 19), no antenna violation
+     - 
+   * - top-eco-2
+     - 7b37bbc
+     - bvh_sort
+     - ECO stage on top-route-5 (``make bvh_sort-eco``): repairs, then a detailed route on the old guides and pin boxes,
+       stopped in pass 4
+     - +5.4 (estimated); -94.5 before
+     - 
+     - +8.0 ps (estimated), 1,817 hold buffers
+     - 
+     - 13,359, 936, 14,342 after passes 1 to 3: not converging
+     - 1,857 new and 129 resized cells; 10 clock pins on their own buffers; 111 slew misses repaired
+   * - top-signoff-4
+     - b91077e
+     - bvh_sort
+     - ``signoff run --only`` all but drc, rtl and mutants on top-route-5; own checks and flat timing
+     - -94.5 (sign-off)
+     - -3,902
+     - -22.9 ps at SS, -34.0 ps at FF
+     - 
+     - not run (drc left out); routing and lvs clean
+     - FAIL (routing, ir and lvs only on their stale pending rows, since removed; record against top-signoff-1's figures); open: size, slack, clocks, electrical, levels; drop 0.62% / 1.25%; 456.0 mW

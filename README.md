@@ -9,32 +9,42 @@ registers on their own clock start a build and read its status. The design has t
 
 ![bvh_sort after routing](doc/images/bvh_sort_final.png)
 
-*bvh_sort after detailed routing (run top-route-3): the slices in the four quadrants, the 90.72 um spine between them
+*bvh_sort after detailed routing (run top-route-5): the slices in the four quadrants, the 90.72 um spine between them
 with the two reorder buffer macros in its west part and the keep-out a third in from the east edge, and the L2 (south)
-and emitter (north) pin nets running straight down M7 over the western slices.*
+and emitter (north) pin nets running straight down their own M7 tracks over the western slices.*
 
 **Status: not signed off.** The RTL is frozen at commit 1823553 (see below). `make signoff` has run both levels to a
-verdict in one invocation, on a clean worktree of commit e149adc (run top-signoff-3). Its build folder was seeded
-with earlier stage results, which make keeps or redoes by the content of their inputs, and it redid the slice's final
-stage and the top from its global route on. The run record says which stamp was written by hand and why.
+verdict in one invocation, on a clean worktree of commit e149adc (runs slice-signoff-3 and top-signoff-3, both OPEN,
+24 and 21 checks passing). Its build folder was seeded with earlier stage results, and the run record says which
+stamp was written by hand and why.
+
+Since then the top has the strap-pair grid over the slice columns, and its detailed route keeps each L2 and emitter
+pin net on its own pin's M7 track (commit b91077e). Routed so, the top has no violation (run top-route-5). The
+sign-off command's layout, netlist and timing checks on that layout (run top-signoff-4, ``--only``, without drc, rtl
+and mutants, for time) pass routing, lvs, ir (0.62% on VDD, 1.25% on VSS), power, macros, structure, equiv, gatesim
+sdc, constrained, exceptions, corners and parasitics; routing, lvs and ir had failed in top-signoff-3. Still open on the top:
+
+- slack: setup -94.5 ps at SS in the lane allocator (132 endpoints), hold -22.9 ps at SS and -34.0 ps at FF at the L2
+  read-data inputs; its placement read -84.0 ps against -60.0 ps on the old grid (runs top-place-11 and top-place-9);
+- electrical: 60 pins over the slew limit at SS;
+- clocks: 99 of 513 port registers more than 46.9 ps from their group's mean (worst 98.0 ps) and 3 register clock pins
+  at up to 86.9 ps of slew against 60;
+- size (93,522 cells against 54,000), levels (the slice is OPEN), and drc, which was not run on this layout.
+
+The ECO stage now routes the top in a stage of its own, on the detailed route's guides (commit 7b37bbc). Its repairs
+reach an estimated +5.4 ps of setup and +8.0 ps of hold, but its detailed route did not converge (13,359, 936 and then
+14,342 violations after its first three passes, run top-eco-2) and was stopped, so the top's final database is still
+the detailed route's.
 
 - The slice is SIGNOFF OPEN with 24 checks passing (slice-signoff-3, the layout of slice-signoff-2). Its misses are
   setup -90.0 ps on one path group, 22 pins over the slew limit, 8 register clock pins at 62.8 ps of slew against 60,
   and 175 cells over its bound.
-- The top is SIGNOFF OPEN with 21 checks passing (top-signoff-3), every miss listed in signoff/pending. The detailed
-  route left 157 violations (351 before), all at the L2 and emitter pin columns just inside the slices' outer edges
-  and at the clk and rst_n stubs, which LVS sees as shorts to VSS. Extracted, setup misses by 66.0 ps in the lane
-  allocator and hold by 19.9 ps at the emit_ready input (SS). The static drop reads 3.45% against 1.5%. 67 pins break
-  the slew limit, one register clock pin reads 88.2 ps, and one port register is 50.4 ps off its group's mean.
-- Own checks: flat timing with the four slices misses setup by 90.0 ps, the slice's path (functional mode, SS), and
-  hold by 36.8 ps at SS at the emit_ready input and 16.2 ps at FF at the L2 read-data inputs, where the port registers'
-  late clock (design review B3) meets a budget timed from the clock's mean arrival. The scan shift passes through all 20 chains. The clock and target checks fail on the port
-  registers (716.6 and 734.7 ps against 250, design review B3) and on the slice-facing registers' spread.
+- Own checks on top-route-5: flat timing with the four slices misses setup by 94.5 ps (functional mode, SS) and hold
+  by 91.8 ps at SS and 65.9 ps at FF at the L2 read-data inputs, where the port registers' late clock (design review
+  B3) meets a budget timed from the clock's mean arrival. The scan shift passes through all 20 chains. The clock and
+  target checks fail on the port registers (801.6 and 836.6 ps against 250, design review B3) and on the
+  slice-facing registers' spread (650.4 to 842.8 ps against 702.8 +- 46.9 ps).
 
-The commits after e149adc add an M7 strap pair over each slice column, which brings the drop at the slices to 0.62% in
-a probe of the grid (top-ir-1). With it the top is placed, clocked and globally routed (top-place-11 to top-grt-9), and
-a trial detailed route of that layout with an M7 guide in each pin net's own column (top-route-4) was stopped in pass
-46 with 182 violations, so the guides were taken out again.
 The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
@@ -60,19 +70,20 @@ The records of each run are in runs/, the open items in signoff/pending.
 | slice port registers' clock latency at SS, own script | within 47 ps of the mean (5%) | 431.5 to 481.3 ps, median 443.5 ps | slice-route-3 |
 | slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-route-3 (own checks) |
 | slice utilization | 46% | 46.3% placed, 49.3% routed (within the check's 4 points) | slice-place-6, slice-route-3 |
-| SLVT share | 35% at most | 9.7% (slice, routed), 23.1% (top, routed) | slice-signoff-3, top-signoff-3 (own checks) |
+| SLVT share | 35% at most | 9.7% (slice, routed), 23.3% (top, routed) | slice-signoff-3, top-signoff-4 (own checks) |
 | top placed WNS at SS | -47 ps or better | -60.0 ps (TNS -409.7 ps) | top-place-9, commit 44dd9a4 |
 | top WNS / hold WNS after the tree | 0 | -21.3 ps (TNS -102.4 ps) / +9.7 ps | top-cts-5, commit 44dd9a4 |
-| top port registers' clock latency at SS, own script | 250 ps at most | L2 665.4 to 716.6 ps, emitter 662.9 to 734.7 ps; an early branch came no earlier than 475 ps | top-signoff-3 (own checks), top-cts-3 |
-| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of 709.6 ps | 600.7 to 788.0 ps | top-signoff-3 (own checks) |
-| top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b) | top-grt-8, top-grt-9 |
-| top detailed route | no violation | 157 after 64 passes in 1 h 28 min (351 in top-route-2): 135 M6 shorts and 16 V6 spacings at the pin columns just inside the slices' edges, 6 at the clk and rst_n stubs | top-route-3, commit e149adc |
-| top final timing, extracted (SS / FF) | 0 | setup -66.0 ps (TNS -4,100.9 ps), hold -21.4 ps | top-route-3, commit e149adc |
-| flat timing, top with four slices, func (SS / FF) | 0 | setup -90.0 ps (TNS -6,548.9 ps); hold -36.8 ps at SS, -16.2 ps at FF; shift mode setup met, hold -26.9 ps at SS | top-signoff-3 (own checks) |
-| top power and static drop | 1.5% drop | 456.1 mW with the slices; 3.45% (VDD) and 3.21% (VSS) at u_slice2's centre column; 0.62% there in a probe of the new grid (commit 67e404b, not yet routed) | top-signoff-3, top-ir-1 |
-| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-3 (own checks) |
+| top port registers' clock latency at SS, own script | 250 ps at most | L2 up to 801.6 ps, emitter up to 836.6 ps (665.4 to 716.6 and 662.9 to 734.7 ps in top-signoff-3); an early branch came no earlier than 475 ps | top-signoff-4 (own checks), top-cts-3 |
+| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 650.4 to 842.8 ps against 702.8 ps | top-signoff-4 (own checks) |
+| top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b); 662 in the detailed-route stage's own route of that layout (top-route-5) | top-grt-8, top-grt-9, top-route-5 |
+| top detailed route | no violation | 0 after 20 passes in 1 h 39 min, with each pin net on its own pin's M7 track (157 in top-route-3, at the pin columns and the clk and rst_n stubs) | top-route-5, commit b91077e |
+| top final timing, extracted (SS / FF) | 0 | setup -94.5 ps (TNS -3,902.1 ps), hold -36.8 ps (top-route-3: -66.0 ps and -21.4 ps) | top-route-5, commit b91077e |
+| top ECO on the routed database | no miss | repairs to setup +5.4 ps and hold +8.0 ps (estimated, 1,817 hold buffers); its detailed route did not converge (936 violations after pass 2, 14,342 after pass 3) and was stopped | top-eco-2, commit 7b37bbc |
+| flat timing, top with four slices, func (SS / FF) | 0 | setup -94.5 ps (TNS -5,941.1 ps); hold -91.8 ps at SS, -65.9 ps at FF; shift mode setup met, hold -80.3 ps at SS | top-signoff-4 (own checks) |
+| top power and static drop | 1.5% drop | 456.0 mW with the slices; 0.62% (VDD, at the slices' centre columns) and 1.25% (VSS, beside the keep-out) on the strap-pair grid; 3.45% and 3.21% on the old grid (top-signoff-3) | top-signoff-4, commit b91077e |
+| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-4 (own checks) |
 | top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 93,522 by sign-off's count, routed | top-signoff-3 |
-| sign-off verdict | SIGNOFF PASS | slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc | slice-signoff-3, top-signoff-3 |
+| sign-off verdict | SIGNOFF PASS | slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc. On top-route-5, without drc, rtl and mutants: 18 pass, routing, ir and lvs clean (their stale pending rows removed since), record fails against top-signoff-1's figures | slice-signoff-3, top-signoff-3, top-signoff-4 |
 
 ## Needed tools
 
@@ -91,7 +102,7 @@ The records of each run are in runs/, the open items in signoff/pending.
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sort_slice-place`, `make bvh_sort-place` | synthesis, floorplan, scan, power grid and placement of a level (the top's takes the slice through its clock tree first, for the early views) |
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
-| `make LEVEL-eco` | extraction of the routed database and the ECO stage (repairs, incremental route) to build/LEVEL/5_2_eco.odb; not yet read by the final stage, because its route has not finished (it needs about 36 GB, run slice-eco-2) |
+| `make LEVEL-eco` | extraction of the routed database and the ECO stage to build/LEVEL/5_2_eco.odb: repairs against the extracted parasitics, then at the top a route of its own (flow/eco_route.tcl), which the top's final stage reads; the slice's incremental route needs about 36 GB (run slice-eco-2), so the slice's final stage reads its routed database |
 | `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
 | `make` | both levels to GDS with their hand-off sets in build/handoff (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 | `make signoff` | both levels' layouts, the sign-off command on each, and the own checks below; every part runs whatever another gave, and build/signoff_status holds each part's exit status |
@@ -108,31 +119,33 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known gaps
 
-- The routed top (run top-route-3, commit e149adc) is not clean: 157 violations at the L2 and emitter pin columns
-  just inside the slices' outer edges, where pin nets step across on M6 between two M7 columns, and at the clk and
-  rst_n stubs. LVS sees the first as shorts to VSS. Why the router leaves the pin's own column, which no other wire
-  uses, is not known: an M7 guide in that column did not keep it there (top-route-4).
-- The top's static drop reads 3.45% against 1.5% (top-signoff-3). The strap pair over each slice column (commit
-  67e404b) read 0.62% at the slices in a probe of the grid alone (top-ir-1), not yet in a sign-off run. The commits
-  after e149adc therefore build a layout that has not been routed: `make` from the head of the repository places it
-  again from its floorplan.
-- The top's ECO stage does not finish. Its final database misses setup by 66.0 ps in the lane allocator and hold by
-  19.9 ps at the emit_ready and L2 read-data inputs, and 67 pins break the slew limit, mostly nets that the detailed
-  route lengthened. The ECO stage's repairs reach an estimated +5.2 ps and +8.0 ps of hold, but its incremental
-  global route (FastRoute's, since CUGR's incremental mode stops at the top) had not ended after 15 minutes and was
-  stopped (run top-eco-1).
-- One top register clock pin (u_lane_allocator.variant[62], 46 um from its leaf buffer) reads 88.2 ps of slew against
-  60, below the 60 um at which the global-route stage gives a register its own clock buffer.
+- The top's ECO stage does not finish. Its repairs on the routed top (run top-eco-2) reach an estimated +5.4 ps of
+  setup and +8.0 ps of hold with 1,817 hold buffers and mend 111 slew misses, but its detailed route, which keeps the
+  wires of the nets that the repairs leave alone and routes 10,720 nets on the old guides or on boxes over their pins,
+  went from 936 violations after its second pass to 14,342 after its third and was stopped. A new CUGR global route
+  in that stage stopped on nets left without a route (GRT-0076). So the top's final database misses setup by 94.5 ps
+  in the lane allocator and hold by 22.9 ps (SS) to 34.0 ps (FF) at the L2 read-data inputs, and 60 pins break the
+  slew limit (run top-signoff-4).
+- The sign-off command's drc, rtl and mutants checks were not run on the top-route-5 layout (top-signoff-4 ran the
+  others, for time). Its two causes of drc markers in top-signoff-3, the clk and rst_n stubs off the M7 track grid and
+  a V6 spacing at a pin column's short, are gone from the layout, but no DRC run has looked at it.
+- 99 of the top's 513 port registers lie more than 46.9 ps from their group's mean clock arrival (worst 98.0 ps), and
+  three register clock pins read up to 86.9 ps of slew against 60 (u_l2_reader.u_reorder.beat_reg[0][152] the worst);
+  the ECO stage's buffers for clock pins far from their leaf would serve the second, but it does not route.
 - The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route,
   which misses setup by 90.0 ps on one path group and has 22 pins over the slew limit.
-- The port registers' 250 ps target of the design review (B3) is not met, and meeting it needs the emit stage's port
-  enable on the early side in the RTL (run top-cts-3).
+- The port registers' 250 ps target of the design review (B3) is not met (801.6 and 836.6 ps at SS on top-route-5),
+  and meeting it needs the emit stage's port enable on the early side in the RTL (run top-cts-3). Flat timing's hold
+  misses at the L2 inputs (91.8 ps at SS) come from the same late clock.
 - The bench catches 27 of 30 mutants on the top's configuration. Survivors 8, 22, 28 and control 90 have no test that
   fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. The pair-pile case added for draw 28
   catches nothing, and the bench does not see the allocator's credits.
 - The slice's own mutant draw leaves survivor 14 (the queue store's busy term) and control survivor 105 (the DRAIN
   index). Neither changes the top's outputs, for the reasons in runs/bench-6.rst, so the bench has no test for them.
 - Several build stamps hash flow/common.tcl and mk/flow.mk, so an edit to either rebuilds both levels from
-  synthesis. After edits that act only at the top (route.tcl, detail_route.tcl and the floorplan stamps' new
-  straps.tcl entry), the slice's stamps were written by hand on this machine rather than rebuilt; a clean build
-  redoes them.
+  synthesis. After edits that act only at the top (route.tcl, detail_route.tcl, finish.tcl, mk/backend.mk and the
+  floorplan stamps' new straps.tcl entry), the slice's stamps were written by hand on this machine rather than
+  rebuilt; a clean build redoes them. `make signoff` from an empty build folder, about ten hours, has not been run.
+- The pin-column guides replace CUGR's guides of the 583 L2 and emitter pin nets over the slices and check that each
+  net's new guides join its pins; the M7 obstructions beside the pin tracks are made after the global route, because
+  CUGR counts a pin as an obstacle on its own track and then found no capacity at the pins (run top-signoff-4).
