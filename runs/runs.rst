@@ -690,7 +690,7 @@ with it.
      - -3,902.1
      - -36.8 ps
      - 662 at its global route
-     - 0 after routing (21 from pass 9 to pass 19), no antenna violation
+     - 0 after routing (21 from pass 7 to pass 18), no antenna violation
      - 
    * - top-eco-2
      - 7b37bbc

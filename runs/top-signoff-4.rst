@@ -51,8 +51,9 @@ which cut the guides at the spine's last whole row and so dropped a turn that th
 across the slice's edge; the committed version cuts at the first gridline past the edge and checks each net. The run:
 20 passes in 5,950 s on 10 threads, 27.5 GB at the peak. The stage's own global route: 662 units of overflow;
 setup -118.9 ps, hold -23.4 ps on its parasitics. Violations by pass: 25,194 after the first, 2,728 after the second
-(21 M6 and 3 M7 shorts among them, against 163 M6 shorts at the same pass of top-route-3), 21 (18 M6 and 3 M7 shorts)
-from the ninth to the nineteenth, and none after the twentieth. The antenna check finds nothing.
+(21 M6 and 3 M7 shorts among them, against 163 M6 shorts at the same pass of top-route-3), 1,935 after the third, 92
+after the fourth, 21 (18 M6 and 3 M7 shorts) after most passes from the seventh to the eighteenth, 1 after the
+nineteenth and none after the twentieth. The antenna check finds nothing.
 
 Final stage on the routed database (FLOW_FINAL_SOURCE=5_route, run by hand before the ECO), extracted: setup -94.5 ps
 (TNS -3,902.1 ps, ``u_lane_allocator.head[202]`` to ``u_lane_allocator.credit[144]``), hold -36.8 ps (TNS
