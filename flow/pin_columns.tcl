@@ -77,7 +77,7 @@ proc redraw_edge_pins {names} {
 # the obstructions made. They are made after the global route, for the track assignment and the
 # detailed router only: CUGR counts a pin as an obstacle on its own track, so beside the obstructions
 # it found no M7 capacity at the pins and ran them sideways in the edge margin (8,946 units of
-# overflow against 656 without them, probes on the top-grt-9 database).
+# overflow against 662 without them, probes on the top-grt-9 database).
 proc block_pin_columns {} {
   set block [ord::get_db_block]
   set m7 [[ord::get_db_tech] findLayer M7]

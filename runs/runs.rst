@@ -689,7 +689,7 @@ with it.
      - -94.5 (extracted); -118.9 at its global route
      - -3,902.1
      - -36.8 ps
-     - 662 at its global route
+     - 681 at its global route
      - 0 after routing (21 from pass 7 to pass 18), no antenna violation
      - 
    * - top-eco-2

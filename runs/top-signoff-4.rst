@@ -38,7 +38,7 @@ flow/pin_columns.tcl now, in the detailed-route stage after CUGR:
 Probes on the top-grt-9 database, each one CUGR route of about 50 s: with the obstructions in place before CUGR and
 openings of 0.080 um every pin track read as blocked (the wide-shape spacing), and 582 of the 583 pin nets had no
 M7 guide across the slice in their pin's column (those printed ran sideways on M4 in the die's edge margin); with
-0.096 um, 139 to 146 still had none, and overflow rose from 656 to 8,946, because CUGR counts the pin as an obstacle
+0.096 um, 139 to 146 still had none, and overflow rose from 662 to 8,946, because CUGR counts the pin as an obstacle
 on its own track. So the obstructions come after the global route. Without them,
 on the stage's own route, 42 of the 583 pin nets had no M7 guide across the slice in their pin's column; the rewrite
 gives all 583 one.
@@ -49,8 +49,8 @@ Top: detailed route (top-route-5)
 A first start stopped at the router's guide check (DRT-0218, ``emit_ready``) with a first version of the rewrite,
 which cut the guides at the spine's last whole row and so dropped a turn that the global route had made in the row
 across the slice's edge; the committed version cuts at the first gridline past the edge and checks each net. The run:
-20 passes in 5,950 s on 10 threads, 27.5 GB at the peak. The stage's own global route: 662 units of overflow;
-setup -118.9 ps, hold -23.4 ps on its parasitics. Violations by pass: 25,194 after the first, 2,728 after the second
+20 passes in 5,950 s on 10 threads, 27.5 GB at the peak. The stage's own global route, with the constraints read:
+681 units of overflow; setup -118.9 ps, hold -23.4 ps on its parasitics. Violations by pass: 25,194 after the first, 2,728 after the second
 (21 M6 and 3 M7 shorts among them, against 163 M6 shorts at the same pass of top-route-3), 1,935 after the third, 92
 after the fourth, 21 (18 M6 and 3 M7 shorts) after most passes from the seventh to the eighteenth, 1 after the
 nineteenth and none after the twentieth. The antenna check finds nothing.

@@ -75,7 +75,7 @@ The records of each run are in runs/, the open items in signoff/pending.
 | top WNS / hold WNS after the tree | 0 | -21.3 ps (TNS -102.4 ps) / +9.7 ps | top-cts-5, commit 44dd9a4 |
 | top port registers' clock latency at SS, own script | 250 ps at most | L2 up to 801.6 ps, emitter up to 836.6 ps (665.4 to 716.6 and 662.9 to 734.7 ps in top-signoff-3); an early branch came no earlier than 475 ps | top-signoff-4 (own checks), top-cts-3 |
 | slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 650.4 to 842.8 ps against 702.8 ps | top-signoff-4 (own checks) |
-| top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b); 662 in the detailed-route stage's own route of that layout (top-route-5) | top-grt-8, top-grt-9, top-route-5 |
+| top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b); 681 in the detailed-route stage's own route of that layout (top-route-5) | top-grt-8, top-grt-9, top-route-5 |
 | top detailed route | no violation | 0 after 20 passes in 1 h 39 min, with each pin net on its own pin's M7 track (157 in top-route-3, at the pin columns and the clk and rst_n stubs) | top-route-5, commit b91077e |
 | top final timing, extracted (SS / FF) | 0 | setup -94.5 ps (TNS -3,902.1 ps), hold -36.8 ps (top-route-3: -66.0 ps and -21.4 ps) | top-route-5, commit b91077e |
 | top ECO on the routed database | no miss | repairs to setup +5.4 ps and hold +8.0 ps (estimated, 1,817 hold buffers); its detailed route did not converge (936 violations after pass 2, 14,342 after pass 3) and was stopped | top-eco-2, commit 7b37bbc |
