@@ -21,7 +21,7 @@ stamp was written by hand and why.
 Since then the top has the strap-pair grid over the slice columns, and its detailed route keeps each L2 and emitter
 pin net on its own pin's M7 track (commit b91077e). Routed so, the top has no violation (run top-route-5). The
 sign-off command's layout, netlist and timing checks on that layout (run top-signoff-4, ``--only``, without drc, rtl
-and mutants, for time) pass routing, lvs, ir (0.62% on VDD, 1.25% on VSS), power, macros, structure, equiv, gatesim
+and mutants, for time) pass routing, lvs, ir (0.62% on VDD, 1.25% on VSS), power, macros, structure, equiv, gatesim,
 sdc, constrained, exceptions, corners and parasitics; routing, lvs and ir had failed in top-signoff-3. Still open on the top:
 
 - slack: setup -94.5 ps at SS in the lane allocator (132 endpoints), hold -22.9 ps at SS and -34.0 ps at FF at the L2
@@ -29,7 +29,8 @@ sdc, constrained, exceptions, corners and parasitics; routing, lvs and ir had fa
 - electrical: 60 pins over the slew limit at SS;
 - clocks: 99 of 513 port registers more than 46.9 ps from their group's mean (worst 98.0 ps) and 3 register clock pins
   at up to 86.9 ps of slew against 60;
-- size (93,522 cells against 54,000), levels (the slice is OPEN), and drc, which was not run on this layout.
+- size (93,522 cells against 54,000), levels (the slice is OPEN), record (setup and hold moved from the figures
+  recorded on top-signoff-1's layout), and drc, which was not run on this layout.
 
 The ECO stage now routes the top in a stage of its own, on the detailed route's guides (commit 7b37bbc). Its repairs
 reach an estimated +5.4 ps of setup and +8.0 ps of hold, but its detailed route did not converge (13,359, 936 and then
