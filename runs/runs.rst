@@ -713,3 +713,15 @@ with it.
      - 
      - not run (drc left out); routing and lvs clean
      - FAIL (routing, ir and lvs only on their stale pending rows, since removed; record against top-signoff-1's figures); open: size, slack, clocks, electrical, levels; drop 0.62% / 1.25%; 456.0 mW
+   * - bench-7
+     - 3368030
+     - bvh_sort RTL
+     - draw 28 searched in 4,142 pass-0 patterns on a scratch copy and in a model of one bank's credit loop,
+       ``--only mutants`` and ``--only design,bench``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 runs pass; mutants 27 of 30, control 95%; at most 1 credit overspent and 6 of 8 write-queue entries, no
+       test added

@@ -55,7 +55,7 @@ The records of each run are in runs/, the open items in signoff/pending.
 | pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-3, commit 4c944ac |
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
-| mutants caught | 85% | 27 of 30 (90.0%), control 95% on the top's configuration | bench-5, commit 6aa95fc |
+| mutants caught | 85% | 27 of 30 (90.0%), control 95% on the top's configuration | bench-7, commit 3368030 |
 | line and branch coverage (top's bench) | 90% | 100% and 99.8% | slice-signoff-1 (own checks), commit 29b222e |
 | no unknown control output after reset, Icarus four-state | none | none in 3,000 cycles | slice-signoff-1 (own checks), commit 29b222e |
 | slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | +0.1 ps | slice-place-6, commit ec8bb17 |
@@ -140,7 +140,9 @@ report, a review finding or a failing test, named in its commit message.
   misses at the L2 inputs (91.8 ps at SS) come from the same late clock.
 - The bench catches 27 of 30 mutants on the top's configuration. Survivors 8, 22, 28 and control 90 have no test that
   fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. The pair-pile case added for draw 28
-  catches nothing, and the bench does not see the allocator's credits.
+  catches nothing, and the bench does not see the allocator's credits. Run bench-7 tried 4,142 more inputs, none of
+  which overspent more than one credit. A model of one bank overflows only if slice 0 leaves that bank unread for long
+  stretches and the grants into it follow a precise rhythm, and no input was found that does so.
 - The slice's own mutant draw leaves survivor 14 (the queue store's busy term) and control survivor 105 (the DRAIN
   index). Neither changes the top's outputs, for the reasons in runs/bench-6.rst, so the bench has no test for them.
 - Several build stamps hash flow/common.tcl and mk/flow.mk, so an edit to either rebuilds both levels from
