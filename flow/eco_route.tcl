@@ -1,10 +1,18 @@
 # Route of the top's ECO: guides for the nets without wires, then their detailed route
 #
 # eco.tcl repaired the routed top and took the wires off every net whose pins changed or moved, off
-# its neighbours' nets and off the nets of the detailed route's last violations. The detailed router
-# keeps the wires that are left and routes the rest. Each L2 and emitter pin net gets its pin's
-# column again, and M7 over the slices is blocked beside the pin tracks while the router runs
-# (flow/pin_columns.tcl).
+# its neighbours' nets and off the nets of the detailed route's last violations. Here every other
+# signal net loses its wires too, and the detailed router routes the whole top again on the guides.
+# Each L2 and emitter pin net gets its pin's column again, and M7 over the slices is blocked beside
+# the pin tracks while the router runs (flow/pin_columns.tcl).
+#
+# Why no wire is kept: with the old wires kept (run top-eco-2), the route's third pass stopped on
+# DRT-1231 at a scan flop's SI pin (u_lane_allocator.g_queue[5].slots[53]) whose net the ECO had not
+# touched. The router raises it when none of a pin's access points lies in the routing window that
+# holds the pin; a kept wire still ends where the old route's pin access put it, and the pin access
+# computed on the repaired placement need not offer that point. The retry then started the route
+# from its first pass (13,359 and 936 violations after passes 1 and 2, then 14,342 after the retry's
+# first pass). A route with no wire kept takes every pin from the new pin access.
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -51,13 +59,23 @@ set levels {}
 for {set level 1} {$level <= [[$tech findLayer $top_layer] getRoutingLevel]} {incr level} {
   lappend levels $level
 }
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "wires taken off the nets that the ECO had left routed: $destroyed"
 set unwired 0
 set kept 0
 set boxed 0
 set long 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+  if {[$net getITermCount] + [$net getBTermCount] < 2} continue
   incr unwired
   set areas {}
   foreach iterm [$net getITerms] {
@@ -110,42 +128,7 @@ set pin_obstructions [block_pin_columns]
 
 step_done "guides"
 
-# A pin still without access stops the router (DRT-1231): the old wires of other nets cover its
-# access points once its own net is unwired. Every net whose pins span the cell loses its wire,
-# and the route runs again, at most three times.
-set log_file $build/logs/5_2_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $build/reports/route_drc_eco.rpt -verbose 1} message]} break
-  if {$attempt >= 3 || ![string match *DRT-1231* $message] || ![file exists $log_file]} {
-    error $message
-  }
-  set file [open $log_file]
-  set text [read $file]
-  close $file
-  set retried 0
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} continue
-    set box [[$iterm getInst] getBBox]
-    set x0 [expr {[$box xMin] - [dbu 1.0]}]
-    set y0 [expr {[$box yMin] - [dbu 1.0]}]
-    set x1 [expr {[$box xMax] + [dbu 1.0]}]
-    set y1 [expr {[$box yMax] + [dbu 1.0]}]
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire eq "NULL"} continue
-      set area [$net getTermBBox]
-      if {[$area xMax] < $x0 || [$area xMin] > $x1 || [$area yMax] < $y0 || [$area yMin] > $y1} continue
-      odb::dbWire_destroy $wire
-      incr retried
-    }
-  }
-  if {!$retried} {
-    error $message
-  }
-  puts "detailed route stopped on a pin without access; $retried nets unwired, attempt [expr {$attempt + 1}]"
-}
+detailed_route -output_drc $build/reports/route_drc_eco.rpt -verbose 1
 step_done "detailed route"
 unblock_pin_columns $pin_obstructions
 check_antennas -report_file $build/reports/antenna_eco.rpt
