@@ -923,12 +923,12 @@ Open items
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
 * The top's own logic is about 93,500 cells against the 36,000 first planned. The spine is now 90.72 um high (Design
   review, B5), and the top is routed in it without violation (run top-route-5).
-* The routed top misses setup by 94.5 ps in the lane allocator and hold by 22.9 ps (SS) to 34.0 ps (FF) at the L2
-  read-data inputs, and 60 pins break the slew limit (run top-signoff-4). The ECO stage's repairs would cover them, but
-  its detailed route does not yet converge (run top-eco-2). Flat timing with the slices misses setup by 94.5 ps and
-  hold by 91.8 ps (run top-signoff-4).
-* The top's static drop reads 0.62% (VDD) and 1.25% (VSS) with the strap pair over each slice column (run
-  top-signoff-4). The sign-off command's drc check has not been run on that layout.
+* The top after its ECO misses setup by 94.4 ps on 65 endpoints, most of them the emitter's lane registers, whose
+  clock comes 94 ps before their launch registers' at SS and whose hold buffers took the margin. Hold misses by
+  0.8 ps (SS) and 5.5 ps (FF) on five endpoints, and 15 pins break the slew limit (run top-signoff-5). Flat timing
+  with the slices misses setup by 94.4 ps and hold by 58.1 ps at the L2 read-data inputs (run top-signoff-5).
+* The top's static drop reads 0.62% (VDD) and 1.24% (VSS) with the strap pair over each slice column, and its layout
+  passes the sign-off command's drc, lvs and routing checks (run top-signoff-5).
 * The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a
   branch for the port registers alone came no earlier than 475 ps and cost 354 ps of setup at the emit lane gates,
   whose enables come from later registers (run top-cts-3).

@@ -701,7 +701,8 @@ with it.
      - 
      - +8.0 ps (estimated), 1,817 hold buffers
      - 
-     - 13,359, 936, 14,342 after passes 1 to 3: not converging
+     - 13,359 and 936 after passes 1 and 2; pass 3 stopped on DRT-1231 and the retry began again (14,342 after its
+       pass 1), read at the time as a third pass (see top-eco-3)
      - 1,857 new and 129 resized cells; 10 clock pins on their own buffers; 111 slew misses repaired
    * - top-signoff-4
      - b91077e
@@ -725,3 +726,25 @@ with it.
      - 
      - 11 runs pass; mutants 27 of 30, control 95%; at most 1 credit overspent and 6 of 8 write-queue entries, no
        test added
+   * - top-eco-3
+     - 50de239
+     - bvh_sort
+     - ECO stage on top-route-5 with every wire taken off and the whole top routed again (20 passes, 1 h 29 min,
+       26.1 GB), final database and GDS
+     - -94.4 (extracted); +5.4 estimated by the repairs
+     - -1,524.9
+     - -5.5 ps
+     - 
+     - 0 after routing (21 from pass 7 to pass 18), no antenna violation
+     - 1,857 new and 129 resized cells, 1,817 of them hold buffers; the worst path has four of them
+   * - top-signoff-5
+     - 50de239
+     - bvh_sort
+     - full ``signoff run --record`` on top-eco-3; own checks and flat timing
+     - -94.4 (sign-off), 65 endpoints; flat -94.4
+     - -1,497
+     - -0.8 ps at SS, -5.5 ps at FF; flat -58.1 ps at SS
+     - 
+     - clean (drc, routing, lvs)
+     - FAIL (drc and record only on their stale pending rows, since removed); open: size, slack, clocks, electrical,
+       levels; 23 pass; 15 slew pins; port skew on 1 of 513; drop 0.62% / 1.24%; 456.1 mW

@@ -83,13 +83,13 @@ new hold buffer at the macro's pin. So the stage routes without a new global rou
 7,711 keep the detailed route's guides, which still join their pins, and 3,009 new or changed nets get a guide on
 every layer over their pins' box, widened by a global-route cell (184 of the boxes longer than 40 um in half-perimeter).
 
-The detailed route of the ECO (10 threads, 22.8 GB at the peak) did not converge, and was stopped in its fourth pass,
-after 1 h 45 min: 13,359 violations after the first pass, 936 after the second (mostly M1 to M3 spacing and M2
-end-of-line keep-outs), and 14,342 after the third, spread over M2 to M6 much as after the first. A full detailed
-route of the same layout (top-route-5) went from 2,728 to 1,935 at its third pass. Why the ECO's third pass undid the
-second is not known; the boxes of the 3,009 new or changed nets, 184 of them longer than 40 um, and the wires that the
-router keeps are the differences from a full route. So the final database and GDS that sign-off read are the
-detailed route's (top-route-5), which misses setup and hold as above, and the ECO stage still does not route the top.
+The detailed route of the ECO (10 threads, 22.8 GB at the peak) was stopped after 1 h 45 min. It had 13,359
+violations after the first pass and 936 after the second (mostly M1 to M3 spacing and M2 end-of-line keep-outs). The
+14,342 read at the time as a third pass undoing the second were in fact the first pass of a new route: the third pass
+had stopped on DRT-1231 at ``u_lane_allocator.g_queue[5].slots[53]``'s SI pin, whose net the ECO had not touched, and
+the stage's retry took the wires off 62 nets around it and started the route again from its first pass. The cause and
+the stage's change are in the record of run top-eco-3. So the final database and GDS that sign-off read here are the detailed
+route's (top-route-5), which misses setup and hold as above.
 
 A full sign-off run of that layout, started beside the ECO's detailed route, was stopped after 12 minutes by the
 project's memory guard (the machine had no free memory left); the checks it had finished passed (lock, design,
