@@ -748,3 +748,13 @@ with it.
      - clean (drc, routing, lvs)
      - FAIL (drc and record only on their stale pending rows, since removed); open: size, slack, clocks, electrical,
        levels; 23 pass; 15 slew pins; port skew on 1 of 513; drop 0.62% / 1.24%; 456.1 mW
+   * - top-signoff-6
+     - fdf839b
+     - bvh_sort
+     - the full run of top-signoff-5 again, with the drc and record rows removed (``--record``, own ``--out``)
+     - -94.4 (sign-off), 65 endpoints
+     - -1,497
+     - -0.8 ps at SS, -5.5 ps at FF
+     - 
+     - clean (drc, routing, lvs)
+     - OPEN, 24 pass; open: size, slack, clocks, electrical, levels; figures as in top-signoff-5

@@ -108,6 +108,13 @@ The shift mode gives the same figures. The clock pin at 85.95 ps lies 34.9 um fr
      - 0.62% / 1.25%
      - 0.62% / 1.24%
 
+The same run on commit fdf839b, with the two rows removed (top-signoff-6, ``signoff run signoff/bvh_sort.toml -j 12
+--record --out build/signoff6/bvh_sort``, 4,136 s, 20.9 GB), gives the same figures and::
+
+    SIGNOFF OPEN bvh_sort (not signed off): 24 passed; open: size, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its record check reads N/A because the run wrote its 18 figures to runs/signoff.csv, which left the file unchanged.
+
 Own checks (top-signoff-5)
 --------------------------
 

@@ -9,42 +9,40 @@ registers on their own clock start a build and read its status. The design has t
 
 ![bvh_sort after routing](doc/images/bvh_sort_final.png)
 
-*bvh_sort after detailed routing (run top-route-5): the slices in the four quadrants, the 90.72 um spine between them
-with the two reorder buffer macros in its west part and the keep-out a third in from the east edge, and the L2 (south)
-and emitter (north) pin nets running straight down their own M7 tracks over the western slices.*
+*bvh_sort after its ECO and detailed route (run top-eco-3): the slices in the four quadrants, the 90.72 um spine
+between them with the two reorder buffer macros in its west part and the keep-out a third in from the east edge, and
+the L2 (south) and emitter (north) pin nets running straight down their own M7 tracks over the western slices.*
 
 **Status: not signed off.** The RTL is frozen at commit 1823553 (see below). `make signoff` has run both levels to a
 verdict in one invocation, on a clean worktree of commit e149adc (runs slice-signoff-3 and top-signoff-3, both OPEN,
 24 and 21 checks passing). Its build folder was seeded with earlier stage results, and the run record says which
 stamp was written by hand and why.
 
-Since then the top has the strap-pair grid over the slice columns, and its detailed route keeps each L2 and emitter
-pin net on its own pin's M7 track (commit b91077e). Routed so, the top has no violation (run top-route-5). The
-sign-off command's layout, netlist and timing checks on that layout (run top-signoff-4, ``--only``, without drc, rtl
-and mutants, for time) pass routing, lvs, ir (0.62% on VDD, 1.25% on VSS), power, macros, structure, equiv, gatesim,
-sdc, constrained, exceptions, corners and parasitics; routing, lvs and ir had failed in top-signoff-3. Still open on the top:
+Since then the top has the strap-pair grid over the slice columns, its detailed route keeps each L2 and emitter pin
+net on its own pin's M7 track (commit b91077e, run top-route-5), and its ECO stage routes the whole top again after
+the repairs (commit 50de239). The ECO's layout has no routing violation (run top-eco-3), and a full sign-off run on it
+(run top-signoff-5) passes 23 checks, among them drc, lvs, routing, ir (0.62% on VDD, 1.24% on VSS), power, rtl and
+mutants. drc and record failed only on their pending rows, which are removed since. Still open on the top:
 
-- slack: setup -94.5 ps at SS in the lane allocator (132 endpoints), hold -22.9 ps at SS and -34.0 ps at FF at the L2
-  read-data inputs; its placement read -84.0 ps against -60.0 ps on the old grid (runs top-place-11 and top-place-9);
-- electrical: 60 pins over the slew limit at SS;
-- clocks: 99 of 513 port registers more than 46.9 ps from their group's mean (worst 98.0 ps) and 3 register clock pins
-  at up to 86.9 ps of slew against 60;
-- size (93,522 cells against 54,000), levels (the slice is OPEN), record (setup and hold moved from the figures
-  recorded on top-signoff-1's layout), and drc, which was not run on this layout.
+- slack: setup -94.4 ps at SS on 65 endpoints, 53 of them in the emitter, where the ECO's hold buffers took the
+  setup margin of lane registers clocked 94 ps before their launch registers; hold -0.8 ps at SS and -5.5 ps at FF
+  on five endpoints;
+- electrical: 15 pins over the slew limit at SS, worst 420.6 ps;
+- clocks: 1 of 513 port registers 88.8 ps from its group's mean (99 before the ECO) and 3 register clock pins at up
+  to 86.0 ps of slew against 60;
+- size (93,522 cells against 54,000) and levels (the slice is OPEN).
 
-The ECO stage now routes the top in a stage of its own, on the detailed route's guides (commit 7b37bbc). Its repairs
-reach an estimated +5.4 ps of setup and +8.0 ps of hold, but its detailed route did not converge (13,359, 936 and then
-14,342 violations after its first three passes, run top-eco-2) and was stopped, so the top's final database is still
-the detailed route's.
+With those rows removed, the same run again on commit fdf839b (run top-signoff-6) reads SIGNOFF OPEN with 24 checks
+passing and the same figures; every miss is in signoff/pending.
 
 - The slice is SIGNOFF OPEN with 24 checks passing (slice-signoff-3, the layout of slice-signoff-2). Its misses are
   setup -90.0 ps on one path group, 22 pins over the slew limit, 8 register clock pins at 62.8 ps of slew against 60,
   and 175 cells over its bound.
-- Own checks on top-route-5: flat timing with the four slices misses setup by 94.5 ps (functional mode, SS) and hold
-  by 91.8 ps at SS and 65.9 ps at FF at the L2 read-data inputs, where the port registers' late clock (design review
-  B3) meets a budget timed from the clock's mean arrival. The scan shift passes through all 20 chains. The clock and
-  target checks fail on the port registers (801.6 and 836.6 ps against 250, design review B3) and on the
-  slice-facing registers' spread (650.4 to 842.8 ps against 702.8 +- 46.9 ps).
+- Own checks on top-eco-3 (run top-signoff-5): flat timing with the four slices misses setup by 94.4 ps (functional
+  mode, SS) and hold by 58.1 ps at SS and 24.7 ps at FF at the L2 read-data inputs, where the port registers' late
+  clock (design review B3) meets a budget timed from the clock's mean arrival. The scan shift passes through all 20
+  chains. The clock and target checks fail on the port registers (799.3 and 787.3 ps against 250, design review B3)
+  and on the slice-facing registers' spread (648.1 to 840.0 ps against 704.1 +- 46.9 ps).
 
 The records of each run are in runs/, the open items in signoff/pending.
 
@@ -71,20 +69,20 @@ The records of each run are in runs/, the open items in signoff/pending.
 | slice port registers' clock latency at SS, own script | within 47 ps of the mean (5%) | 431.5 to 481.3 ps, median 443.5 ps | slice-route-3 |
 | slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-route-3 (own checks) |
 | slice utilization | 46% | 46.3% placed, 49.3% routed (within the check's 4 points) | slice-place-6, slice-route-3 |
-| SLVT share | 35% at most | 9.7% (slice, routed), 23.3% (top, routed) | slice-signoff-3, top-signoff-4 (own checks) |
+| SLVT share | 35% at most | 9.7% (slice, routed), 22.9% (top, after its ECO) | slice-signoff-3, top-signoff-5 (own checks) |
 | top placed WNS at SS | -47 ps or better | -60.0 ps (TNS -409.7 ps) | top-place-9, commit 44dd9a4 |
 | top WNS / hold WNS after the tree | 0 | -21.3 ps (TNS -102.4 ps) / +9.7 ps | top-cts-5, commit 44dd9a4 |
-| top port registers' clock latency at SS, own script | 250 ps at most | L2 up to 801.6 ps, emitter up to 836.6 ps (665.4 to 716.6 and 662.9 to 734.7 ps in top-signoff-3); an early branch came no earlier than 475 ps | top-signoff-4 (own checks), top-cts-3 |
-| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 650.4 to 842.8 ps against 702.8 ps | top-signoff-4 (own checks) |
+| top port registers' clock latency at SS, own script | 250 ps at most | L2 up to 799.3 ps, emitter up to 787.3 ps (665.4 to 716.6 and 662.9 to 734.7 ps in top-signoff-3); an early branch came no earlier than 475 ps | top-signoff-5 (own checks), top-cts-3 |
+| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 648.1 to 840.0 ps against 704.1 ps | top-signoff-5 (own checks) |
 | top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b); 681 in the detailed-route stage's own route of that layout (top-route-5) | top-grt-8, top-grt-9, top-route-5 |
 | top detailed route | no violation | 0 after 20 passes in 1 h 39 min, with each pin net on its own pin's M7 track (157 in top-route-3, at the pin columns and the clk and rst_n stubs) | top-route-5, commit b91077e |
-| top final timing, extracted (SS / FF) | 0 | setup -94.5 ps (TNS -3,902.1 ps), hold -36.8 ps (top-route-3: -66.0 ps and -21.4 ps) | top-route-5, commit b91077e |
-| top ECO on the routed database | no miss | repairs to setup +5.4 ps and hold +8.0 ps (estimated, 1,817 hold buffers); its detailed route did not converge (936 violations after pass 2, 14,342 after pass 3) and was stopped | top-eco-2, commit 7b37bbc |
-| flat timing, top with four slices, func (SS / FF) | 0 | setup -94.5 ps (TNS -5,941.1 ps); hold -91.8 ps at SS, -65.9 ps at FF; shift mode setup met, hold -80.3 ps at SS | top-signoff-4 (own checks) |
-| top power and static drop | 1.5% drop | 456.0 mW with the slices; 0.62% (VDD, at the slices' centre columns) and 1.25% (VSS, beside the keep-out) on the strap-pair grid; 3.45% and 3.21% on the old grid (top-signoff-3) | top-signoff-4, commit b91077e |
-| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-4 (own checks) |
+| top final timing, extracted (SS / FF) | 0 | setup -94.4 ps (TNS -1,524.9 ps), hold -5.5 ps after the ECO; -94.5 ps and -36.8 ps from the detailed route (top-route-5) | top-eco-3, commit 50de239 |
+| top ECO on the routed database | no miss | repairs to setup +5.4 ps and hold +8.0 ps (estimated, 1,817 hold buffers), then the whole top routed again: 0 violations after 20 passes in 1 h 29 min; extracted, setup -94.4 ps where four hold buffers sit on an emitter lane path | top-eco-3, commit 50de239 |
+| flat timing, top with four slices, func (SS / FF) | 0 | setup -94.4 ps (TNS -3,366.6 ps); hold -58.1 ps at SS, -24.7 ps at FF; shift mode setup met, hold -44.2 ps at SS | top-signoff-5 (own checks) |
+| top power and static drop | 1.5% drop | 456.1 mW with the slices; 0.62% (VDD, at the slices' centre columns) and 1.24% (VSS, beside the keep-out) on the strap-pair grid; 3.45% and 3.21% on the old grid (top-signoff-3) | top-signoff-5, commit 50de239 |
+| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-5 (own checks) |
 | top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 93,522 by sign-off's count, routed | top-signoff-3 |
-| sign-off verdict | SIGNOFF PASS | slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc. On top-route-5, without drc, rtl and mutants: 18 pass, routing, ir and lvs clean (their stale pending rows removed since), record fails against top-signoff-1's figures | slice-signoff-3, top-signoff-3, top-signoff-4 |
+| sign-off verdict | SIGNOFF PASS | slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc. On the top's ECO layout, a full run: 23 pass, drc, lvs, routing and ir clean, FAIL only on the stale drc and record rows, since removed (top-signoff-5); the same run with the rows removed: OPEN, 24 pass (top-signoff-6, commit fdf839b) | slice-signoff-3, top-signoff-3, top-signoff-5, top-signoff-6 |
 
 ## Needed tools
 
@@ -120,24 +118,19 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known gaps
 
-- The top's ECO stage does not finish. Its repairs on the routed top (run top-eco-2) reach an estimated +5.4 ps of
-  setup and +8.0 ps of hold with 1,817 hold buffers and mend 111 slew misses, but its detailed route, which keeps the
-  wires of the nets that the repairs leave alone and routes 10,720 nets on the old guides or on boxes over their pins,
-  went from 936 violations after its second pass to 14,342 after its third and was stopped. A new CUGR global route
-  in that stage stopped on nets left without a route (GRT-0076). So the top's final database misses setup by 94.5 ps
-  in the lane allocator and hold by 22.9 ps (SS) to 34.0 ps (FF) at the L2 read-data inputs, and 60 pins break the
-  slew limit (run top-signoff-4).
-- The sign-off command's drc, rtl and mutants checks were not run on the top-route-5 layout (top-signoff-4 ran the
-  others, for time). Its two causes of drc markers in top-signoff-3, the clk and rst_n stubs off the M7 track grid and
-  a V6 spacing at a pin column's short, are gone from the layout, but no DRC run has looked at it.
-- 99 of the top's 513 port registers lie more than 46.9 ps from their group's mean clock arrival (worst 98.0 ps), and
-  three register clock pins read up to 86.9 ps of slew against 60 (u_l2_reader.u_reorder.beat_reg[0][152] the worst);
-  the ECO stage's buffers for clock pins far from their leaf would serve the second, but it does not route.
+- The top's ECO trades setup for hold. Its hold repair may break setup (``-allow_setup_violations``), and it put
+  four hold buffers (139.0 ps at SS) on the emitter lane paths from ``u_emit_stage.read_index``, whose capture clock
+  behind the lane's clock gate comes 94 ps before the launch clock at SS and which missed hold at FF before the ECO.
+  So the ECO's layout misses setup by 94.4 ps on 65 endpoints (run top-signoff-5). The repairs also see estimated
+  wires for the nets they change, and 15 slew misses came back in the route.
+- One of the top's 513 port registers lies 88.8 ps from its group's mean clock arrival (99 before the ECO), and three
+  register clock pins read up to 86.0 ps of slew against 60 (u_l2_reader.u_reorder.beat_reg[0][152] the worst, 34.9
+  um from its leaf buffer, just inside the 35 um beyond which the ECO gives a clock pin a buffer of its own).
 - The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route,
   which misses setup by 90.0 ps on one path group and has 22 pins over the slew limit.
-- The port registers' 250 ps target of the design review (B3) is not met (801.6 and 836.6 ps at SS on top-route-5),
+- The port registers' 250 ps target of the design review (B3) is not met (799.3 and 787.3 ps at SS on top-eco-3),
   and meeting it needs the emit stage's port enable on the early side in the RTL (run top-cts-3). Flat timing's hold
-  misses at the L2 inputs (91.8 ps at SS) come from the same late clock.
+  misses at the L2 inputs (58.1 ps at SS) come from the same late clock.
 - The bench catches 27 of 30 mutants on the top's configuration. Survivors 8, 22, 28 and control 90 have no test that
   fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. The pair-pile case added for draw 28
   catches nothing, and the bench does not see the allocator's credits. Run bench-7 tried 4,142 more inputs, none of
