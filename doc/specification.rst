@@ -923,8 +923,8 @@ Open items
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
 * The top's own logic is about 93,500 cells against the 36,000 first planned. The spine is now 90.72 um high (Design
   review, B5), and the top is routed in it without violation (run top-route-5).
-* The top after its ECO misses setup by 94.4 ps on 65 endpoints, most of them the emitter's lane registers, whose
-  clock comes 94 ps before their launch registers' at SS and whose hold buffers took the margin. Hold misses by
+* The top after its ECO misses setup by 94.4 ps on 65 endpoints, most of them the emitter's lane registers, which
+  the ECO clocked 42.6 ps earlier and gave 139.0 ps of hold buffers. Hold misses by
   0.8 ps (SS) and 5.5 ps (FF) on five endpoints, and 15 pins break the slew limit (run top-signoff-5). Flat timing
   with the slices misses setup by 94.4 ps and hold by 58.1 ps at the L2 read-data inputs (run top-signoff-5).
 * The top's static drop reads 0.62% (VDD) and 1.24% (VSS) with the strap pair over each slice column, and its layout

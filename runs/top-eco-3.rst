@@ -43,12 +43,27 @@ Final stage (FLOW_FINAL_SOURCE=5_2_eco), extracted::
     setup WNS -94.4 ps, TNS -1524.9 ps; hold WNS -5.5 ps, TNS -8.6 ps (func, extracted, worst of SS and FF)
 
 The worst setup path now runs from ``u_emit_stage.read_index[0]`` to ``u_emit_stage.g_port_lane[1].lane_data[41]``.
-Its launch register sits on the register tree at 779.2 ps at SS, and its capture register behind the lane's clock
-gate at 685.3 ps, 93.9 ps earlier. The ECO put four hold buffers on it (``hold19564`` to ``hold19567``, 139.0 ps at
-SS), because the same path missed hold at FF by up to 53.3 ps before the ECO. eco.tcl repairs hold with
-``-allow_setup_violations``, so the hold repair was free to spend this path's setup margin. Of the 65 endpoints that miss at
+Before the ECO it had +31.6 ps at SS and +12.3 ps of hold at FF (a probe on the routed database, below). Two of the
+ECO's changes moved it:
+
+- eco.tcl gave the clock gate ``u_emit_stage.g_buffer[0].u_beat_gate.u_icg`` a buffer of its own from
+  ``delaynet_16_clk``. That took the gate off ``clkbuf_leaf_4_clk``, whose delay fell from 137.5 to 94.7 ps at SS, and
+  the lane's clock gate behind that leaf now clocks ``lane_data[41]`` at 685.3 ps instead of 727.9 ps;
+- the hold repair put four buffers (``hold19564`` to ``hold19567``, 139.0 ps at SS) on lane logic that ``lane_data[41]``
+  shares with ``lane_data[1]``, which missed hold at FF by 53.3 ps.
+
+The ECO's own estimate after its repairs was +5.4 ps of setup. The new nets and buffers have no parasitics in that
+session (EST-0027), so it does not see its own clock change. A probe of eco.tcl on a scratch copy of the build folder
+gave the same figures without ``-allow_setup_violations`` (+5.7 ps of setup and +8.0 ps of hold, estimated, with
+1,823 hold buffers), so that flag is not the cause. The probe also counted 15 far clock pins at 30 um, against 10 at
+35 um. Of the 65 endpoints that miss at
 sign-off, 53 are in the emitter (46 of them lane registers). The lane allocator's paths, -94.5 ps in top-route-5, now
 miss by 11.2 ps at most, on 8 endpoints.
+
+The extraction stage's SPEF, which the ECO reads, holds 292 nodes that the ECO's timing cannot place
+(STA-1652, ``register_tree_delay_4:16`` and the like): seven nets of the register tree's delay chain share their
+names with instances, and only the final stage renames them apart. Those nodes lie on the clock path that launch
+and capture share, and their effect on the ECO's figures was not measured.
 
 Sign-off (top-signoff-5)
 ------------------------
@@ -141,9 +156,9 @@ none inside), SLVT 22.9% of 108,665 cells. The scan shift passes through 20 chai
 Next
 ----
 
-- Hold repair in the ECO must not take setup margin: without ``-allow_setup_violations`` the emitter lanes keep their
-  setup, and the few hold misses left are met by buffers placed on their own pins. The lanes' clock gate branch
-  against the register tree (93.9 ps at SS) is the cause, and design review B3's RTL change removes it.
-- Far clock pins: choose them by slew, or at 30 um.
-- The slew misses came back in the route (the repair saw estimated wires): a second ECO round on 5_2_eco, with its
-  own extraction, would take them up.
+- The ECO must time its own changes. It should repair against parasitics estimated for the nets it adds (global
+  route, or placement estimates) and check the clock after the far-pin buffers, before the hold repair.
+- Far clock pins: choose them by slew, or at 30 um (15 pins in the probe).
+- Rename nets apart from instances before the extraction that the ECO reads.
+- The slew misses came back in the route: a second ECO round on 5_2_eco, with its own extraction, would take them up.
+- Design review B3's RTL change puts the port registers on the early side of the tree.

@@ -24,9 +24,9 @@ the repairs (commit 50de239). The ECO's layout has no routing violation (run top
 (run top-signoff-5) passes 23 checks, among them drc, lvs, routing, ir (0.62% on VDD, 1.24% on VSS), power, rtl and
 mutants. drc and record failed only on their pending rows, which are removed since. Still open on the top:
 
-- slack: setup -94.4 ps at SS on 65 endpoints, 53 of them in the emitter, where the ECO's hold buffers took the
-  setup margin of lane registers clocked 94 ps before their launch registers; hold -0.8 ps at SS and -5.5 ps at FF
-  on five endpoints;
+- slack: setup -94.4 ps at SS on 65 endpoints, 53 of them in the emitter, whose lane registers the ECO clocked 42.6
+  ps earlier (a clock gate on the same leaf got a buffer of its own) and whose data logic got 139.0 ps of hold
+  buffers; hold -0.8 ps at SS and -5.5 ps at FF on five endpoints;
 - electrical: 15 pins over the slew limit at SS, worst 420.6 ps;
 - clocks: 1 of 513 port registers 88.8 ps from its group's mean (99 before the ECO) and 3 register clock pins at up
   to 86.0 ps of slew against 60;
@@ -118,11 +118,13 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known gaps
 
-- The top's ECO trades setup for hold. Its hold repair may break setup (``-allow_setup_violations``), and it put
-  four hold buffers (139.0 ps at SS) on the emitter lane paths from ``u_emit_stage.read_index``, whose capture clock
-  behind the lane's clock gate comes 94 ps before the launch clock at SS and which missed hold at FF before the ECO.
-  So the ECO's layout misses setup by 94.4 ps on 65 endpoints (run top-signoff-5). The repairs also see estimated
-  wires for the nets they change, and 15 slew misses came back in the route.
+- The top's ECO times its own changes badly. It gave the emitter's clock gate ``u_emit_stage.g_buffer[0].u_beat_gate``
+  a buffer of its own, which took load off ``clkbuf_leaf_4_clk`` (137.5 to 94.7 ps at SS), so the lane registers on
+  that leaf are clocked 42.6 ps earlier. It also put four hold buffers (139.0 ps) on lane logic shared with
+  ``lane_data[1]``, which missed hold at FF by 53.3 ps. The ECO estimated +5.4 ps of setup, and the path that had
+  +31.6 ps before the ECO misses by 94.4 ps after it (run top-eco-3). The nets it adds have no parasitics in that
+  session (EST-0027). A probe without ``-allow_setup_violations`` gave the same estimate, so that flag is not the
+  cause. 15 slew misses came back in the route.
 - One of the top's 513 port registers lies 88.8 ps from its group's mean clock arrival (99 before the ECO), and three
   register clock pins read up to 86.0 ps of slew against 60 (u_l2_reader.u_reorder.beat_reg[0][152] the worst, 34.9
   um from its leaf buffer, just inside the 35 um beyond which the ECO gives a clock pin a buffer of its own).
