@@ -16,7 +16,14 @@
 
 source flow/common.tcl
 source flow/corners.tcl
-open_stage_corners $build/5_2_eco_repaired.odb
+# The ECO round: 5_2_eco (flow/eco.tcl), or 5_3_eco at the top (flow/eco_second.tcl), by
+# FLOW_ECO_STAGE. The first round's reports keep the suffix _eco.
+set eco_stage 5_2_eco
+if {[info exists ::env(FLOW_ECO_STAGE)] && $::env(FLOW_ECO_STAGE) ne ""} {
+  set eco_stage $::env(FLOW_ECO_STAGE)
+}
+set report_suffix [expr {$eco_stage eq "5_2_eco" ? "eco" : $eco_stage}]
+open_stage_corners $build/${eco_stage}_repaired.odb
 set block [ord::get_db_block]
 file mkdir $build/reports
 set top_layer [config_value MAX_ROUTING_LAYER]
@@ -128,9 +135,9 @@ set pin_obstructions [block_pin_columns]
 
 step_done "guides"
 
-detailed_route -output_drc $build/reports/route_drc_eco.rpt -verbose 1
+detailed_route -output_drc $build/reports/route_drc_$report_suffix.rpt -verbose 1
 step_done "detailed route"
 unblock_pin_columns $pin_obstructions
-check_antennas -report_file $build/reports/antenna_eco.rpt
+check_antennas -report_file $build/reports/antenna_$report_suffix.rpt
 
-write_stage $build/5_2_eco.odb
+write_stage $build/$eco_stage.odb

@@ -29,7 +29,7 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route.hash
 	$$(FLOW_STAGE) $(1) 5_route flow/detail_route.tcl
 
 # ECO on the routed database: the last repairs and an incremental route
-# The top's final stage reads the ECO's database. The slice's ECO route needed the machine to itself
+# The top's final stage reads its second ECO round's database (below). The slice's ECO route needed the machine to itself
 # and was stopped for memory (run slice-eco-2), so the slice's final stage reads its routed database.
 build/$(1)/stamps/extract.hash: FORCE_HASH build/$(1)/5_route.odb
 	$$(call flow_stamp,build/$(1)/5_route.odb flow/extract.tcl $(BACKEND_COMMON))
@@ -75,7 +75,23 @@ endef
 
 $(eval $(call backend_level,sort_slice,,,,,5_route))
 # The top's ECO is routed in a stage of its own (flow/eco_route.tcl).
-$(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS),flow/eco_route.tcl flow/pin_columns.tcl,5_2_eco))
+$(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS),flow/eco_route.tcl flow/pin_columns.tcl,5_3_eco))
+
+# The top's second ECO round: repairs against the extraction of the first round's route, then a
+# route of its own (flow/eco_second.tcl, flow/eco_route.tcl). The top's final stage reads it.
+build/bvh_sort/stamps/eco_extract.hash: FORCE_HASH build/bvh_sort/5_2_eco.odb
+	$(call flow_stamp,build/bvh_sort/5_2_eco.odb flow/extract.tcl $(BACKEND_COMMON))
+build/bvh_sort/5_2_eco.spef: build/bvh_sort/stamps/eco_extract.hash
+	FLOW_EXTRACT_SOURCE=5_2_eco $(FLOW_STAGE) bvh_sort 5_2_eco_extract flow/extract.tcl
+
+build/bvh_sort/stamps/eco_second.hash: FORCE_HASH build/bvh_sort/5_2_eco.odb build/bvh_sort/5_2_eco.spef
+	$(call flow_stamp,build/bvh_sort/5_2_eco.odb build/bvh_sort/5_2_eco.spef flow/eco_second.tcl flow/eco_route.tcl flow/pin_columns.tcl constraints/bvh_sort_func.sdc $(BACKEND_COMMON))
+build/bvh_sort/5_3_eco.odb: build/bvh_sort/stamps/eco_second.hash
+	$(FLOW_STAGE) bvh_sort 5_3_eco flow/eco_second.tcl
+	FLOW_ECO_STAGE=5_3_eco $(FLOW_STAGE) bvh_sort 5_3_eco_route flow/eco_route.tcl
+
+.PHONY: bvh_sort-eco-second
+bvh_sort-eco-second: build/bvh_sort/5_3_eco.odb
 
 # hand-off views of the top, one corner a session (the slice's are made for the top in mk/flow.mk)
 TOP_VIEWS = build/bvh_sort/bvh_sort.lef build/bvh_sort/bvh_sort_slow.lib build/bvh_sort/bvh_sort_typ.lib \

@@ -1,0 +1,237 @@
+# Second ECO round at the top: repairs against the extraction of the first round's route
+#
+# The first round (flow/eco.tcl) reads the extraction of the routed database, and the nets that it
+# changes have no parasitics in that session (EST-0027), so it does not time its own changes. Its
+# buffer for a far clock gate took load off a leaf buffer and clocked the emitter's lane registers
+# 42.6 ps earlier, and four of its hold buffers went onto lane logic: it estimated +5.4 ps, and the
+# extraction of its route read -94.4 ps (run top-eco-3).
+#
+# This round reads the extraction of the first round's route (the extraction stage on 5_2_eco). A
+# placement estimate is made for every net first, and the extraction then replaces it on each net
+# that the SPEF holds; the repairs estimate again only the nets that they change, so their own
+# changes are timed. On the top-eco-3 layout this session read the extracted figures before any
+# repair (-94.4 ps setup, -5.5 ps hold). The placement estimate alone read -133.2 ps and +6.8 ps
+# there: it is pessimistic for setup and optimistic for hold on this layout.
+#
+# The repairs, in order:
+# - register clock pins over 60 ps of slew at SS: one buffer for each leaf's group of them, at the
+#   group's centre, fed from the net above the leaf (three pins of u_l2_reader.u_reorder read 95.9 ps
+#   at SS and 86.0 ps at TT in run top-signoff-5; the next register read 49.9 ps);
+# - pins over the slew limit in the extraction: a buffer or inverter that drives the net is sized
+#   up, and any other driver, a slice's output pin among them, gets a strong buffer beside it for
+#   all its loads (repair_design judges a net by its placement estimate, and passed these);
+# - repair_design, setup repair, and hold repair at both corners with the scan enable released
+#   from its case analysis, without -allow_setup_violations.
+# New and resized cells are legalised with the old cells locked. No wire is taken off here: the
+# route stage (flow/eco_route.tcl, FLOW_ECO_STAGE=5_3_eco) routes the whole top again.
+
+source flow/common.tcl
+source flow/corners.tcl
+open_stage_corners $build/5_2_eco.odb
+set block [ord::get_db_block]
+file mkdir $build/reports
+set_thread_count $::env(FLOW_THREADS)
+
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+puts "before the second round: [dict size $before_insts] instances"
+
+set_wire_models
+set ::clock_tree_built 1
+read_constraints constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_spef -corner SS $build/5_2_eco.spef
+read_spef -corner FF $build/5_2_eco.spef
+platform_dont_use
+keep_primary_vt
+
+proc report_summary {label file} {
+  set out [open $file w]
+  puts $out [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps (func, worst of SS and FF)" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $out
+  puts [read [open $file]]
+}
+report_summary "first round routed, extracted" $build/reports/eco_second_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_second_drv_before.rpt
+step_done "timing before"
+
+proc location_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# register clock pins over 60 ps of slew at SS
+set clock_limit 60.0
+set groups {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isClocked]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_limit} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock pin [$inst getName] at $slew ps has no driver"
+    }
+    dict lappend groups [$net getName] $iterm
+    puts [format "clock pin %s/%s: %.1f ps at SS, leaf %s" [$inst getName] [[$iterm getMTerm] getName] $slew [[$driver getInst] getName]]
+  }
+}
+set clock_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$primary_vt]
+set clock_index 0
+dict for {name sinks} $groups {
+  set leaf [[[$block findNet $name] getFirstOutput] getInst]
+  set input [$leaf findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    error "clock net $name is driven by [$leaf getName] ([[$leaf getMaster] getName]), not by a buffer"
+  }
+  set feed [$input getNet]
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [location_of $iterm] px py
+    incr x $px
+    incr y $py
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  set buffer [odb::dbInst_create $block $clock_master eco_second_clock_buffer_$clock_index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block eco_second_clock_$clock_index]
+  $output setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  puts "[llength $sinks] clock pins of [$leaf getName] on eco_second_clock_buffer_$clock_index from [$feed getName]"
+  incr clock_index
+}
+puts "clock buffers for pins over $clock_limit ps: $clock_index"
+step_done "clock pin slew"
+
+# pins over the slew limit in the extraction
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $text \n] {
+  if {![string match *VIOLATED* $line]} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {![llength $pin]} {
+    error "slew report line not understood: $line"
+  }
+  dict set slew_nets [get_full_name [get_nets -of_objects $pin]] [lindex $line 2]
+}
+set sized 0
+set buffered 0
+set strong_buffer [get_lib_cells */BUFx6f_ASAP7_75t_$primary_vt]
+dict for {name slew} $slew_nets {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set stronger ""
+  if {$driver ne "NULL"} {
+    set master [[$driver getInst] getMaster]
+    regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_(.*)$} [$master getName] match kind vt
+    if {[info exists kind] && $kind eq "BUF"} {
+      set stronger BUFx12f_ASAP7_75t_$vt
+    } elseif {[info exists kind] && $kind eq "INV"} {
+      set stronger INVx8_ASAP7_75t_$vt
+    }
+    unset -nocomplain kind
+  }
+  if {$stronger ne "" && [$master getName] ne $stronger} {
+    set inst_name [[$driver getInst] getName]
+    replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$stronger] 0]
+    puts "net $name ($slew ps): driver $inst_name [$master getName] -> $stronger"
+    incr sized
+    continue
+  }
+  if {$driver ne "NULL"} {
+    set at [location_of $driver]
+    set from "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    set box [$bterm getBBox]
+    set at [list [$box xMin] [$box yMin]]
+    set from [$bterm getName]
+  }
+  insert_buffer -buffer_cell [lindex $strong_buffer 0] -net [get_nets $name] \
+    -location [list [microns [lindex $at 0]] [microns [lindex $at 1]]] \
+    -buffer_name eco_second_slew_$buffered -net_name eco_second_slew_net_$buffered
+  puts "net $name ($slew ps): eco_second_slew_$buffered beside $from"
+  incr buffered
+}
+puts "slew misses in the extraction: [dict size $slew_nets] nets, $sized drivers sized up, $buffered buffers"
+report_check_types -max_slew -violators
+step_done "extracted slew"
+
+repair_design -slew_margin 10 -cap_margin 10
+step_done "repair_design"
+report_summary "after repair_design" $build/reports/eco_second_design.rpt
+repair_timing -setup -setup_margin 5 -repair_tns 100
+step_done "repair_timing setup"
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 8
+set_case_analysis 0 [get_ports scan_en]
+step_done "repair_timing hold (functional and shift paths)"
+report_summary "second round, estimated" $build/reports/eco_second_after.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_second_drv_after.rpt
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $build/reports/eco_second_worst_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 1 > $build/reports/eco_second_worst_hold.rpt
+
+# legalisation of the new and resized cells only, each keeping a site free on either side
+set locked {}
+set fresh {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]
+      || [lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} {
+    lappend fresh $name
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -instances [get_cells $fresh] -left 1 -right 1
+detailed_placement
+set_placement_padding -instances [get_cells $fresh] -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose -report_file_name $build/reports/check_placement_eco_second.rpt
+
+set new_insts 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before_insts $name]} {
+    incr new_insts
+  } elseif {[dict get $before_insts $name] eq $now} {
+    continue
+  } elseif {[lindex [dict get $before_insts $name] 0] ne [lindex $now 0]} {
+    incr resized
+  } else {
+    incr moved
+  }
+}
+set removed [expr {[dict size $before_insts] - ([llength [$block getInsts]] - $new_insts)}]
+puts "second round: $new_insts new, $resized resized, $moved moved and $removed removed instances"
+step_done "legalisation"
+
+write_stage $build/5_3_eco_repaired.odb
