@@ -15,11 +15,11 @@
 #
 # The repairs, in order:
 # - register clock pins over 60 ps of slew at SS: one buffer for each leaf's group of them, at the
-#   group's centre, fed from the net above the leaf (three pins of u_l2_reader.u_reorder read 95.9 ps
-#   at SS and 86.0 ps at TT in run top-signoff-5; the next register read 49.9 ps);
-# - pins over the slew limit in the extraction: a buffer or inverter that drives the net is sized
-#   up, and any other driver, a slice's output pin among them, gets a strong buffer beside it for
-#   all its loads (repair_design judges a net by its placement estimate, and passed these);
+#   group's centre (three pins of u_l2_reader.u_reorder read 95.9 ps at SS and 86.0 ps at TT in run
+#   top-signoff-5; the next register read 49.9 ps);
+# - nets with a pin over the slew limit in the extraction: a strong buffer beside the driver, a
+#   slice's output pin among them, for all the net's loads (repair_design judges a net by its
+#   placement estimate, and passed these);
 # - repair_design, setup repair, and hold repair at both corners with the scan enable released
 #   from its case analysis, without -allow_setup_violations.
 # New and resized cells are legalised with the old cells locked. No wire is taken off here: the
@@ -66,56 +66,44 @@ proc location_of {iterm} {
 }
 
 # register clock pins over 60 ps of slew at SS
+# Clock gates are left alone: the first round's buffer for one moved a leaf's timing (above).
 set clock_limit 60.0
 set groups {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || ![$master isSequential]} continue
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isClocked]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set slew [get_property $pin slew_max]
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $pin_name] slew_max]
     if {$slew <= $clock_limit} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "clock pin [$inst getName] at $slew ps has no driver"
-    }
     dict lappend groups [$net getName] $iterm
-    puts [format "clock pin %s/%s: %.1f ps at SS, leaf %s" [$inst getName] [[$iterm getMTerm] getName] $slew [[$driver getInst] getName]]
+    puts [format "clock pin %s: %.1f ps at SS" $pin_name $slew]
   }
 }
-set clock_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$primary_vt]
+# Each leaf's group gets one buffer at its centre, on the leaf net, through the resizer's own
+# insert_buffer: a connection made in the database outside the resizer leaves the estimator with
+# nets to update, and the next resizer command then stops (EST-0104).
+set clock_buffer [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$primary_vt] 0]
 set clock_index 0
 dict for {name sinks} $groups {
-  set leaf [[[$block findNet $name] getFirstOutput] getInst]
-  set input [$leaf findITerm A]
-  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-    error "clock net $name is driven by [$leaf getName] ([[$leaf getMaster] getName]), not by a buffer"
-  }
-  set feed [$input getNet]
   set x 0
   set y 0
+  set pins {}
   foreach iterm $sinks {
     lassign [location_of $iterm] px py
     incr x $px
     incr y $py
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
   set x [expr {$x / [llength $sinks]}]
   set y [expr {$y / [llength $sinks]}]
-  set buffer [odb::dbInst_create $block $clock_master eco_second_clock_buffer_$clock_index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block eco_second_clock_$clock_index]
-  $output setSigType CLOCK
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $output
-  puts "[llength $sinks] clock pins of [$leaf getName] on eco_second_clock_buffer_$clock_index from [$feed getName]"
+  insert_buffer -buffer_cell $clock_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+    -location [list [microns $x] [microns $y]] \
+    -buffer_name eco_second_clock_buffer_$clock_index -net_name eco_second_clock_$clock_index
+  puts "[llength $sinks] clock pins of $name on eco_second_clock_buffer_$clock_index"
   incr clock_index
 }
 puts "clock buffers for pins over $clock_limit ps: $clock_index"
@@ -132,32 +120,15 @@ foreach line [split $text \n] {
   if {![llength $pin]} {
     error "slew report line not understood: $line"
   }
-  dict set slew_nets [get_full_name [get_nets -of_objects $pin]] [lindex $line 2]
+  set sta_net [get_nets -of_objects $pin]
+  set net [sta::sta_to_db_net $sta_net]
+  dict set slew_nets [$net getName] [list $sta_net $net [lindex $line 2]]
 }
-set sized 0
 set buffered 0
-set strong_buffer [get_lib_cells */BUFx6f_ASAP7_75t_$primary_vt]
-dict for {name slew} $slew_nets {
-  set net [$block findNet $name]
+set strong_buffer [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$primary_vt] 0]
+dict for {name entry} $slew_nets {
+  lassign $entry sta_net net slew
   set driver [$net getFirstOutput]
-  set stronger ""
-  if {$driver ne "NULL"} {
-    set master [[$driver getInst] getMaster]
-    regexp {^(BUF|INV)x[0-9a-z]+_ASAP7_75t_(.*)$} [$master getName] match kind vt
-    if {[info exists kind] && $kind eq "BUF"} {
-      set stronger BUFx12f_ASAP7_75t_$vt
-    } elseif {[info exists kind] && $kind eq "INV"} {
-      set stronger INVx8_ASAP7_75t_$vt
-    }
-    unset -nocomplain kind
-  }
-  if {$stronger ne "" && [$master getName] ne $stronger} {
-    set inst_name [[$driver getInst] getName]
-    replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$stronger] 0]
-    puts "net $name ($slew ps): driver $inst_name [$master getName] -> $stronger"
-    incr sized
-    continue
-  }
   if {$driver ne "NULL"} {
     set at [location_of $driver]
     set from "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
@@ -167,13 +138,18 @@ dict for {name slew} $slew_nets {
     set at [list [$box xMin] [$box yMin]]
     set from [$bterm getName]
   }
-  insert_buffer -buffer_cell [lindex $strong_buffer 0] -net [get_nets $name] \
+  insert_buffer -buffer_cell $strong_buffer -net $sta_net \
     -location [list [microns [lindex $at 0]] [microns [lindex $at 1]]] \
     -buffer_name eco_second_slew_$buffered -net_name eco_second_slew_net_$buffered
   puts "net $name ($slew ps): eco_second_slew_$buffered beside $from"
   incr buffered
 }
-puts "slew misses in the extraction: [dict size $slew_nets] nets, $sized drivers sized up, $buffered buffers"
+puts "slew misses in the extraction: [dict size $slew_nets] nets, $buffered buffers"
+# The setup repair would take these buffers out again (its first move removes buffers), and the
+# estimate of the nets they drive is shorter than their route.
+if {$buffered} {
+  set_dont_touch [get_cells eco_second_slew_*]
+}
 report_check_types -max_slew -violators
 step_done "extracted slew"
 
@@ -186,6 +162,9 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8
 set_case_analysis 0 [get_ports scan_en]
 step_done "repair_timing hold (functional and shift paths)"
+if {$buffered} {
+  unset_dont_touch [get_cells eco_second_slew_*]
+}
 report_summary "second round, estimated" $build/reports/eco_second_after.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_second_drv_after.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $build/reports/eco_second_worst_setup.rpt
