@@ -237,7 +237,7 @@ A fault found later, in the layout runs, changed the floorplan. It is kept in th
        its global-route cell. The detailed-route stage now gives each pin net guides in its pin's own column and
        blocks M7 over the slice beside the pin tracks while it routes (Specification, Floorplan).
      - the check in the top's pin placement that the drawn straps lie where the pins expect them; runs top-grt-6 to
-       top-grt-8 (no pin net below M7 at the edge), top-route-3 and top-route-4, top-route-5 (no violation), and sign-off's drc check on the ECO's layout, run top-signoff-5 (no marker)
+       top-grt-8 (no pin net below M7 at the edge), top-route-3 and top-route-4, top-route-5 (no violation), and sign-off's drc check on the ECO's layouts, runs top-signoff-5 and top-signoff-7 (no marker)
    * - B7
      - The slice's clock pin lies a quarter of an M5 pitch off the tracks, and the top's detailed router found no
        access point for it on the routed slice's abstract (DRT-0073, run top-route-1).
@@ -252,4 +252,4 @@ A fault found later, in the layout runs, changed the floorplan. It is kept in th
      - A strap pair centred over each slice column, its gap on the centre, and the pins out of those columns
        (Specification, Floorplan).
      - grid probe top-ir-1 (0.62% at the slices); sign-off's ir check on the routed top, run top-signoff-4 (0.62% on
-       VDD, 1.25% on VSS, the latter beside the keep-out), and on the ECO's layout, run top-signoff-5 (0.62% and 1.24%)
+       VDD, 1.25% on VSS, the latter beside the keep-out), and on the ECO's layouts, runs top-signoff-5 and top-signoff-7 (0.62% and 1.24%)

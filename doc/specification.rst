@@ -923,12 +923,13 @@ Open items
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
 * The top's own logic is about 93,500 cells against the 36,000 first planned. The spine is now 90.72 um high (Design
   review, B5), and the top is routed in it without violation (run top-route-5).
-* The top after its ECO misses setup by 94.4 ps on 65 endpoints, most of them the emitter's lane registers, which
-  the ECO clocked 42.6 ps earlier and gave 139.0 ps of hold buffers. Hold misses by
-  0.8 ps (SS) and 5.5 ps (FF) on five endpoints, and 15 pins break the slew limit (run top-signoff-5). Flat timing
-  with the slices misses setup by 94.4 ps and hold by 58.1 ps at the L2 read-data inputs (run top-signoff-5).
+* The top after its second ECO round misses setup by 18.8 ps on 18 endpoints in the lane allocator and the emitter,
+  and hold by 19.5 ps (SS) and 12.7 ps (FF) on up to five emitter registers behind ``emit_ready``; no pin breaks
+  the slew limit (run top-signoff-7). After the first round it missed setup by 94.4 ps (run top-signoff-5). Flat
+  timing with the slices: setup -90.0 ps on the slice's own path and hold -73.9 ps at SS at
+  the input ``emit_ready`` and the L2 read-data inputs (run top-signoff-7).
 * The top's static drop reads 0.62% (VDD) and 1.24% (VSS) with the strap pair over each slice column, and its layout
-  passes the sign-off command's drc, lvs and routing checks (run top-signoff-5).
+  passes the sign-off command's drc, lvs and routing checks (runs top-signoff-5 and top-signoff-7).
 * The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a
   branch for the port registers alone came no earlier than 475 ps and cost 354 ps of setup at the emit lane gates,
   whose enables come from later registers (run top-cts-3).

@@ -758,3 +758,46 @@ with it.
      - 
      - clean (drc, routing, lvs)
      - OPEN, 24 pass; open: size, slack, clocks, electrical, levels; figures as in top-signoff-5
+   * - top-eco-4
+     - 9ae313e
+     - bvh_sort
+     - extraction of top-eco-3's route, second ECO round against it (flow/eco_second.tcl), the whole top routed again
+       (21 passes, 1 h 43 min, 30.6 GB), final database and GDS; two stamps written by hand (extract.hash and eco.hash)
+     - -18.8 (extracted); +5.3 estimated by the repairs
+     - -158.6
+     - -11.2 ps
+     - 
+     - 0 after routing (28 shorts on M6 and M7 from pass 8 to pass 19), no antenna violation
+     - 50 new, 21 resized and 11 removed cells: 1 clock buffer for 3 pins, 15 slew buffers, 20 hold buffers
+   * - slice-eco-3
+     - 9ae313e
+     - sort_slice
+     - the second round's repairs on a scratch copy against the extraction of slice-route-3, without legalisation or
+       route
+     - +5.4 estimated (-90.0 extracted before)
+     - 0.0
+     - +10.0 ps estimated
+     - 
+     - not routed
+     - 31 clock pins on 6 leaves, 9 slew buffers, 19 buffers from repair_design, 17 resized, 3 hold buffers
+   * - top-signoff-7
+     - 9ae313e
+     - bvh_sort
+     - full ``signoff run --record`` on top-eco-4; own checks and flat timing
+     - -18.8 (sign-off), 18 endpoints; flat -90.0 (the slice's path)
+     - -159
+     - -19.5 ps at SS, -12.7 ps at FF; flat -73.9 ps at SS
+     - 
+     - clean (drc, routing, lvs)
+     - FAIL (electrical only on its pending row, since removed); open: size, slack, clocks, levels; 24 pass; no slew
+       pin; port skew on 1 of 513; drop 0.62% / 1.24%; 456.1 mW
+   * - top-signoff-8
+     - 9ae313e
+     - bvh_sort
+     - ``signoff run --only electrical`` on top-eco-4 with the electrical row removed (own ``--out``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - electrical PASS, 13 of 13 (PARTIAL: the other checks not run)

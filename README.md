@@ -9,9 +9,10 @@ registers on their own clock start a build and read its status. The design has t
 
 ![bvh_sort after routing](doc/images/bvh_sort_final.png)
 
-*bvh_sort after its ECO and detailed route (run top-eco-3): the slices in the four quadrants, the 90.72 um spine
-between them with the two reorder buffer macros in its west part and the keep-out a third in from the east edge, and
-the L2 (south) and emitter (north) pin nets running straight down their own M7 tracks over the western slices.*
+*bvh_sort after its second ECO round and detailed route (run top-eco-4): the slices in the four quadrants, the 90.72
+um spine between them with the two reorder buffer macros in its west part and the keep-out a third in from the east
+edge, and the L2 (south) and emitter (north) pin nets running straight down their own M7 tracks over the western
+slices.*
 
 **Status: not signed off.** The RTL is frozen at commit 1823553 (see below). `make signoff` has run both levels to a
 verdict in one invocation, on a clean worktree of commit e149adc (runs slice-signoff-3 and top-signoff-3, both OPEN,
@@ -20,29 +21,27 @@ stamp was written by hand and why.
 
 Since then the top has the strap-pair grid over the slice columns, its detailed route keeps each L2 and emitter pin
 net on its own pin's M7 track (commit b91077e, run top-route-5), and its ECO stage routes the whole top again after
-the repairs (commit 50de239). The ECO's layout has no routing violation (run top-eco-3), and a full sign-off run on it
-(run top-signoff-5) passes 23 checks, among them drc, lvs, routing, ir (0.62% on VDD, 1.24% on VSS), power, rtl and
-mutants. drc and record failed only on their pending rows, which are removed since. Still open on the top:
+the repairs (commit 50de239, run top-eco-3). A second ECO round (flow/eco_second.tcl, commit 9ae313e) reads the
+extraction of the first round's route and times its own changes with a placement estimate of only the nets that it
+changes; the whole top is then routed again, with no violation (run top-eco-4). A full sign-off run on that layout
+(run top-signoff-7) passes drc, lvs, routing, ir, power, rtl, mutants and now electrical (no pin over a slew limit);
+electrical failed only on its pending row, which is removed since. Still open on the top:
 
-- slack: setup -94.4 ps at SS on 65 endpoints, 53 of them in the emitter, whose lane registers the ECO clocked 42.6
-  ps earlier (a clock gate on the same leaf got a buffer of its own) and whose data logic got 139.0 ps of hold
-  buffers; hold -0.8 ps at SS and -5.5 ps at FF on five endpoints;
-- electrical: 15 pins over the slew limit at SS, worst 420.6 ps;
-- clocks: 1 of 513 port registers 88.8 ps from its group's mean (99 before the ECO) and 3 register clock pins at up
-  to 86.0 ps of slew against 60;
+- slack: setup -18.8 ps at SS on 18 endpoints in the lane allocator and the emitter (-94.4 ps on 65 after the first
+  round); hold -19.5 ps at SS and -12.7 ps at FF on up to five emitter registers behind the input ``emit_ready``.
+  The round estimated +5.3 ps and +8.0 ps; its route of the whole top moved every net's parasitics;
+- clocks: 1 of 513 port registers 89.3 ps from its group's mean; the register clock pins are now within 60 ps;
 - size (93,522 cells against 54,000) and levels (the slice is OPEN).
-
-With those rows removed, the same run again on commit fdf839b (run top-signoff-6) reads SIGNOFF OPEN with 24 checks
-passing and the same figures; every miss is in signoff/pending.
 
 - The slice is SIGNOFF OPEN with 24 checks passing (slice-signoff-3, the layout of slice-signoff-2). Its misses are
   setup -90.0 ps on one path group, 22 pins over the slew limit, 8 register clock pins at 62.8 ps of slew against 60,
   and 175 cells over its bound.
-- Own checks on top-eco-3 (run top-signoff-5): flat timing with the four slices misses setup by 94.4 ps (functional
-  mode, SS) and hold by 58.1 ps at SS and 24.7 ps at FF at the L2 read-data inputs, where the port registers' late
-  clock (design review B3) meets a budget timed from the clock's mean arrival. The scan shift passes through all 20
-  chains. The clock and target checks fail on the port registers (799.3 and 787.3 ps against 250, design review B3)
-  and on the slice-facing registers' spread (648.1 to 840.0 ps against 704.1 +- 46.9 ps).
+- Own checks on top-eco-4 (run top-signoff-7): flat timing with the four slices misses setup by 90.0 ps (functional
+  mode, SS; the slice's own path to ``u_slice3/out_entry[139]``) and hold by 73.9 ps at SS and 38.4 ps at FF at the
+  input ``emit_ready`` and the L2 read-data inputs, where the port registers' late clock (design review B3) meets a
+  budget timed from the clock's mean arrival. The scan shift passes through all 20 chains. The
+  clock and target checks fail on the port registers (799.8 and 786.3 ps against 250, design review B3) and on the
+  slice-facing registers' spread (647.5 to 841.7 ps against 702.5 +- 46.9 ps).
 
 The records of each run are in runs/, the open items in signoff/pending.
 
@@ -69,20 +68,21 @@ The records of each run are in runs/, the open items in signoff/pending.
 | slice port registers' clock latency at SS, own script | within 47 ps of the mean (5%) | 431.5 to 481.3 ps, median 443.5 ps | slice-route-3 |
 | slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-route-3 (own checks) |
 | slice utilization | 46% | 46.3% placed, 49.3% routed (within the check's 4 points) | slice-place-6, slice-route-3 |
-| SLVT share | 35% at most | 9.7% (slice, routed), 22.9% (top, after its ECO) | slice-signoff-3, top-signoff-5 (own checks) |
+| SLVT share | 35% at most | 9.7% (slice, routed), 22.9% (top, after its second ECO round) | slice-signoff-3, top-signoff-7 (own checks) |
 | top placed WNS at SS | -47 ps or better | -60.0 ps (TNS -409.7 ps) | top-place-9, commit 44dd9a4 |
 | top WNS / hold WNS after the tree | 0 | -21.3 ps (TNS -102.4 ps) / +9.7 ps | top-cts-5, commit 44dd9a4 |
-| top port registers' clock latency at SS, own script | 250 ps at most | L2 up to 799.3 ps, emitter up to 787.3 ps (665.4 to 716.6 and 662.9 to 734.7 ps in top-signoff-3); an early branch came no earlier than 475 ps | top-signoff-5 (own checks), top-cts-3 |
-| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 648.1 to 840.0 ps against 704.1 ps | top-signoff-5 (own checks) |
+| top port registers' clock latency at SS, own script | 250 ps at most | L2 up to 799.8 ps, emitter up to 786.3 ps (665.4 to 716.6 and 662.9 to 734.7 ps in top-signoff-3); an early branch came no earlier than 475 ps | top-signoff-7 (own checks), top-cts-3 |
+| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 647.5 to 841.7 ps against 702.5 ps | top-signoff-7 (own checks) |
 | top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b); 681 in the detailed-route stage's own route of that layout (top-route-5) | top-grt-8, top-grt-9, top-route-5 |
 | top detailed route | no violation | 0 after 20 passes in 1 h 39 min, with each pin net on its own pin's M7 track (157 in top-route-3, at the pin columns and the clk and rst_n stubs) | top-route-5, commit b91077e |
-| top final timing, extracted (SS / FF) | 0 | setup -94.4 ps (TNS -1,524.9 ps), hold -5.5 ps after the ECO; -94.5 ps and -36.8 ps from the detailed route (top-route-5) | top-eco-3, commit 50de239 |
+| top final timing, extracted (SS / FF) | 0 | setup -18.8 ps (TNS -158.6 ps), hold -11.2 ps after the second ECO round; -94.4 ps and -5.5 ps after the first (top-eco-3); -94.5 ps and -36.8 ps from the detailed route (top-route-5) | top-eco-4, commit 9ae313e |
 | top ECO on the routed database | no miss | repairs to setup +5.4 ps and hold +8.0 ps (estimated, 1,817 hold buffers), then the whole top routed again: 0 violations after 20 passes in 1 h 29 min; extracted, setup -94.4 ps where four hold buffers sit on an emitter lane path | top-eco-3, commit 50de239 |
-| flat timing, top with four slices, func (SS / FF) | 0 | setup -94.4 ps (TNS -3,366.6 ps); hold -58.1 ps at SS, -24.7 ps at FF; shift mode setup met, hold -44.2 ps at SS | top-signoff-5 (own checks) |
-| top power and static drop | 1.5% drop | 456.1 mW with the slices; 0.62% (VDD, at the slices' centre columns) and 1.24% (VSS, beside the keep-out) on the strap-pair grid; 3.45% and 3.21% on the old grid (top-signoff-3) | top-signoff-5, commit 50de239 |
-| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-5 (own checks) |
+| top second ECO round, on the first round's route | no miss | repairs against that route's extraction to setup +5.3 ps and hold +8.0 ps (estimated; 50 new, 21 resized and 11 removed cells), then the whole top routed again: 0 violations after 21 passes in 1 h 43 min, 30.6 GB; extracted, setup -18.8 ps on 18 endpoints and hold -11.2 ps | top-eco-4, commit 9ae313e |
+| flat timing, top with four slices, func (SS / FF) | 0 | setup -90.0 ps (TNS -2,191.5 ps), the slice's own path; hold -73.9 ps at SS, -38.4 ps at FF, at emit_ready and the L2 inputs; shift mode setup met, hold -62.7 ps at SS, -31.2 ps at FF; after the first round: -94.4 ps, -58.1 ps and -24.7 ps (top-signoff-5) | top-signoff-7 (own checks) |
+| top power and static drop | 1.5% drop | 456.1 mW with the slices; 0.62% (VDD, at the slices' centre columns) and 1.24% (VSS, beside the keep-out) on the strap-pair grid, the same after the second ECO round; 3.45% and 3.21% on the old grid (top-signoff-3) | top-signoff-5, commit 50de239; top-signoff-7 |
+| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-5, top-signoff-7 (own checks) |
 | top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 93,522 by sign-off's count, routed | top-signoff-3 |
-| sign-off verdict | SIGNOFF PASS | slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc. On the top's ECO layout, a full run: 23 pass, drc, lvs, routing and ir clean, FAIL only on the stale drc and record rows, since removed (top-signoff-5); the same run with the rows removed: OPEN, 24 pass (top-signoff-6, commit fdf839b) | slice-signoff-3, top-signoff-3, top-signoff-5, top-signoff-6 |
+| sign-off verdict | SIGNOFF PASS | slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc. On the top's first ECO layout, a full run: 23 pass, FAIL only on the stale drc and record rows, since removed (top-signoff-5); with the rows removed: OPEN, 24 pass (top-signoff-6, commit fdf839b). On the second round's layout, a full run: 24 pass, drc, lvs, routing, ir and electrical clean, FAIL only on the stale electrical row, since removed (top-signoff-7, commit 9ae313e); with the row removed, `signoff run --only electrical` passes (top-signoff-8); a full run with the row removed has not been run | slice-signoff-3, top-signoff-3, top-signoff-5 to top-signoff-8 |
 
 ## Needed tools
 
@@ -101,7 +101,8 @@ The records of each run are in runs/, the open items in signoff/pending.
 | `make vectors` | regenerates tests/cases from the reference model |
 | `make sort_slice-place`, `make bvh_sort-place` | synthesis, floorplan, scan, power grid and placement of a level (the top's takes the slice through its clock tree first, for the early views) |
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
-| `make LEVEL-eco` | extraction of the routed database and the ECO stage to build/LEVEL/5_2_eco.odb: repairs against the extracted parasitics, then at the top a route of its own (flow/eco_route.tcl), which the top's final stage reads; the slice's incremental route needs about 36 GB (run slice-eco-2), so the slice's final stage reads its routed database |
+| `make LEVEL-eco` | extraction of the routed database and the ECO stage to build/LEVEL/5_2_eco.odb: repairs against the extracted parasitics, then at the top a route of its own (flow/eco_route.tcl), which the top's second round reads; the slice's incremental route needs about 36 GB (run slice-eco-2), so the slice's final stage reads its routed database |
+| `make bvh_sort-eco-second` | extraction of the first ECO round's route and the top's second round to build/bvh_sort/5_3_eco.odb (flow/eco_second.tcl): repairs against that extraction with only the changed nets estimated from placement, then the whole top routed again (flow/eco_route.tcl); the top's final stage reads it |
 | `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
 | `make` | both levels to GDS with their hand-off sets in build/handoff (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 | `make signoff` | both levels' layouts, the sign-off command on each, and the own checks below; every part runs whatever another gave, and build/signoff_status holds each part's exit status |
@@ -118,21 +119,24 @@ report, a review finding or a failing test, named in its commit message.
 
 ## Known gaps
 
-- The top's ECO times its own changes badly. It gave the emitter's clock gate ``u_emit_stage.g_buffer[0].u_beat_gate``
-  a buffer of its own, which took load off ``clkbuf_leaf_4_clk`` (137.5 to 94.7 ps at SS), so the lane registers on
-  that leaf are clocked 42.6 ps earlier. It also put four hold buffers (139.0 ps) on lane logic shared with
-  ``lane_data[1]``, which missed hold at FF by 53.3 ps. The ECO estimated +5.4 ps of setup, and the path that had
-  +31.6 ps before the ECO misses by 94.4 ps after it (run top-eco-3). The nets it adds have no parasitics in that
-  session (EST-0027). A probe without ``-allow_setup_violations`` gave the same estimate, so that flag is not the
-  cause. 15 slew misses came back in the route.
-- One of the top's 513 port registers lies 88.8 ps from its group's mean clock arrival (99 before the ECO), and three
-  register clock pins read up to 86.0 ps of slew against 60 (u_l2_reader.u_reorder.beat_reg[0][152] the worst, 34.9
-  um from its leaf buffer, just inside the 35 um beyond which the ECO gives a clock pin a buffer of its own).
+- The top's first ECO round times its own changes badly: the nets it adds have no parasitics in its session
+  (EST-0027), and a clock gate's new buffer clocked emitter lane registers 42.6 ps earlier (run top-eco-3). The
+  second round reads the extraction of that route and estimates only the nets it changes; it estimated +5.3 ps of
+  setup and +8.0 ps of hold, and the extraction of its route read -18.8 ps and -11.2 ps (run top-eco-4). Its route
+  takes every wire off and routes the whole top again, so every net's parasitics move; the emitter's ``beat[194]``
+  paths missed by 16.6 ps before the round and by 16.2 ps after it, though the round estimated them met. How much
+  of the gap comes from the new nets' placement estimates and how much from the new route was not separated.
+- The hold misses at ``emit_ready`` are timed from the register clock pin nearest the clock's mean arrival, which
+  moves when the tree's arrivals move; in the final database it is behind a clock pin buffer of the first round.
+- One of the top's 513 port registers (``u_scatter_crossbar.g_destination[2].g_lane[1].entry[78]``) lies 89.3 ps
+  before its group's mean clock arrival at SS; no stage aims at one port register's clock arrival.
 - The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route,
-  which misses setup by 90.0 ps on one path group and has 22 pins over the slew limit.
-- The port registers' 250 ps target of the design review (B3) is not met (799.3 and 787.3 ps at SS on top-eco-3),
+  which misses setup by 90.0 ps on one path group and has 22 pins over the slew limit. The second round's repairs,
+  run on a scratch copy against the slice's extraction, estimated +5.4 ps of setup and +10.0 ps of hold (run
+  slice-eco-3); they were not legalised or routed, since the slice's route needs 34.2 GB.
+- The port registers' 250 ps target of the design review (B3) is not met (799.8 and 786.3 ps at SS on top-eco-4),
   and meeting it needs the emit stage's port enable on the early side in the RTL (run top-cts-3). Flat timing's hold
-  misses at the L2 inputs (58.1 ps at SS) come from the same late clock.
+  misses at ``emit_ready`` and the L2 inputs (73.9 ps at SS, run top-signoff-7) come from the same late clock.
 - The bench catches 27 of 30 mutants on the top's configuration. Survivors 8, 22, 28 and control 90 have no test that
   fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. The pair-pile case added for draw 28
   catches nothing, and the bench does not see the allocator's credits. Run bench-7 tried 4,142 more inputs, none of
