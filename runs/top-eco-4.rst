@@ -95,10 +95,34 @@ beat[194] paths were missing already and the round's estimate had them met; the 
 ps; the hold at ``skid_valid`` lost 54 ps. The input's budget is timed from the register clock pin nearest the
 clock's mean arrival (the sign-off command's at_mean_arrival), which in the final database is ``store_level[14]``,
 behind a clock pin buffer of the first round; which pin that is, and its arrival at FF, moves when the tree's
-arrivals move. A third probe, the round's saved database with the first round's SPEF read after a placement
-estimate, cannot stand for the round's own session: the SPEF there overwrites the changed nets with their old
-connections. How much of the 24 ps of setup comes from the new nets' placement estimates and how much from routing
-every net again was not separated.
+arrivals move. A third probe, the round's saved database with the first round's SPEF read after a placement estimate, cannot
+stand for the round's own session: the SPEF there overwrites the changed nets with their old connections.
+
+A fourth probe ran the round's script again up to the end of its repairs (the same estimate, +5.3 ps and +8.0 ps)
+and read three paths there, beside the same paths in the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - the round's estimate
+     - final database, extracted
+   * - ``g_buffer[1].beat[194]``, setup at SS
+     - +8.6 ps: launch clock 780.4 ps, data at 1,554.5 ps
+     - -16.2 ps: launch clock 786.6 ps, data at 1,580.8 ps
+   * - ``fit_one[58]``, setup at SS
+     - +10.2 ps
+     - -18.8 ps
+   * - ``emit_ready`` to ``skid_valid``, hold at FF
+     - +40.3 ps: the port's own delay 62.4 ps on 24.7 fF
+     - -11.2 ps: the port's own delay 20.1 ps on 14.8 fF
+
+The hold path shows the estimate of a new net. The round put the hold buffer ``hold20441`` on ``emit_ready`` right
+after the port. The placement estimate of the net from the port to that buffer, taken before legalisation, gave
+24.7 fF and 42.3 ps more delay at the port than the routed net has. The hold that the buffer was meant to add came
+from that wire, and the route did not have it. The beat[194] path runs through cells that the round did not change,
+and its data arrive 26.3 ps later in the final database: 6.2 ps from a later launch clock, the rest on nets routed
+again. Both kinds of error are there, and their shares over all endpoints were not counted.
 
 The same repairs on the slice (slice-eco-3)
 -------------------------------------------
@@ -206,6 +230,9 @@ none inside), SLVT 22.9% of 108,704 cells. The scan shift passes through 20 chai
 Next
 ----
 
+- Time the round's repairs again after legalisation, on the cells' legal places, and repair what that shows
+  before the route: the hold buffer on ``emit_ready`` counted a port wire that the routed database does not
+  have.
 - Route the next round's few changes incrementally. Routing the whole top again moves every net's parasitics, and
   the round's estimate missed by 24 ps of setup and 19 ps of hold. A route that keeps the wires of the nets that the
   round does not touch, and takes the wires off the nets around any pin that DRT-1231 names, would leave the rest

@@ -124,8 +124,9 @@ report, a review finding or a failing test, named in its commit message.
   second round reads the extraction of that route and estimates only the nets it changes; it estimated +5.3 ps of
   setup and +8.0 ps of hold, and the extraction of its route read -18.8 ps and -11.2 ps (run top-eco-4). Its route
   takes every wire off and routes the whole top again, so every net's parasitics move; the emitter's ``beat[194]``
-  paths missed by 16.6 ps before the round and by 16.2 ps after it, though the round estimated them met. How much
-  of the gap comes from the new nets' placement estimates and how much from the new route was not separated.
+  paths missed by 16.6 ps before the round and by 16.2 ps after it, though the round estimated them met. A probe
+  found both causes: the hold buffer on ``emit_ready`` counted 42.3 ps of an estimated port wire that the route does
+  not have, and the ``beat[194]`` data arrive 26.3 ps later on nets the round did not change (run top-eco-4).
 - The hold misses at ``emit_ready`` are timed from the register clock pin nearest the clock's mean arrival, which
   moves when the tree's arrivals move; in the final database it is behind a clock pin buffer of the first round.
 - One of the top's 513 port registers (``u_scatter_crossbar.g_destination[2].g_lane[1].entry[78]``) lies 89.3 ps
