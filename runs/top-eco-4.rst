@@ -230,9 +230,12 @@ none inside), SLVT 22.9% of 108,704 cells. The scan shift passes through 20 chai
 Next
 ----
 
-- Time the round's repairs again after legalisation, on the cells' legal places, and repair what that shows
-  before the route: the hold buffer on ``emit_ready`` counted a port wire that the routed database does not
-  have.
+- Time the round's repairs again on the cells' legal places, and repair what that shows before the route: the hold
+  buffer on ``emit_ready`` counted a port wire that the routed database does not have. In the round's own session
+  this does not work yet. A fifth probe timed the design again after legalisation and ran both repairs once more:
+  the figures stayed at +5.3 ps and +8.0 ps, and the port's net still read 24.7 fF. Whether legalisation moved
+  that buffer, and whether the session estimates again the nets of moved cells, was not read; a check in a session
+  of its own, on the legalised database, would settle it.
 - Route the next round's few changes incrementally. Routing the whole top again moves every net's parasitics, and
   the round's estimate missed by 24 ps of setup and 19 ps of hold. A route that keeps the wires of the nets that the
   round does not touch, and takes the wires off the nets around any pin that DRT-1231 names, would leave the rest
