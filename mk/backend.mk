@@ -75,7 +75,7 @@ endef
 
 $(eval $(call backend_level,sort_slice,,,,,5_route))
 # The top's ECO is routed in a stage of its own (flow/eco_route.tcl).
-$(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS),flow/eco_route.tcl flow/pin_columns.tcl,5_3_eco))
+$(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS),flow/eco_route.tcl flow/pin_columns.tcl,5_4_eco))
 
 # The top's second ECO round: repairs against the extraction of the first round's route, then a
 # route of its own (flow/eco_second.tcl, flow/eco_route.tcl). The top's final stage reads it.
@@ -92,6 +92,34 @@ build/bvh_sort/5_3_eco.odb: build/bvh_sort/stamps/eco_second.hash
 
 .PHONY: bvh_sort-eco-second
 bvh_sort-eco-second: build/bvh_sort/5_3_eco.odb
+
+# The top's third ECO round: repairs against the extraction of the second round's route, timed again
+# in a session of its own on the legalised cells, then an incremental route that keeps every wire
+# the round did not change (flow/eco_third.tcl, flow/eco_retime.tcl, flow/eco_route_incremental.tcl).
+# The top's final stage reads it.
+build/bvh_sort/stamps/eco3_extract.hash: FORCE_HASH build/bvh_sort/5_3_eco.odb
+	$(call flow_stamp,build/bvh_sort/5_3_eco.odb flow/extract.tcl $(BACKEND_COMMON))
+build/bvh_sort/5_3_eco.spef: build/bvh_sort/stamps/eco3_extract.hash
+	FLOW_EXTRACT_SOURCE=5_3_eco $(FLOW_STAGE) bvh_sort 5_3_eco_extract flow/extract.tcl
+
+ECO_THIRD_FILES = flow/eco_procs.tcl flow/eco_third.tcl flow/eco_retime.tcl flow/eco_route_incremental.tcl flow/pin_columns.tcl \
+  scripts/spef_without.py constraints/bvh_sort_func.sdc $(BACKEND_COMMON)
+build/bvh_sort/stamps/eco_third.hash: FORCE_HASH build/bvh_sort/5_3_eco.odb build/bvh_sort/5_3_eco.spef
+	$(call flow_stamp,build/bvh_sort/5_3_eco.odb build/bvh_sort/5_3_eco.spef $(ECO_THIRD_FILES))
+build/bvh_sort/5_4_eco.odb: build/bvh_sort/stamps/eco_third.hash
+	$(FLOW_STAGE) bvh_sort 5_4_eco flow/eco_third.tcl
+	$(PYTHON_EXE) scripts/spef_without.py build/bvh_sort/5_3_eco.spef build/bvh_sort/5_4_eco_changed_nets.txt \
+	  build/bvh_sort/5_4_eco_kept.spef
+	$(FLOW_STAGE) bvh_sort 5_4_eco_retime flow/eco_retime.tcl
+	rm -f build/bvh_sort/5_4_eco_route_extra_nets.txt
+	for try in 1 2 3 4; do \
+	  status=0; $(FLOW_STAGE) bvh_sort 5_4_eco_route flow/eco_route_incremental.tcl || status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$try -eq 4 ]; then exit 1; fi; \
+	done
+
+.PHONY: bvh_sort-eco-third
+bvh_sort-eco-third: build/bvh_sort/5_4_eco.odb
 
 # hand-off views of the top, one corner a session (the slice's are made for the top in mk/flow.mk)
 TOP_VIEWS = build/bvh_sort/bvh_sort.lef build/bvh_sort/bvh_sort_slow.lib build/bvh_sort/bvh_sort_typ.lib \
