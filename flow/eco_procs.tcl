@@ -1,5 +1,8 @@
-# Procedures shared by the top's third ECO round (flow/eco_third.tcl, flow/eco_retime.tcl and
-# flow/eco_route_incremental.tcl)
+# Procedures shared by the incremental ECO round (flow/eco_third.tcl, flow/eco_retime.tcl and
+# flow/eco_route_incremental.tcl): the top's third round, on its second round's route (5_3_eco), and
+# the slice's round, on its route (5_route). Both write 5_4_eco.
+
+set eco_source [dict get {bvh_sort 5_3_eco sort_slice 5_route} $level]
 
 # Each net's pins, as a sorted list of instance/pin and port names
 proc eco_net_signatures {} {
@@ -80,6 +83,115 @@ proc eco_reference_pin {clock} {
 }
 proc eco_emit_ready_min_delay {value} {
   set_input_delay -clock clk -reference_pin [eco_reference_pin clk] -min $value [get_ports emit_ready]
+}
+
+# Hold repair at both corners with the scan enable free, so that shift paths are repaired too; at
+# the top with emit_ready's allowance (above)
+proc eco_repair_hold {} {
+  unset_case_analysis [get_ports scan_en]
+  if {$::level eq "bvh_sort"} {
+    eco_emit_ready_min_delay [expr {-$::eco_emit_ready_hold_allowance}]
+  }
+  repair_timing -hold -hold_margin 8
+  if {$::level eq "bvh_sort"} {
+    eco_emit_ready_min_delay 0
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+proc eco_location_of {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Register clock pins over 60 ps of slew at SS: one buffer for each leaf's group of them, at the
+# group's centre, on the leaf net through insert_buffer (a connection made in the database outside
+# the resizer leaves the estimator with nets to update, and the next resizer command stops on
+# EST-0104). Clock gates' own pins are left alone. As flow/eco_second.tcl does at the top.
+proc eco_clock_pin_buffers {} {
+  set block [ord::get_db_block]
+  set limit 60.0
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isClocked]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $pin_name] slew_max]
+      if {$slew <= $limit} continue
+      dict lappend groups [$net getName] $iterm
+      puts [format "clock pin %s: %.1f ps at SS" $pin_name $slew]
+    }
+  }
+  set cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$::primary_vt] 0]
+  set index 0
+  dict for {name sinks} $groups {
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $sinks {
+      lassign [eco_location_of $iterm] px py
+      incr x $px
+      incr y $py
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_incremental_clock_buffer_$index -net_name eco_incremental_clock_$index
+    puts "[llength $sinks] clock pins of $name on eco_incremental_clock_buffer_$index"
+    incr index
+  }
+  puts "clock buffers for pins over $limit ps: $index"
+}
+
+# Nets with a pin over the slew limit in the extraction: a strong buffer beside the driver for all
+# the net's loads, under dont_touch until the repairs end (the setup repair's first move removes
+# buffers, and the estimate of the nets that they drive is shorter than their route); repair_design
+# judges a net by its placement estimate, and passed these. As flow/eco_second.tcl does at the top.
+proc eco_slew_buffers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slew_nets {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {![llength $pin]} {
+      error "slew report line not understood: $line"
+    }
+    set sta_net [get_nets -of_objects $pin]
+    set net [sta::sta_to_db_net $sta_net]
+    dict set slew_nets [$net getName] [list $sta_net $net [lindex $line 2]]
+  }
+  set cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$::primary_vt] 0]
+  set index 0
+  dict for {name entry} $slew_nets {
+    lassign $entry sta_net net slew
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set at [eco_location_of $driver]
+      set from "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    } else {
+      set bterm [lindex [$net getBTerms] 0]
+      set box [$bterm getBBox]
+      set at [list [$box xMin] [$box yMin]]
+      set from [$bterm getName]
+    }
+    insert_buffer -buffer_cell $cell -net $sta_net \
+      -location [list [microns [lindex $at 0]] [microns [lindex $at 1]]] \
+      -buffer_name eco_incremental_slew_$index -net_name eco_incremental_slew_net_$index
+    puts "net $name ($slew ps): eco_incremental_slew_$index beside $from"
+    incr index
+  }
+  puts "slew misses in the extraction: [dict size $slew_nets] nets, $index buffers"
+  if {$index} {
+    set_dont_touch [get_cells eco_incremental_slew_*]
+  }
 }
 
 # Nets whose pins changed, and nets of new, resized and moved instances, against the state before

@@ -1,12 +1,16 @@
-# Third ECO round at the top, second session: the repairs timed again on the legalised cells
+# Incremental ECO round, second session: the repairs timed again on the legalised cells
 #
-# flow/eco_third.tcl repaired the top against the extraction of the second round's route and
+# flow/eco_third.tcl repaired the level against the extraction of its routed database and
 # legalised its cells. Its new nets were estimated from where the repairs put their cells, before
 # legalisation. Here, in a session of its own, every net that the round changed has a placement
-# estimate on the legalised cells, and every other net keeps its extraction: the SPEF without the
-# changed nets (scripts/spef_without.py, 5_4_eco_kept.spef), read over a placement estimate. What
-# still misses in that timing is repaired once more with the first session's margins, and the cells
-# are legalised again. The lists of changed instances and nets grow by what this session changes.
+# estimate on the legalised cells, and every other net keeps its extraction. read_spef gives
+# parasitics only to the nets that its file holds, and none to the others (run top-eco-5: a changed
+# L2 input net of some 150 um read 0.4 fF, its pins alone, and a hold miss of -37.0 ps that was not
+# there), so both go into one file: the placement estimate is written out (estimate_parasitics
+# -spef_file), and scripts/spef_merge.py puts the changed nets' estimates in place of their
+# extraction. What still misses in that timing is repaired once more with the first session's
+# margins, and the cells are legalised again. The lists of changed instances and nets grow by what
+# this session changes.
 
 source flow/common.tcl
 source flow/corners.tcl
@@ -17,10 +21,20 @@ set_thread_count $::env(FLOW_THREADS)
 
 set before_insts [eco_instance_states]
 set before_nets [eco_net_signatures]
-eco_timing $build/5_4_eco_kept.spef
-eco_summary "third round on legalised cells, changed nets estimated" $build/reports/eco_retime_before.rpt
+set_wire_models
+set ::clock_tree_built 1
+read_constraints constraints/$::level\_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement -spef_file $build/5_4_eco_estimated.spef
+exec $::env(PYTHON_EXE) scripts/spef_merge.py $build/$eco_source.spef $build/5_4_eco_changed_nets.txt \
+  $build/5_4_eco_estimated_SS.spef $build/5_4_eco_merged.spef >@ stdout
+read_spef -corner SS $build/5_4_eco_merged.spef
+read_spef -corner FF $build/5_4_eco_merged.spef
+platform_dont_use
+keep_primary_vt
+eco_summary "the round on legalised cells, changed nets estimated" $build/reports/eco_retime_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_retime_drv_before.rpt
-foreach corner {SS FF} {
+foreach corner [expr {$level eq "bvh_sort" ? {SS FF} : {}}] {
   report_checks -path_delay min -through [get_ports emit_ready] -scenes $corner -format full_clock_expanded \
     -fields {capacitance slew} -digits 1 > $build/reports/eco_retime_emit_ready_hold_$corner.rpt
 }
@@ -55,11 +69,7 @@ foreach inst [$block getInsts] {
 # what still misses, with the first session's margins
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-eco_emit_ready_min_delay [expr {-$::eco_emit_ready_hold_allowance}]
-repair_timing -hold -hold_margin 8
-eco_emit_ready_min_delay 0
-set_case_analysis 0 [get_ports scan_en]
+eco_repair_hold
 step_done "repairs again"
 eco_summary "after the repairs again, before legalisation" $build/reports/eco_retime_after.rpt
 

@@ -1,4 +1,4 @@
-# Third ECO round at the top, route: only the nets that the round changed, every other wire kept
+# Incremental ECO round, route: only the nets that the round changed, every other wire kept
 #
 # flow/eco_route.tcl routes the whole top again after an ECO round, and that moved the parasitics of
 # nets that the round had not touched (run top-eco-4: the emitter's beat[194] paths lost 26.3 ps on
@@ -27,6 +27,7 @@ file mkdir $build/reports
 set top_layer [config_value MAX_ROUTING_LAYER]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_thread_count $::env(FLOW_THREADS)
+# guides_joined, and at the top the pin columns
 source flow/pin_columns.tcl
 
 set changed_insts [eco_read_list $build/5_4_eco_changed_insts.txt]
@@ -173,8 +174,11 @@ dict for {name why} $unwire {
   incr boxed
 }
 puts "unwired nets: $kept keep the detailed route's guides, $boxed get a box over their pins"
-pin_column_guides
-set pin_obstructions [block_pin_columns]
+set pin_obstructions {}
+if {$level eq "bvh_sort"} {
+  pin_column_guides
+  set pin_obstructions [block_pin_columns]
+}
 step_done "guides"
 
 # The router's own stop on a pin without an access point: its net is listed for the next try.
@@ -213,7 +217,9 @@ if {[catch {detailed_route -output_drc $build/reports/route_drc_5_4_eco.rpt -ver
   exit 3
 }
 step_done "detailed route"
-unblock_pin_columns $pin_obstructions
+if {$level eq "bvh_sort"} {
+  unblock_pin_columns $pin_obstructions
+}
 check_antennas -report_file $build/reports/antenna_5_4_eco.rpt
 
 write_stage $build/5_4_eco.odb

@@ -29,8 +29,11 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route.hash
 	$$(FLOW_STAGE) $(1) 5_route flow/detail_route.tcl
 
 # ECO on the routed database: the last repairs and an incremental route
-# The top's final stage reads its second ECO round's database (below). The slice's ECO route needed the machine to itself
-# and was stopped for memory (run slice-eco-2), so the slice's final stage reads its routed database.
+# The top's final stage reads the incremental ECO round's database, 5_4_eco (below). The slice's round
+# (make sort_slice-eco-incremental) has been run up to its timed database and not routed (run
+# slice-eco-4), so the slice's final stage still reads its routed database. The first round (flow/eco.tcl)
+# serves the top only: at the slice its route needed the machine to itself and was stopped for memory
+# (run slice-eco-2).
 build/$(1)/stamps/extract.hash: FORCE_HASH build/$(1)/5_route.odb
 	$$(call flow_stamp,build/$(1)/5_route.odb flow/extract.tcl $(BACKEND_COMMON))
 build/$(1)/5_route.spef: build/$(1)/stamps/extract.hash
@@ -93,33 +96,44 @@ build/bvh_sort/5_3_eco.odb: build/bvh_sort/stamps/eco_second.hash
 .PHONY: bvh_sort-eco-second
 bvh_sort-eco-second: build/bvh_sort/5_3_eco.odb
 
-# The top's third ECO round: repairs against the extraction of the second round's route, timed again
-# in a session of its own on the legalised cells, then an incremental route that keeps every wire
-# the round did not change (flow/eco_third.tcl, flow/eco_retime.tcl, flow/eco_route_incremental.tcl).
-# The top's final stage reads it.
+# The incremental ECO round: repairs against the extraction of a routed database, timed again in a
+# session of its own on the legalised cells, then a route of only the nets that it changed, every
+# other wire kept (flow/eco_third.tcl, flow/eco_retime.tcl, flow/eco_route_incremental.tcl). At the
+# top it is the third round, on the second round's route (5_3_eco); at the slice it reads the
+# route (5_route).
 build/bvh_sort/stamps/eco3_extract.hash: FORCE_HASH build/bvh_sort/5_3_eco.odb
 	$(call flow_stamp,build/bvh_sort/5_3_eco.odb flow/extract.tcl $(BACKEND_COMMON))
 build/bvh_sort/5_3_eco.spef: build/bvh_sort/stamps/eco3_extract.hash
 	FLOW_EXTRACT_SOURCE=5_3_eco $(FLOW_STAGE) bvh_sort 5_3_eco_extract flow/extract.tcl
 
-ECO_THIRD_FILES = flow/eco_procs.tcl flow/eco_third.tcl flow/eco_retime.tcl flow/eco_route_incremental.tcl flow/pin_columns.tcl \
-  scripts/spef_without.py constraints/bvh_sort_func.sdc $(BACKEND_COMMON)
-build/bvh_sort/stamps/eco_third.hash: FORCE_HASH build/bvh_sort/5_3_eco.odb build/bvh_sort/5_3_eco.spef
-	$(call flow_stamp,build/bvh_sort/5_3_eco.odb build/bvh_sort/5_3_eco.spef $(ECO_THIRD_FILES))
-build/bvh_sort/5_4_eco.odb: build/bvh_sort/stamps/eco_third.hash
-	$(FLOW_STAGE) bvh_sort 5_4_eco flow/eco_third.tcl
-	$(PYTHON_EXE) scripts/spef_without.py build/bvh_sort/5_3_eco.spef build/bvh_sort/5_4_eco_changed_nets.txt \
-	  build/bvh_sort/5_4_eco_kept.spef
-	$(FLOW_STAGE) bvh_sort 5_4_eco_retime flow/eco_retime.tcl
-	rm -f build/bvh_sort/5_4_eco_route_extra_nets.txt
+ECO_INCREMENTAL_FILES = flow/eco_procs.tcl flow/eco_third.tcl flow/eco_retime.tcl flow/eco_route_incremental.tcl \
+  flow/pin_columns.tcl scripts/spef_merge.py $(BACKEND_COMMON)
+# $(call eco_incremental,LEVEL,SOURCE)
+define eco_incremental
+build/$(1)/stamps/eco_incremental.hash: FORCE_HASH build/$(1)/$(2).odb build/$(1)/$(2).spef
+	$$(call flow_stamp,build/$(1)/$(2).odb build/$(1)/$(2).spef $$(ECO_INCREMENTAL_FILES) constraints/$(1)_func.sdc)
+build/$(1)/5_4_eco_timed.odb: build/$(1)/stamps/eco_incremental.hash
+	$$(FLOW_STAGE) $(1) 5_4_eco flow/eco_third.tcl
+	$$(FLOW_STAGE) $(1) 5_4_eco_retime flow/eco_retime.tcl
+
+build/$(1)/stamps/eco_incremental_route.hash: FORCE_HASH build/$(1)/5_4_eco_timed.odb
+	$$(call flow_stamp,build/$(1)/5_4_eco_timed.odb build/$(1)/5_4_eco_changed_insts.txt \
+	  build/$(1)/5_4_eco_changed_nets.txt flow/eco_route_incremental.tcl flow/eco_procs.tcl flow/pin_columns.tcl \
+	  $(BACKEND_COMMON))
+build/$(1)/5_4_eco.odb: build/$(1)/stamps/eco_incremental_route.hash
+	rm -f build/$(1)/5_4_eco_route_extra_nets.txt
 	for try in 1 2 3 4; do \
-	  status=0; $(FLOW_STAGE) bvh_sort 5_4_eco_route flow/eco_route_incremental.tcl || status=$$?; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$status -ne 3 ] || [ $$try -eq 4 ]; then exit 1; fi; \
+	  status=0; $$(FLOW_STAGE) $(1) 5_4_eco_route flow/eco_route_incremental.tcl || status=$$$$?; \
+	  if [ $$$$status -eq 0 ]; then break; fi; \
+	  if [ $$$$status -ne 3 ] || [ $$$$try -eq 4 ]; then exit 1; fi; \
 	done
 
-.PHONY: bvh_sort-eco-third
-bvh_sort-eco-third: build/bvh_sort/5_4_eco.odb
+.PHONY: $(1)-eco-incremental $(1)-eco-incremental-timed
+$(1)-eco-incremental-timed: build/$(1)/5_4_eco_timed.odb
+$(1)-eco-incremental: build/$(1)/5_4_eco.odb
+endef
+$(eval $(call eco_incremental,bvh_sort,5_3_eco))
+$(eval $(call eco_incremental,sort_slice,5_route))
 
 # hand-off views of the top, one corner a session (the slice's are made for the top in mk/flow.mk)
 TOP_VIEWS = build/bvh_sort/bvh_sort.lef build/bvh_sort/bvh_sort_slow.lib build/bvh_sort/bvh_sort_typ.lib \
