@@ -29,9 +29,10 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route.hash
 	$$(FLOW_STAGE) $(1) 5_route flow/detail_route.tcl
 
 # ECO on the routed database: the last repairs and an incremental route
-# The top's final stage reads the incremental ECO round's database, 5_4_eco (below). The slice's round
-# (make sort_slice-eco-incremental) has been run up to its timed database and not routed (run
-# slice-eco-4), so the slice's final stage still reads its routed database. The first round (flow/eco.tcl)
+# Each level's final stage reads the last round whose route has run to the end: the top its second
+# round (5_3_eco), the slice its route (5_route). The incremental round (below, make
+# LEVEL-eco-incremental) has been timed on both levels (runs top-eco-5 and slice-eco-4) and its route
+# has not run to the end on either (top-eco-5 was stopped in its route's second pass). The first round (flow/eco.tcl)
 # serves the top only: at the slice its route needed the machine to itself and was stopped for memory
 # (run slice-eco-2).
 build/$(1)/stamps/extract.hash: FORCE_HASH build/$(1)/5_route.odb
@@ -78,7 +79,7 @@ endef
 
 $(eval $(call backend_level,sort_slice,,,,,5_route))
 # The top's ECO is routed in a stage of its own (flow/eco_route.tcl).
-$(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS),flow/eco_route.tcl flow/pin_columns.tcl,5_4_eco))
+$(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS),flow/eco_route.tcl flow/pin_columns.tcl,5_3_eco))
 
 # The top's second ECO round: repairs against the extraction of the first round's route, then a
 # route of its own (flow/eco_second.tcl, flow/eco_route.tcl). The top's final stage reads it.
