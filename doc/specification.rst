@@ -927,7 +927,12 @@ Open items
   and hold by 19.5 ps (SS) and 12.7 ps (FF) on up to five emitter registers behind ``emit_ready``; no pin breaks
   the slew limit (run top-signoff-7). After the first round it missed setup by 94.4 ps (run top-signoff-5). Flat
   timing with the slices: setup -90.0 ps on the slice's own path and hold -73.9 ps at SS at
-  the input ``emit_ready`` and the L2 read-data inputs (run top-signoff-7).
+  the input ``emit_ready`` and the L2 read-data inputs (run top-signoff-7). A third round, routing only the nets it
+  changes, estimated +10.1 ps of setup and +8.1 ps of hold and brought the early port register within 11.5 ps of its
+  group's mean clock arrival; its route did not run to the end (run top-eco-5).
+* The slice misses setup by 90.0 ps on one path group, with 22 pins over the slew limit and 8 register clock pins at
+  62.8 ps (run slice-signoff-3). The incremental ECO round estimated +12.4 ps of setup and +9.7 ps of hold on its
+  legalised cells (run slice-eco-4); it has not been routed.
 * The top's static drop reads 0.62% (VDD) and 1.24% (VSS) with the strap pair over each slice column, and its layout
   passes the sign-off command's drc, lvs and routing checks (runs top-signoff-5 and top-signoff-7).
 * The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a

@@ -801,3 +801,26 @@ with it.
      - 
      - 
      - electrical PASS, 13 of 13 (PARTIAL: the other checks not run)
+   * - top-eco-5
+     - 3bb710a
+     - bvh_sort
+     - extraction of top-eco-4's route, third ECO round against it (flow/eco_third.tcl, flow/eco_retime.tcl), route of
+       the changed nets and their neighbours' (flow/eco_route_incremental.tcl) stopped in its second pass by a
+       machine restart; no final database
+     - +10.1 estimated (-18.8 extracted before)
+     - 
+     - +8.1 ps estimated
+     - 
+     - 2,218 after the route's first pass (28 min, 22.9 GB)
+     - 3 BUFx2 on the early port register's clock (611.6 to 689.4 ps at SS, mean 700.9 ps); 87 nets changed
+   * - slice-eco-4
+     - 1afb2d8
+     - sort_slice
+     - extraction of slice-route-3's route, the incremental ECO round up to its timed database; not routed
+     - +12.4 estimated (-90.0 extracted before)
+     - 0.0
+     - +9.7 ps estimated (FF)
+     - 
+     - not routed
+     - 38 clock pins on 6 leaves (6 BUFx6f), 9 slew buffers, 19 buffers from repair_design, 5 setup buffers, 21
+       resized, 3 hold buffers; 121 nets changed

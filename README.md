@@ -43,6 +43,15 @@ electrical failed only on its pending row, which is removed since. Still open on
   clock and target checks fail on the port registers (799.8 and 786.3 ps against 250, design review B3) and on the
   slice-facing registers' spread (647.5 to 841.7 ps against 702.5 +- 46.9 ps).
 
+An incremental ECO round (flow/eco_third.tcl, flow/eco_retime.tcl, flow/eco_route_incremental.tcl; `make
+LEVEL-eco-incremental`) repairs against the extraction of a level's last route, times its repairs again in a session
+of their own on the legalised cells with the changed nets estimated and every other net extracted, and then routes
+only the nets that it changed and their neighbours' nets. At the top (third round, run top-eco-5) it estimated setup
++10.1 ps and hold +8.1 ps, with the early port register's clock brought to 689.4 ps against the group's mean of 700.9
+ps; its route was stopped in its second pass by a machine restart, with 2,218 violations after the first. At the slice
+(run slice-eco-4) it estimated setup +12.4 ps and hold +9.7 ps against -90.0 ps and +7.2 ps extracted, and was not
+routed. Neither level's final stage reads the round yet.
+
 The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
@@ -103,6 +112,7 @@ The records of each run are in runs/, the open items in signoff/pending.
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
 | `make LEVEL-eco` | extraction of the routed database and the ECO stage to build/LEVEL/5_2_eco.odb: repairs against the extracted parasitics, then at the top a route of its own (flow/eco_route.tcl), which the top's second round reads; the slice's incremental route needs about 36 GB (run slice-eco-2), so the slice's final stage reads its routed database |
 | `make bvh_sort-eco-second` | extraction of the first ECO round's route and the top's second round to build/bvh_sort/5_3_eco.odb (flow/eco_second.tcl): repairs against that extraction with only the changed nets estimated from placement, then the whole top routed again (flow/eco_route.tcl); the top's final stage reads it |
+| `make LEVEL-eco-incremental-timed`, `make LEVEL-eco-incremental` | the incremental ECO round on the level's last route (the top's second round, 5_3_eco; the slice's route, 5_route) and its extraction: repairs, a timing session of their own on the legalised cells (build/LEVEL/5_4_eco_timed.odb), then the route of the changed nets and their neighbours' nets, every other wire kept (build/LEVEL/5_4_eco.odb); neither level's final stage reads it yet |
 | `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
 | `make` | both levels to GDS with their hand-off sets in build/handoff (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 | `make signoff` | both levels' layouts, the sign-off command on each, and the own checks below; every part runs whatever another gave, and build/signoff_status holds each part's exit status |
@@ -134,7 +144,15 @@ report, a review finding or a failing test, named in its commit message.
 - The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route,
   which misses setup by 90.0 ps on one path group and has 22 pins over the slew limit. The second round's repairs,
   run on a scratch copy against the slice's extraction, estimated +5.4 ps of setup and +10.0 ps of hold (run
-  slice-eco-3); they were not legalised or routed, since the slice's route needs 34.2 GB.
+  slice-eco-3); they were not legalised or routed, since the slice's route needs 34.2 GB. The incremental round
+  (`make sort_slice-eco-incremental-timed`) legalised and timed the same kind of repairs to +12.4 ps and +9.7 ps
+  (run slice-eco-4); its route has not run.
+- The incremental round's timing session had, in its first version (commit 3bb710a, run top-eco-5), read the
+  extraction alone, and read_spef gives a net that its SPEF lacks no wire parasitics: a moved hold buffer's L2 input
+  net of about 150 um read 0.4 fF. Since commit 1afb2d8 the session gives every changed net its placement estimate in
+  the SPEF it reads (scripts/spef_merge.py). The top's third round has not been run with it.
+- The incremental route runs the router's incremental mode, which still passes over the whole die: 28 minutes and
+  22.9 GB for its first pass at the top (run top-eco-5).
 - The port registers' 250 ps target of the design review (B3) is not met (799.8 and 786.3 ps at SS on top-eco-4),
   and meeting it needs the emit stage's port enable on the early side in the RTL (run top-cts-3). Flat timing's hold
   misses at ``emit_ready`` and the L2 inputs (73.9 ps at SS, run top-signoff-7) come from the same late clock.
