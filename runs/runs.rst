@@ -824,3 +824,45 @@ with it.
      - not routed
      - 38 clock pins on 6 leaves (6 BUFx6f), 9 slew buffers, 19 buffers from repair_design, 5 setup buffers, 21
        resized, 3 hold buffers; 121 nets changed
+   * - slice-route-4
+     - 0ec3644
+     - sort_slice
+     - the slice rebuilt from an empty build folder through its detailed route (synthesis, placement, clock tree,
+       global route, detailed route at the thread counts of the earlier runs)
+     - -8.0 at global route, as slice-route-3
+     - -18.4
+     - +14.4 ps
+     - 0
+     - 0 after 8 passes (29,968, 5,329, 3,869, 99, 8, 4, 4, 0, as slice-route-3); 1 h 58 min, 35.3 GB
+     - every figure of slice-place-6, slice-cts-3 and slice-route-3 repeated
+   * - top-place-12
+     - 0ec3644
+     - bvh_sort
+     - placement rebuilt from an empty build folder on the rebuilt slice's early views
+     - -84.0
+     - -678.8
+     - 
+     - 
+     - 
+     - 100,264 cells, SLVT 24.2%, 79.1%, as top-place-11
+   * - top-cts-8
+     - 0ec3644
+     - bvh_sort
+     - clock tree on top-place-12
+     - -17.1
+     - -71.5
+     - +9.6 ps
+     - 
+     - 
+     - as top-cts-7
+   * - slice-eco-5
+     - 0ec3644
+     - sort_slice
+     - the incremental ECO round on slice-route-4 (figures of slice-eco-4 repeated), and its route: the first try
+       stopped in pass 2 on DRT-1231 at the pin of slice-eco-2; the second try was running when the record was written
+     - +12.4 estimated
+     - 0.0
+     - +9.7 ps estimated
+     - 
+     - 6,055 and 1,200 after the first try's passes 0 and 1 (26 min each, 33.7 GB)
+     - 996 nets unwired, 84,249 kept

@@ -52,6 +52,12 @@ ps; its route was stopped in its second pass by a machine restart, with 2,218 vi
 (run slice-eco-4) it estimated setup +12.4 ps and hold +9.7 ps against -90.0 ps and +7.2 ps extracted, and was not
 routed. Neither level's final stage reads the round yet.
 
+The slice has been rebuilt from an empty build folder through its detailed route, and the top through its clock
+tree, at commit 0ec3644 (runs slice-route-4, top-place-12 and top-cts-8): every figure of the earlier runs came out
+the same, and so did the slice's incremental round up to its timed database (run slice-eco-5). That round's route
+stopped in its third pass on a pin without an access point, the same pin as in slice-eco-2, and its retry had not
+ended when these records were written.
+
 The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
@@ -152,7 +158,15 @@ report, a review finding or a failing test, named in its commit message.
   net of about 150 um read 0.4 fF. Since commit 1afb2d8 the session gives every changed net its placement estimate in
   the SPEF it reads (scripts/spef_merge.py). The top's third round has not been run with it.
 - The incremental route runs the router's incremental mode, which still passes over the whole die: 28 minutes and
-  22.9 GB for its first pass at the top (run top-eco-5).
+  22.9 GB for its first pass at the top (run top-eco-5), 26 minutes and 33.7 GB a pass at the slice (run
+  slice-eco-5), about what a whole route of the slice takes (35.3 GB, run slice-route-4).
+- At the slice the router has twice stopped on DRT-1231 at the scan input of
+  ``g_bank[1].u_bank.g_slot[5].word[31]`` after two passes, in two rounds with different changes (runs slice-eco-2
+  and slice-eco-5); the make file then reruns the whole route stage with that net unwired. No check of the pins'
+  access points before the route's first pass exists yet.
+- A build of the top from an empty folder runs its detailed route and then two ECO rounds that each route the whole
+  top again (1 h 39 min, 1 h 29 min and 1 h 43 min in runs top-route-5, top-eco-3 and top-eco-4), before the
+  incremental round: with the slice, more than one working day on this machine.
 - The port registers' 250 ps target of the design review (B3) is not met (799.8 and 786.3 ps at SS on top-eco-4),
   and meeting it needs the emit stage's port enable on the early side in the RTL (run top-cts-3). Flat timing's hold
   misses at ``emit_ready`` and the L2 inputs (73.9 ps at SS, run top-signoff-7) come from the same late clock.
@@ -166,7 +180,9 @@ report, a review finding or a failing test, named in its commit message.
 - Several build stamps hash flow/common.tcl and mk/flow.mk, so an edit to either rebuilds both levels from
   synthesis. After edits that act only at the top (route.tcl, detail_route.tcl, finish.tcl, mk/backend.mk and the
   floorplan stamps' new straps.tcl entry), the slice's stamps were written by hand on this machine rather than
-  rebuilt; a clean build redoes them. `make signoff` from an empty build folder, about ten hours, has not been run.
+  rebuilt; a clean build redoes them. The slice's stages through its detailed route, and the top's through its clock
+  tree, have been rebuilt from an empty folder with the same figures (runs slice-route-4, top-place-12, top-cts-8).
+  `make signoff` from an empty build folder, about ten hours, has not been run.
 - The pin-column guides replace CUGR's guides of the 583 L2 and emitter pin nets over the slices and check that each
   net's new guides join its pins; the M7 obstructions beside the pin tracks are made after the global route, because
   CUGR counts a pin as an obstacle on its own track and then found no capacity at the pins (run top-signoff-4).
