@@ -30,9 +30,9 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route.hash
 
 # ECO on the routed database: the last repairs and an incremental route
 # Each level's final stage reads the last round whose route has run to the end: the top its second
-# round (5_3_eco), the slice its route (5_route). The incremental round (below, make
-# LEVEL-eco-incremental) has been timed on both levels (runs top-eco-5 and slice-eco-4) and its route
-# has not run to the end on either (top-eco-5 was stopped in its route's second pass). The first round (flow/eco.tcl)
+# round (5_3_eco), the slice its incremental round (5_4_eco, below, make sort_slice-eco-incremental;
+# run slice-eco-5). The top's incremental round has been timed (run top-eco-5) and its route has not
+# run to the end (stopped in its second pass). The first round (flow/eco.tcl)
 # serves the top only: at the slice its route needed the machine to itself and was stopped for memory
 # (run slice-eco-2).
 build/$(1)/stamps/extract.hash: FORCE_HASH build/$(1)/5_route.odb
@@ -77,7 +77,7 @@ $(1)-final: build/$(1)/6_final.odb build/$(1)/final.png
 $(1)-gds: build/$(1)/6_final.gds
 endef
 
-$(eval $(call backend_level,sort_slice,,,,,5_route))
+$(eval $(call backend_level,sort_slice,,,,,5_4_eco))
 # The top's ECO is routed in a stage of its own (flow/eco_route.tcl).
 $(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS),flow/eco_route.tcl flow/pin_columns.tcl,5_3_eco))
 

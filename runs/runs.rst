@@ -858,11 +858,12 @@ with it.
    * - slice-eco-5
      - 0ec3644
      - sort_slice
-     - the incremental ECO round on slice-route-4 (figures of slice-eco-4 repeated), and its route: the first try
-       stopped in pass 2 on DRT-1231 at the pin of slice-eco-2; the second try was running when the record was written
-     - +12.4 estimated
-     - 0.0
-     - +9.7 ps estimated
+     - the incremental ECO round on slice-route-4 (figures of slice-eco-4 repeated), its route (the first try stopped
+       in pass 2 on DRT-1231 at the pin of slice-eco-2; the second routed to 0 in 7 passes, 1 h 12 min, 33.8 GB), and
+       the final database on it
+     - -6.4 (extracted; one output port, out_entry[65]); +12.4 estimated; -90.0 before
+     - -6.4
+     - +7.3 ps
      - 
-     - 6,055 and 1,200 after the first try's passes 0 and 1 (26 min each, 33.7 GB)
-     - 996 nets unwired, 84,249 kept
+     - 0 after 7 passes of the second try, no antenna violation
+     - 996 nets unwired, 84,249 kept; not yet signed off

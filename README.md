@@ -50,13 +50,15 @@ only the nets that it changed and their neighbours' nets. At the top (third roun
 +10.1 ps and hold +8.1 ps, with the early port register's clock brought to 689.4 ps against the group's mean of 700.9
 ps; its route was stopped in its second pass by a machine restart, with 2,218 violations after the first. At the slice
 (run slice-eco-4) it estimated setup +12.4 ps and hold +9.7 ps against -90.0 ps and +7.2 ps extracted, and was not
-routed. Neither level's final stage reads the round yet.
+routed there.
 
 The slice has been rebuilt from an empty build folder through its detailed route, and the top through its clock
 tree, at commit 0ec3644 (runs slice-route-4, top-place-12 and top-cts-8): every figure of the earlier runs came out
 the same, and so did the slice's incremental round up to its timed database (run slice-eco-5). That round's route
-stopped in its third pass on a pin without an access point, the same pin as in slice-eco-2, and its retry had not
-ended when these records were written.
+stopped in its third pass on a pin without an access point, the same pin as in slice-eco-2, and its retry routed it
+to no violation. The slice's final stage now reads that round (5_4_eco): extracted, setup -6.4 ps on one output port
+(``out_entry[65]``) and hold +7.3 ps, against -90.0 ps and +7.2 ps on the route. No sign-off run has read it yet, so
+the slice's verdict is still that of slice-signoff-3.
 
 The records of each run are in runs/, the open items in signoff/pending.
 
@@ -75,6 +77,7 @@ The records of each run are in runs/, the open items in signoff/pending.
 | slice WNS / hold WNS at global route | 0 | -8.0 ps / +14.4 ps, no overflow | slice-route-3, commit 005e778 |
 | slice detailed route | no violation | 0 violations after 8 passes in 1 h 21 min, no antenna violation | slice-route-3 |
 | slice final timing, extracted (SS / FF) | 0 | setup -90.0 ps (TNS -584.9 ps) on one path group, hold +7.2 ps | slice-route-3 |
+| slice incremental ECO round, routed, extracted (SS / FF) | 0 | setup -6.4 ps on one output port (TNS -6.4 ps), hold +7.3 ps; 0 route violations after the retry's 7 passes (1 h 12 min, 33.8 GB); not yet signed off | slice-eco-5, commit f64d269 |
 | slice ECO on the routed database | no miss | repairs to setup +5.9 ps (estimated, 32 new and 40 resized cells); its incremental route passed DRT-1231 on a retry and was killed for memory at 2,370 violations | slice-eco-2 |
 | slice sign-off, full | SIGNOFF PASS | OPEN: slack (setup -90.0 ps on 27 endpoints, output -22.2 ps; hold met), clocks (pin slew 62.8 ps at TT on 8 registers), electrical (22 pins over 320 ps), size; 24 checks pass, DRC 0 | slice-signoff-3, commit e149adc (slice-signoff-2 gave the same figures) |
 | slice clock pin slew at TT | 60 ps | 62.8 ps on 8 of 16,023 registers | slice-signoff-2 |
@@ -118,7 +121,7 @@ The records of each run are in runs/, the open items in signoff/pending.
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
 | `make LEVEL-eco` | extraction of the routed database and the ECO stage to build/LEVEL/5_2_eco.odb: repairs against the extracted parasitics, then at the top a route of its own (flow/eco_route.tcl), which the top's second round reads; the slice's incremental route needs about 36 GB (run slice-eco-2), so the slice's final stage reads its routed database |
 | `make bvh_sort-eco-second` | extraction of the first ECO round's route and the top's second round to build/bvh_sort/5_3_eco.odb (flow/eco_second.tcl): repairs against that extraction with only the changed nets estimated from placement, then the whole top routed again (flow/eco_route.tcl); the top's final stage reads it |
-| `make LEVEL-eco-incremental-timed`, `make LEVEL-eco-incremental` | the incremental ECO round on the level's last route (the top's second round, 5_3_eco; the slice's route, 5_route) and its extraction: repairs, a timing session of their own on the legalised cells (build/LEVEL/5_4_eco_timed.odb), then the route of the changed nets and their neighbours' nets, every other wire kept (build/LEVEL/5_4_eco.odb); neither level's final stage reads it yet |
+| `make LEVEL-eco-incremental-timed`, `make LEVEL-eco-incremental` | the incremental ECO round on the level's last route (the top's second round, 5_3_eco; the slice's route, 5_route) and its extraction: repairs, a timing session of their own on the legalised cells (build/LEVEL/5_4_eco_timed.odb), then the route of the changed nets and their neighbours' nets, every other wire kept (build/LEVEL/5_4_eco.odb); the slice's final stage reads it, the top's reads its second round |
 | `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
 | `make` | both levels to GDS with their hand-off sets in build/handoff (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 | `make signoff` | both levels' layouts, the sign-off command on each, and the own checks below; every part runs whatever another gave, and build/signoff_status holds each part's exit status |
@@ -151,8 +154,9 @@ report, a review finding or a failing test, named in its commit message.
   which misses setup by 90.0 ps on one path group and has 22 pins over the slew limit. The second round's repairs,
   run on a scratch copy against the slice's extraction, estimated +5.4 ps of setup and +10.0 ps of hold (run
   slice-eco-3); they were not legalised or routed, since the slice's route needs 34.2 GB. The incremental round
-  (`make sort_slice-eco-incremental-timed`) legalised and timed the same kind of repairs to +12.4 ps and +9.7 ps
-  (run slice-eco-4); its route has not run.
+  (`make sort_slice-eco-incremental`) legalised and timed the same kind of repairs to +12.4 ps and +9.7 ps
+  (run slice-eco-4) and routed them; the extraction of that route reads -6.4 ps and +7.3 ps (run slice-eco-5), and
+  the slice's final stage reads it. No sign-off run has read that layout.
 - The incremental round's timing session had, in its first version (commit 3bb710a, run top-eco-5), read the
   extraction alone, and read_spef gives a net that its SPEF lacks no wire parasitics: a moved hold buffer's L2 input
   net of about 150 um read 0.4 fF. Since commit 1afb2d8 the session gives every changed net its placement estimate in
