@@ -933,7 +933,8 @@ Open items
 * The slice misses setup by 90.0 ps on one path group, with 22 pins over the slew limit and 8 register clock pins at
   62.8 ps (run slice-signoff-3). The incremental ECO round estimated +12.4 ps of setup and +9.7 ps of hold on its
   legalised cells (run slice-eco-4); routed, its extraction reads setup -6.4 ps on one output port and hold +7.3 ps
-  (run slice-eco-5), and no sign-off run has read it yet.
+  (run slice-eco-5); the sign-off command's slack and electrical checks pass on it, and its port skew reads 50.2 ps
+  at SS against 46.9 ps on 26 of 699 port registers (run slice-signoff-4).
 * The top's static drop reads 0.62% (VDD) and 1.24% (VSS) with the strap pair over each slice column, and its layout
   passes the sign-off command's drc, lvs and routing checks (runs top-signoff-5 and top-signoff-7).
 * The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a

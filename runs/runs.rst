@@ -867,3 +867,14 @@ with it.
      - 
      - 0 after 7 passes of the second try, no antenna violation
      - 996 nets unwired, 84,249 kept; not yet signed off
+   * - slice-signoff-4
+     - e054dcf
+     - sort_slice
+     - ``signoff run --only slack,clocks,electrical`` (own ``--out``) on slice-eco-5's final database
+     - +3.2 (output, sign-off); +9.6 internal
+     - 0
+     - +7.3 ps at FF
+     - 
+     - 
+     - slack and electrical pass (FAIL only on their stale pending rows, since removed); clocks open: port skew 50.2
+       ps at SS on 26 of 699; clock pin slew 49.4 ps at TT
