@@ -878,3 +878,14 @@ with it.
      - 
      - slack and electrical pass (FAIL only on their stale pending rows, since removed); clocks open: port skew 50.2
        ps at SS on 26 of 699; clock pin slew 49.4 ps at TT
+   * - slice-signoff-5
+     - 067c342
+     - sort_slice
+     - full ``signoff run --record`` on slice-eco-5's final database
+     - +3.2 (sign-off)
+     - 0
+     - +7.3 ps at FF
+     - 
+     - drc pass; routing and lvs FAIL on one open net, clk
+     - FAIL, 22 pass; failed: routing, lvs, parasitics (clk open); open: size, clocks (port skew 50.2 ps at SS);
+       105.3 mW, drop 0.53%

@@ -22,15 +22,15 @@ sort_slice,bench_bounds_cycles_interleaved,512
 sort_slice,bench_pass_cycles,640
 sort_slice,bench_shuffled_pass_cycles,636
 sort_slice,bench_torus_pass_cycles,619
-sort_slice,cell_area_um2,12254.7
+sort_slice,cell_area_um2,12261.1
 sort_slice,core_area_um2,42247.9
 sort_slice,die_area_um2,43253.6
 sort_slice,excepted_endpoints,0
 sort_slice,exceptions,4
-sort_slice,hold_slack_ns,0.007189
+sort_slice,hold_slack_ns,0.007291
 sort_slice,period_ns,0.9375
-sort_slice,power_mw,105.298
-sort_slice,setup_slack_ns,-0.090026
+sort_slice,power_mw,105.302
+sort_slice,setup_slack_ns,0.003206
 sort_slice,synth_cells,72250
 sort_slice,timed_endpoints,66832
-sort_slice,wire_length_um,805646
+sort_slice,wire_length_um,805781

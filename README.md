@@ -60,8 +60,9 @@ to no violation. The slice's final stage now reads that round (5_4_eco): extract
 (``out_entry[65]``) and hold +7.3 ps, against -90.0 ps and +7.2 ps on the route. The sign-off command's slack, clocks and
 electrical checks on it (run slice-signoff-4, `--only`) pass slack (output setup +3.2 ps, hold +7.3 ps) and
 electrical (no pin over the slew limit) and leave one miss: port skew 50.2 ps at SS on 26 of 699 port registers
-against 46.9 ps. A full sign-off run of that layout has not been made, so the slice's last full verdict is that of
-slice-signoff-3.
+against 46.9 ps. A full sign-off run of that layout (run slice-signoff-5) gives SIGNOFF FAIL with 22 checks passing: the
+clock root net ``clk`` is open (routing, lvs and parasitics), since the round's route changed its kept wire, and
+size and clocks stay open.
 
 The records of each run are in runs/, the open items in signoff/pending.
 
@@ -80,7 +81,7 @@ The records of each run are in runs/, the open items in signoff/pending.
 | slice WNS / hold WNS at global route | 0 | -8.0 ps / +14.4 ps, no overflow | slice-route-3, commit 005e778 |
 | slice detailed route | no violation | 0 violations after 8 passes in 1 h 21 min, no antenna violation | slice-route-3 |
 | slice final timing, extracted (SS / FF) | 0 | setup -90.0 ps (TNS -584.9 ps) on one path group, hold +7.2 ps | slice-route-3 |
-| slice incremental ECO round, routed, extracted (SS / FF) | 0 | setup -6.4 ps on one output port (TNS -6.4 ps), hold +7.3 ps; 0 route violations after the retry's 7 passes (1 h 12 min, 33.8 GB); sign-off's slack and electrical pass, clocks open on port skew 50.2 ps at SS (26 of 699 port registers); no full sign-off run | slice-eco-5, slice-signoff-4, commit f64d269 |
+| slice incremental ECO round, routed, extracted (SS / FF) | 0 | setup -6.4 ps on one output port (TNS -6.4 ps), hold +7.3 ps; 0 route violations after the retry's 7 passes (1 h 12 min, 33.8 GB); sign-off's slack and electrical pass, clocks open on port skew 50.2 ps at SS (26 of 699 port registers); full run FAIL on an open clock root net (routing, lvs, parasitics), 22 pass | slice-eco-5, slice-signoff-4, slice-signoff-5, commit f64d269 |
 | slice ECO on the routed database | no miss | repairs to setup +5.9 ps (estimated, 32 new and 40 resized cells); its incremental route passed DRT-1231 on a retry and was killed for memory at 2,370 violations | slice-eco-2 |
 | slice sign-off, full | SIGNOFF PASS | OPEN: slack (setup -90.0 ps on 27 endpoints, output -22.2 ps; hold met), clocks (pin slew 62.8 ps at TT on 8 registers), electrical (22 pins over 320 ps), size; 24 checks pass, DRC 0 | slice-signoff-3, commit e149adc (slice-signoff-2 gave the same figures) |
 | slice clock pin slew at TT | 60 ps | 62.8 ps on 8 of 16,023 registers | slice-signoff-2 |
@@ -160,7 +161,9 @@ report, a review finding or a failing test, named in its commit message.
   (`make sort_slice-eco-incremental`) legalised and timed the same kind of repairs to +12.4 ps and +9.7 ps
   (run slice-eco-4) and routed them; the extraction of that route reads -6.4 ps and +7.3 ps (run slice-eco-5), and
   the slice's final stage reads it. Sign-off's slack and electrical checks pass on it and its clocks check misses
-  port skew at SS (run slice-signoff-4); a full sign-off run has not read that layout.
+  port skew at SS (run slice-signoff-4). The full run on it (slice-signoff-5) finds the clock root net ``clk``
+  open: the route stage kept its wire, the router changed it and reported no violation. No check in the route
+  stage looks for opens on the nets that kept their wires.
 - The incremental round's timing session had, in its first version (commit 3bb710a, run top-eco-5), read the
   extraction alone, and read_spef gives a net that its SPEF lacks no wire parasitics: a moved hold buffer's L2 input
   net of about 150 um read 0.4 fF. Since commit 1afb2d8 the session gives every changed net its placement estimate in
