@@ -59,3 +59,29 @@ off the round's route and routes it again was started after this run; its result
 
 Next: a check in the route stage that every net that kept its wire still joins all its pins after the route, and
 the nets that do not routed again; then the clocks row (port skew at SS), and the top on the slice's new views.
+
+Probe: ``clk`` routed again
+---------------------------
+
+A probe script outside the flow (not committed) opened the round's route (5_4_eco.odb), took ``clk``'s wire off
+(16 guides kept), and ran the detailed router with every other wire kept, on 12 threads: 467 violations after the
+first pass, 0 after the last, 40 min 44 s of routing and 35.0 GB peak (2,594.7 s in all); the net's wire came back
+longer than the broken one. In a scratch worktree of commit 9996d88 with a copy of the build folder, that database
+in place of 5_4_eco.odb, ``make FLOW_THREADS=12 sort_slice-final sort_slice-gds`` and then ``signoff run
+signoff/sort_slice.toml --only routing,lvs,parasitics,slack,drc -j 12`` with its own ``--out`` (9 min 20 s)::
+
+    setup WNS 0.8 ps, TNS 0.0 ps; hold WNS 7.3 ps, TNS 0.0 ps (func, extracted, worst of SS and FF)   (final stage)
+    FAIL  lvs          7 of 8 items passed, 149 s
+            fail pending/*: nothing fails under the pending row sort_slice:lvs: remove the row
+    FAIL  parasitics   3 of 4 items passed, 205 s
+            fail pending/*: nothing fails under the pending row sort_slice:parasitics: remove the row
+    PASS  slack        36 of 36 items passed, 206 s
+    PASS  drc          3 of 3 items passed, 466 s
+    FAIL  routing      6 of 7 items passed, 558 s
+            fail pending/*: nothing fails under the pending row sort_slice:routing: remove the row
+
+So with ``clk`` routed again the open is gone, and routing, lvs, parasitics, slack and drc have nothing left to fail
+but the rows listed for it. The probe is not a stage of the flow: a make build does not reproduce it. Next: a
+scripted stage after the round's route that routes such nets again (or a route stage that does not leave them
+open), then a full sign-off run; with it the slice's open items would be size and clocks (port skew at SS), as far
+as the checks run here show.
