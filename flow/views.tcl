@@ -20,6 +20,12 @@ set_wire_models
 # The SDCs leave the driver off the clock ports in a session that writes views.
 set ::slice_views 1
 set ::views_session 1
+# write_timing_model counts a port's driving cell into every arc of the view, and the next level
+# times its own driver on that pin as well: the data inputs' driver made the slice's fast view
+# about 4 ps short on each input's hold (grant_two: 112.4 ps with it, 116.3 ps without; run
+# slice-views-1). So no port of the view gets a driver here.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 
 # Before the tree the clocks stay ideal. Wires are estimated from the placement until the level
 # is extracted.
