@@ -30,8 +30,8 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route.hash
 
 # ECO on the routed database: the last repairs and an incremental route
 # Each level's final stage reads the last round whose route has run to the end: the top its second
-# round (5_3_eco), the slice its incremental round (5_4_eco, below, make sort_slice-eco-incremental;
-# run slice-eco-5). The top's incremental round has been timed (run top-eco-5) and its route has not
+# round (5_3_eco), the slice its incremental round with its clock root nets routed again (5_5_clock,
+# below, make sort_slice-eco-clock-root; runs slice-eco-5 and slice-eco-6). The top's incremental round has been timed (run top-eco-5) and its route has not
 # run to the end (stopped in its second pass). The first round (flow/eco.tcl)
 # serves the top only: at the slice its route needed the machine to itself and was stopped for memory
 # (run slice-eco-2).
@@ -77,7 +77,7 @@ $(1)-final: build/$(1)/6_final.odb build/$(1)/final.png
 $(1)-gds: build/$(1)/6_final.gds
 endef
 
-$(eval $(call backend_level,sort_slice,,,,,5_4_eco))
+$(eval $(call backend_level,sort_slice,,,,,5_5_clock))
 # The top's ECO is routed in a stage of its own (flow/eco_route.tcl).
 $(eval $(call backend_level,bvh_sort,$(SLICE_EARLY_VIEWS),$(TOP_EARLY_ENV),$(SLICE_VIEWS),flow/eco_route.tcl flow/pin_columns.tcl,5_3_eco))
 
@@ -129,9 +129,18 @@ build/$(1)/5_4_eco.odb: build/$(1)/stamps/eco_incremental_route.hash
 	  if [ $$$$status -ne 3 ] || [ $$$$try -eq 4 ]; then exit 1; fi; \
 	done
 
-.PHONY: $(1)-eco-incremental $(1)-eco-incremental-timed
+# The router of the round mends kept wires in its later passes, and left the slice's clock root
+# net open (run slice-signoff-5): the nets on the clock ports are routed again, every other wire
+# kept (flow/eco_route_clock_root.tcl).
+build/$(1)/stamps/eco_clock_root.hash: FORCE_HASH build/$(1)/5_4_eco.odb
+	$$(call flow_stamp,build/$(1)/5_4_eco.odb flow/eco_route_clock_root.tcl flow/pin_columns.tcl $(BACKEND_COMMON))
+build/$(1)/5_5_clock.odb: build/$(1)/stamps/eco_clock_root.hash
+	$$(FLOW_STAGE) $(1) 5_5_clock flow/eco_route_clock_root.tcl
+
+.PHONY: $(1)-eco-incremental $(1)-eco-incremental-timed $(1)-eco-clock-root
 $(1)-eco-incremental-timed: build/$(1)/5_4_eco_timed.odb
 $(1)-eco-incremental: build/$(1)/5_4_eco.odb
+$(1)-eco-clock-root: build/$(1)/5_5_clock.odb
 endef
 $(eval $(call eco_incremental,bvh_sort,5_3_eco))
 $(eval $(call eco_incremental,sort_slice,5_route))
