@@ -930,11 +930,13 @@ Open items
   the input ``emit_ready`` and the L2 read-data inputs (run top-signoff-7). A third round, routing only the nets it
   changes, estimated +10.1 ps of setup and +8.1 ps of hold and brought the early port register within 11.5 ps of its
   group's mean clock arrival; its route did not run to the end (run top-eco-5).
-* The slice misses setup by 90.0 ps on one path group, with 22 pins over the slew limit and 8 register clock pins at
-  62.8 ps (run slice-signoff-3). The incremental ECO round estimated +12.4 ps of setup and +9.7 ps of hold on its
-  legalised cells (run slice-eco-4); routed, its extraction reads setup -6.4 ps on one output port and hold +7.3 ps
-  (run slice-eco-5); the sign-off command's slack and electrical checks pass on it, and its port skew reads 50.2 ps
-  at SS against 46.9 ps on 26 of 699 port registers (run slice-signoff-4).
+* The slice's only open sign-off item is its size, 66,175 cells against 66,000 (run slice-signoff-7, SIGNOFF OPEN with
+  26 checks passing). Its detailed route missed setup by 90.0 ps on one path group, with 22 pins over the slew limit
+  and 8 register clock pins at 62.8 ps (run slice-signoff-3); the incremental ECO round and a route of its clock root
+  net after it (runs slice-eco-5 and slice-eco-6) met slack (output setup +4.4 ps, hold +7.3 ps), the slew limits
+  and port skew (45.7 ps at SS against 46.9 ps) in that run.
+* The slice's views are written with no driver on any port since commit 6402dcf (run slice-views-1); the top has not
+  yet been taken to sign-off on them, so its figures above come from the old views.
 * The top's static drop reads 0.62% (VDD) and 1.24% (VSS) with the strap pair over each slice column, and its layout
   passes the sign-off command's drc, lvs and routing checks (runs top-signoff-5 and top-signoff-7).
 * The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a

@@ -889,3 +889,45 @@ with it.
      - drc pass; routing and lvs FAIL on one open net, clk
      - FAIL, 22 pass; failed: routing, lvs, parasitics (clk open); open: size, clocks (port skew 50.2 ps at SS);
        105.3 mW, drop 0.53%
+   * - slice-views-1
+     - 0c9a9ea
+     - sort_slice
+     - the fast view of slice-eco-5's final database written with and without drivers on the data inputs
+     - 
+     - 
+     - hold arcs 2.5 to 12.7 ps larger without (3.75 ps on average, 702 arcs)
+     - 
+     - 
+     - the driver is counted into the view's arcs; views are written without it since commit 6402dcf
+   * - slice-eco-6
+     - 6581b6d
+     - sort_slice
+     - the clock root net routed again after the incremental round (5_5_clock, 5 passes, 44 min, 34.8 GB), final
+       database and views
+     - +0.8 (extracted)
+     - 0
+     - +7.3 ps
+     - 
+     - 0 after 5 passes, no antenna violation
+     - 
+   * - slice-signoff-6
+     - 6581b6d
+     - sort_slice
+     - full ``signoff run --record`` on slice-eco-6's final database
+     - +4.4 (sign-off)
+     - 0
+     - +7.3 ps at FF
+     - 
+     - drc, routing, lvs pass
+     - FAIL, 25 pass: only the stale clocks row (port skew now 45.7 ps at SS); open: size
+   * - slice-signoff-7
+     - 6581b6d
+     - sort_slice
+     - full ``signoff run --record`` on slice-eco-6's final database, the clocks row removed; own checks
+     - +4.4 (sign-off)
+     - 0
+     - +7.3 ps at FF
+     - 
+     - drc, routing, lvs pass
+     - OPEN, 26 pass, size only (66,175 cells against 66,000); 105.3 mW, drop 0.53%; scan shift, clock groups and
+       targets pass

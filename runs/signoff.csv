@@ -27,10 +27,10 @@ sort_slice,core_area_um2,42247.9
 sort_slice,die_area_um2,43253.6
 sort_slice,excepted_endpoints,0
 sort_slice,exceptions,4
-sort_slice,hold_slack_ns,0.007291
+sort_slice,hold_slack_ns,0.007295
 sort_slice,period_ns,0.9375
 sort_slice,power_mw,105.302
-sort_slice,setup_slack_ns,0.003206
+sort_slice,setup_slack_ns,0.004397
 sort_slice,synth_cells,72250
 sort_slice,timed_endpoints,66832
-sort_slice,wire_length_um,805781
+sort_slice,wire_length_um,805806

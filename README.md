@@ -33,9 +33,8 @@ electrical failed only on its pending row, which is removed since. Still open on
 - clocks: 1 of 513 port registers 89.3 ps from its group's mean; the register clock pins are now within 60 ps;
 - size (93,522 cells against 54,000) and levels (the slice is OPEN).
 
-- The slice is SIGNOFF OPEN with 24 checks passing (slice-signoff-3, the layout of slice-signoff-2). Its misses are
-  setup -90.0 ps on one path group, 22 pins over the slew limit, 8 register clock pins at 62.8 ps of slew against 60,
-  and 175 cells over its bound.
+- The slice is SIGNOFF OPEN with 26 checks passing (run slice-signoff-7, commit 6581b6d, its incremental ECO round
+  with the clock root net routed again). Its one open item is size, 175 cells over its bound.
 - Own checks on top-eco-4 (run top-signoff-7): flat timing with the four slices misses setup by 90.0 ps (functional
   mode, SS; the slice's own path to ``u_slice3/out_entry[139]``) and hold by 73.9 ps at SS and 38.4 ps at FF at the
   input ``emit_ready`` and the L2 read-data inputs, where the port registers' late clock (design review B3) meets a
@@ -56,13 +55,20 @@ The slice has been rebuilt from an empty build folder through its detailed route
 tree, at commit 0ec3644 (runs slice-route-4, top-place-12 and top-cts-8): every figure of the earlier runs came out
 the same, and so did the slice's incremental round up to its timed database (run slice-eco-5). That round's route
 stopped in its third pass on a pin without an access point, the same pin as in slice-eco-2, and its retry routed it
-to no violation. The slice's final stage now reads that round (5_4_eco): extracted, setup -6.4 ps on one output port
-(``out_entry[65]``) and hold +7.3 ps, against -90.0 ps and +7.2 ps on the route. The sign-off command's slack, clocks and
-electrical checks on it (run slice-signoff-4, `--only`) pass slack (output setup +3.2 ps, hold +7.3 ps) and
-electrical (no pin over the slew limit) and leave one miss: port skew 50.2 ps at SS on 26 of 699 port registers
-against 46.9 ps. A full sign-off run of that layout (run slice-signoff-5) gives SIGNOFF FAIL with 22 checks passing: the
-clock root net ``clk`` is open (routing, lvs and parasitics), since the round's route changed its kept wire, and
-size and clocks stay open.
+to no violation. On that route (5_4_eco) a full sign-off run (slice-signoff-5) found the clock root net ``clk`` open:
+the round's router had changed its kept wire and reported no violation. The round now ends with a stage that takes
+the wires off the nets on the clock ports and routes them again, every other wire kept (flow/eco_route_clock_root.tcl,
+5_5_clock; run slice-eco-6, 44 min, 34.8 GB), and the slice's final stage reads it: extracted, setup +0.8 ps and hold
++7.3 ps. A full sign-off run on that layout (run slice-signoff-7) gives **SIGNOFF OPEN for the slice, 26 checks
+passing, size the only open item** (66,175 cells against 66,000): slack (output setup +4.4 ps at SS, hold +7.3 ps
+at FF), routing, lvs, drc, electrical and clocks pass. Port skew, which missed at SS while ``clk`` was open (50.2 ps
+in slice-signoff-4), reads 45.7 ps against 46.9 ps, since the open root net had given the whole tree about 50 ps too
+little insertion (run slice-signoff-6).
+
+The views of both levels are now written with no driver on any port (commit 6402dcf): write_timing_model had counted
+the data inputs' driving cell into the slice's arcs, and the fast view was 2.5 to 12.7 ps short on every input's hold
+(run slice-views-1). The top is being built again on the new views; its figures below are those of the old views
+(top-signoff-7) unless a run on the new ones is named.
 
 The records of each run are in runs/, the open items in signoff/pending.
 
@@ -81,12 +87,14 @@ The records of each run are in runs/, the open items in signoff/pending.
 | slice WNS / hold WNS at global route | 0 | -8.0 ps / +14.4 ps, no overflow | slice-route-3, commit 005e778 |
 | slice detailed route | no violation | 0 violations after 8 passes in 1 h 21 min, no antenna violation | slice-route-3 |
 | slice final timing, extracted (SS / FF) | 0 | setup -90.0 ps (TNS -584.9 ps) on one path group, hold +7.2 ps | slice-route-3 |
-| slice incremental ECO round, routed, extracted (SS / FF) | 0 | setup -6.4 ps on one output port (TNS -6.4 ps), hold +7.3 ps; 0 route violations after the retry's 7 passes (1 h 12 min, 33.8 GB); sign-off's slack and electrical pass, clocks open on port skew 50.2 ps at SS (26 of 699 port registers); full run FAIL on an open clock root net (routing, lvs, parasitics), 22 pass | slice-eco-5, slice-signoff-4, slice-signoff-5, commit f64d269 |
+| slice incremental ECO round, routed, extracted (SS / FF) | 0 | setup -6.4 ps on one output port (TNS -6.4 ps), hold +7.3 ps; 0 route violations after the retry's 7 passes (1 h 12 min, 33.8 GB); full sign-off FAIL on an open clock root net (routing, lvs, parasitics), 22 pass | slice-eco-5, slice-signoff-5, commit f64d269 |
+| slice clock root net routed again after the round, extracted (SS / FF) | 0 | setup +0.8 ps, hold +7.3 ps; 0 route violations after 5 passes (44 min, 34.8 GB), no antenna violation | slice-eco-6, commit 6581b6d |
 | slice ECO on the routed database | no miss | repairs to setup +5.9 ps (estimated, 32 new and 40 resized cells); its incremental route passed DRT-1231 on a retry and was killed for memory at 2,370 violations | slice-eco-2 |
-| slice sign-off, full | SIGNOFF PASS | OPEN: slack (setup -90.0 ps on 27 endpoints, output -22.2 ps; hold met), clocks (pin slew 62.8 ps at TT on 8 registers), electrical (22 pins over 320 ps), size; 24 checks pass, DRC 0 | slice-signoff-3, commit e149adc (slice-signoff-2 gave the same figures) |
-| slice clock pin slew at TT | 60 ps | 62.8 ps on 8 of 16,023 registers | slice-signoff-2 |
-| slice power and static drop | 1.5% drop | 105.3 mW, 0.53% | slice-signoff-2 |
-| slice mutants and coverage | 85%, 90% | 29 of 30, 100% lines and branches | slice-signoff-2 |
+| slice sign-off, full | SIGNOFF PASS | OPEN: size only (66,175 cells against 66,000); 26 checks pass, DRC 0, no open net; on the routed database before the ECO rounds: OPEN with slack, clocks, electrical and size (slice-signoff-3, commit e149adc) | slice-signoff-7, commit 6581b6d |
+| slice clock pin slew at TT | 60 ps | 49.4 ps, 0 of 16,023 registers over (62.8 ps on 8 in slice-signoff-2) | slice-signoff-7 |
+| slice port skew at SS | 46.9 ps (5%) | 45.7 ps (in_entry_q[191] at 450.3 ps, mean 404.6 ps), 0 of 699 over | slice-signoff-7 |
+| slice power and static drop | 1.5% drop | 105.3 mW, 0.53% (VDD) and 0.52% (VSS) | slice-signoff-7 |
+| slice mutants and coverage | 85%, 90% | 29 of 30 and control 19 of 20, 100% lines and branches | slice-signoff-7 |
 | slice port registers' clock latency at SS, own script | within 47 ps of the mean (5%) | 431.5 to 481.3 ps, median 443.5 ps | slice-route-3 |
 | slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-route-3 (own checks) |
 | slice utilization | 46% | 46.3% placed, 49.3% routed (within the check's 4 points) | slice-place-6, slice-route-3 |
@@ -104,7 +112,7 @@ The records of each run are in runs/, the open items in signoff/pending.
 | top power and static drop | 1.5% drop | 456.1 mW with the slices; 0.62% (VDD, at the slices' centre columns) and 1.24% (VSS, beside the keep-out) on the strap-pair grid, the same after the second ECO round; 3.45% and 3.21% on the old grid (top-signoff-3) | top-signoff-5, commit 50de239; top-signoff-7 |
 | top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-5, top-signoff-7 (own checks) |
 | top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 93,522 by sign-off's count, routed | top-signoff-3 |
-| sign-off verdict | SIGNOFF PASS | slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc. On the top's first ECO layout, a full run: 23 pass, FAIL only on the stale drc and record rows, since removed (top-signoff-5); with the rows removed: OPEN, 24 pass (top-signoff-6, commit fdf839b). On the second round's layout, a full run: 24 pass, drc, lvs, routing, ir and electrical clean, FAIL only on the stale electrical row, since removed (top-signoff-7, commit 9ae313e); with the row removed, `signoff run --only electrical` passes (top-signoff-8); a full run with the row removed has not been run | slice-signoff-3, top-signoff-3, top-signoff-5 to top-signoff-8 |
+| sign-off verdict | SIGNOFF PASS | slice OPEN, 26 pass, size only (slice-signoff-7, commit 6581b6d); slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc. On the top's first ECO layout, a full run: 23 pass, FAIL only on the stale drc and record rows, since removed (top-signoff-5); with the rows removed: OPEN, 24 pass (top-signoff-6, commit fdf839b). On the second round's layout, a full run: 24 pass, drc, lvs, routing, ir and electrical clean, FAIL only on the stale electrical row, since removed (top-signoff-7, commit 9ae313e); with the row removed, `signoff run --only electrical` passes (top-signoff-8); a full run with the row removed has not been run | slice-signoff-3, top-signoff-3, top-signoff-5 to top-signoff-8 |
 
 ## Needed tools
 
@@ -125,7 +133,8 @@ The records of each run are in runs/, the open items in signoff/pending.
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
 | `make LEVEL-eco` | extraction of the routed database and the ECO stage to build/LEVEL/5_2_eco.odb: repairs against the extracted parasitics, then at the top a route of its own (flow/eco_route.tcl), which the top's second round reads; the slice's incremental route needs about 36 GB (run slice-eco-2), so the slice's final stage reads its routed database |
 | `make bvh_sort-eco-second` | extraction of the first ECO round's route and the top's second round to build/bvh_sort/5_3_eco.odb (flow/eco_second.tcl): repairs against that extraction with only the changed nets estimated from placement, then the whole top routed again (flow/eco_route.tcl); the top's final stage reads it |
-| `make LEVEL-eco-incremental-timed`, `make LEVEL-eco-incremental` | the incremental ECO round on the level's last route (the top's second round, 5_3_eco; the slice's route, 5_route) and its extraction: repairs, a timing session of their own on the legalised cells (build/LEVEL/5_4_eco_timed.odb), then the route of the changed nets and their neighbours' nets, every other wire kept (build/LEVEL/5_4_eco.odb); the slice's final stage reads it, the top's reads its second round |
+| `make LEVEL-eco-incremental-timed`, `make LEVEL-eco-incremental` | the incremental ECO round on the level's last route (the top's second round, 5_3_eco; the slice's route, 5_route) and its extraction: repairs, a timing session of their own on the legalised cells (build/LEVEL/5_4_eco_timed.odb), then the route of the changed nets and their neighbours' nets, every other wire kept (build/LEVEL/5_4_eco.odb); the top's final stage reads its second round |
+| `make LEVEL-eco-clock-root` | after the incremental round, the nets on the clock ports routed again, every other wire kept (build/LEVEL/5_5_clock.odb, flow/eco_route_clock_root.tcl); the slice's final stage reads it |
 | `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
 | `make` | both levels to GDS with their hand-off sets in build/handoff (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
 | `make signoff` | both levels' layouts, the sign-off command on each, and the own checks below; every part runs whatever another gave, and build/signoff_status holds each part's exit status |
@@ -161,9 +170,17 @@ report, a review finding or a failing test, named in its commit message.
   (`make sort_slice-eco-incremental`) legalised and timed the same kind of repairs to +12.4 ps and +9.7 ps
   (run slice-eco-4) and routed them; the extraction of that route reads -6.4 ps and +7.3 ps (run slice-eco-5), and
   the slice's final stage reads it. Sign-off's slack and electrical checks pass on it and its clocks check misses
-  port skew at SS (run slice-signoff-4). The full run on it (slice-signoff-5) finds the clock root net ``clk``
-  open: the route stage kept its wire, the router changed it and reported no violation. No check in the route
-  stage looks for opens on the nets that kept their wires.
+  port skew at SS (run slice-signoff-4). The full run on it (slice-signoff-5) found the clock root net ``clk``
+  open: the route stage kept its wire, the router changed it and reported no violation. A stage after the round
+  now routes the nets on the clock ports again (run slice-eco-6), and sign-off finds no open net after it
+  (slice-signoff-7). Another kept wire that the router breaks would be found only by sign-off's routing and lvs
+  checks; the flow has no stage that looks for opens. The stage costs 44 minutes at the slice, since the router's
+  first passes run over the whole die for one net.
+- The top's placement stamp (mk/flow.mk) does not hash the slice's early views, which the top's placement reads, so a
+  change to those views alone does not place the top again. After the views changed (commit 6402dcf) that stamp was
+  removed by hand on this machine, so the top was placed again on them (top-place-13); a build from an empty folder
+  places it on them anyway. The stamp is not fixed yet, since an edit to mk/flow.mk rebuilds both levels from
+  synthesis.
 - The incremental round's timing session had, in its first version (commit 3bb710a, run top-eco-5), read the
   extraction alone, and read_spef gives a net that its SPEF lacks no wire parasitics: a moved hold buffer's L2 input
   net of about 150 um read 0.4 fF. Since commit 1afb2d8 the session gives every changed net its placement estimate in
