@@ -931,3 +931,54 @@ with it.
      - drc, routing, lvs pass
      - OPEN, 26 pass, size only (66,175 cells against 66,000); 105.3 mW, drop 0.53%; scan shift, clock groups and
        targets pass
+   * - top-place-13
+     - 6402dcf
+     - bvh_sort
+     - placement on the slice's early views written with no port driver
+     - -85.6
+     - -675.6
+     - 
+     - 
+     - 
+     - 100,321 cells, SLVT 24.1%, 79.1%
+   * - top-cts-9
+     - 6402dcf
+     - bvh_sort
+     - clock tree on top-place-13
+     - -14.6
+     - -206.6
+     - +9.7 ps, 570 hold buffers
+     - 
+     - 
+     - 
+   * - top-grt-10
+     - 6581b6d
+     - bvh_sort
+     - global route and repairs on the slice's final views of slice-eco-6
+     - -97.4 (repaired nets from placement); -190.6 before the repairs
+     - -1,701.1
+     - +20.0 ps, 3,807 hold buffers
+     - 650
+     - 
+     - 
+   * - top-route-6
+     - 6581b6d
+     - bvh_sort
+     - detailed route of top-grt-10 (38 passes, 1 h 8 min, 25.5 GB)
+     - -139.7 (extracted); -125.5 at its global route
+     - -5,154.3
+     - -5.7 ps
+     - 650 at its global route
+     - 0 after routing, no antenna violation
+     - 
+   * - top-eco-6
+     - 6581b6d
+     - bvh_sort
+     - first ECO round on top-route-6 and its route of the whole top (48 passes, 1 h 36 min, 28.9 GB); second round's
+       repairs (its route not finished when recorded)
+     - -164.3 (first round, extracted); +5.4 estimated before its route; second round +1.8 estimated
+     - -6,395.6
+     - -17.9 ps (first round, extracted); second round +8.0 ps estimated
+     - 
+     - 6 shorts left by the first round's route (two nets at an obstruction), for the second round to route again
+     - 1,262 hold buffers in the first round, 115 in the second

@@ -68,7 +68,12 @@ little insertion (run slice-signoff-6).
 The views of both levels are now written with no driver on any port (commit 6402dcf): write_timing_model had counted
 the data inputs' driving cell into the slice's arcs, and the fast view was 2.5 to 12.7 ps short on every input's hold
 (run slice-views-1). The top is being built again on the new views; its figures below are those of the old views
-(top-signoff-7) unless a run on the new ones is named.
+(top-signoff-7) unless a run on the new ones is named. On them so far: placement -85.6 ps (top-place-13), clock
+tree -14.6 ps and +9.7 ps (top-cts-9), global route -97.4 ps with 3,807 hold buffers and an overflow of 650
+(top-grt-10), and a detailed route with no violation in 1 h 8 min (top-route-6), extracted -139.7 ps and -5.7 ps.
+The first ECO round's route of the whole top ended with 6 shorts on two nets and read -164.3 ps and -17.9 ps,
+its hold buffers sitting on an emit lane path; the second round estimated +1.8 ps and +8.0 ps (top-eco-6). Its
+route, the final stage, views and sign-off on the new views had not finished when this was written.
 
 The records of each run are in runs/, the open items in signoff/pending.
 
@@ -106,6 +111,7 @@ The records of each run are in runs/, the open items in signoff/pending.
 | top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b); 681 in the detailed-route stage's own route of that layout (top-route-5) | top-grt-8, top-grt-9, top-route-5 |
 | top detailed route | no violation | 0 after 20 passes in 1 h 39 min, with each pin net on its own pin's M7 track (157 in top-route-3, at the pin columns and the clk and rst_n stubs) | top-route-5, commit b91077e |
 | top final timing, extracted (SS / FF) | 0 | setup -18.8 ps (TNS -158.6 ps), hold -11.2 ps after the second ECO round; -94.4 ps and -5.5 ps after the first (top-eco-3); -94.5 ps and -36.8 ps from the detailed route (top-route-5) | top-eco-4, commit 9ae313e |
+| top on the slice's new views: detailed route, then first ECO round routed | no violation; no miss | route: 0 violations after 38 passes (1 h 8 min, 25.5 GB), extracted -139.7 ps / -5.7 ps; first round: 1,262 hold buffers, routed with 6 shorts left, extracted -164.3 ps / -17.9 ps; second round estimated +1.8 ps / +8.0 ps, not yet routed | top-route-6, top-eco-6, commit 6581b6d |
 | top ECO on the routed database | no miss | repairs to setup +5.4 ps and hold +8.0 ps (estimated, 1,817 hold buffers), then the whole top routed again: 0 violations after 20 passes in 1 h 29 min; extracted, setup -94.4 ps where four hold buffers sit on an emitter lane path | top-eco-3, commit 50de239 |
 | top second ECO round, on the first round's route | no miss | repairs against that route's extraction to setup +5.3 ps and hold +8.0 ps (estimated; 50 new, 21 resized and 11 removed cells), then the whole top routed again: 0 violations after 21 passes in 1 h 43 min, 30.6 GB; extracted, setup -18.8 ps on 18 endpoints and hold -11.2 ps | top-eco-4, commit 9ae313e |
 | flat timing, top with four slices, func (SS / FF) | 0 | setup -90.0 ps (TNS -2,191.5 ps), the slice's own path; hold -73.9 ps at SS, -38.4 ps at FF, at emit_ready and the L2 inputs; shift mode setup met, hold -62.7 ps at SS, -31.2 ps at FF; after the first round: -94.4 ps, -58.1 ps and -24.7 ps (top-signoff-5) | top-signoff-7 (own checks) |
@@ -176,6 +182,9 @@ report, a review finding or a failing test, named in its commit message.
   (slice-signoff-7). Another kept wire that the router breaks would be found only by sign-off's routing and lvs
   checks; the flow has no stage that looks for opens. The stage costs 44 minutes at the slice, since the router's
   first passes run over the whole die for one net.
+- A route stage that ends with violations writes its database all the same: the top's first ECO round on the new
+  views left 6 shorts (top-eco-6), which the second round's route of the whole top lays again. Nothing in the flow
+  stops on a route's last violations; sign-off's routing check is where they would show.
 - The top's placement stamp (mk/flow.mk) does not hash the slice's early views, which the top's placement reads, so a
   change to those views alone does not place the top again. After the views changed (commit 6402dcf) that stamp was
   removed by hand on this machine, so the top was placed again on them (top-place-13); a build from an empty folder
