@@ -109,10 +109,15 @@ repair_design -slew_margin 10 -cap_margin 10
 step_done "repair_design"
 repair_timing -setup -setup_margin 5 -repair_tns 100
 step_done "repair_timing setup"
+# The hold repair does not allow setup misses: with -allow_setup_violations (run top-eco-6) it put
+# seven hold buffers, about 230 ps, on the emit lane path u_emit_stage.read_index[0] to
+# g_port_lane[1].lane_data[80], and the round's route read -164.3 ps there; the second round
+# (flow/eco_second.tcl) has never allowed them.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8 -allow_setup_violations
+repair_timing -hold -hold_margin 8
 set_case_analysis 0 [get_ports scan_en]
 step_done "repair_timing hold (functional and shift paths)"
+report_summary "first round, estimated" $build/reports/eco_after.rpt
 
 # legalisation of the new and resized cells only
 set locked {}

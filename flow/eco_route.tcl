@@ -32,6 +32,50 @@ set_thread_count $::env(FLOW_THREADS)
 
 source flow/pin_columns.tcl
 
+# The keep-out: an obstruction with the same box on every routing layer (the architecture's
+# keep-out, blocked from M1 to M7). A guide box that it cuts across, from one side to the other,
+# joins its pins only through it; in the first round's route (run top-eco-6) two nets boxed
+# straight over it from a cell below it to a wire buffer above it (net15793, net15799) ended that
+# route and the next round's on 6 shorts with the keep-out, the router having left the guide
+# inside it. Such a net's box is widened round the keep-out on its nearer side, by a corridor of
+# detour_cells global-route cells.
+set detour_cells 8
+proc keepout_boxes {block top_level} {
+  set levels {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
+    dict lappend levels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$layer getRoutingLevel]
+  }
+  set boxes {}
+  dict for {box found} $levels {
+    set whole 1
+    for {set level 1} {$level <= $top_level} {incr level} {
+      if {$level ni $found} {
+        set whole 0
+      }
+    }
+    if {$whole} {
+      lappend boxes $box
+    }
+  }
+  return $boxes
+}
+# the axis along which a keep-out {x0 y0 x1 y1} cuts a box across: "y" when it spans the box's
+# width, less a cell at each side, and lies inside its height; "x" the other way round; else ""
+proc keepout_cut {box keepout cell} {
+  lassign $box x0 y0 x1 y1
+  lassign $keepout kx0 ky0 kx1 ky1
+  if {$kx0 < $x0 + $cell && $kx1 > $x1 - $cell && $ky0 > $y0 && $ky1 < $y1} {
+    return y
+  }
+  if {$ky0 < $y0 + $cell && $ky1 > $y1 - $cell && $kx0 > $x0 && $kx1 < $x1} {
+    return x
+  }
+  return ""
+}
+
 # guides of the nets without wires
 # A new global route at the top stopped on nets that CUGR left without a route (GRT-0076): with the
 # last detailed route's access points stored, on a net from an old cell to a new hold buffer; with
@@ -66,6 +110,11 @@ set levels {}
 for {set level 1} {$level <= [[$tech findLayer $top_layer] getRoutingLevel]} {incr level} {
   lappend levels $level
 }
+set keepouts [keepout_boxes $block [llength $levels]]
+set cell [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+puts "keep-outs blocked on every routing layer: [llength $keepouts] ([join $keepouts {, }])"
+set detoured 0
+set recut 0
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -98,7 +147,17 @@ foreach net [$block getNets] {
     set box [$guide getBox]
     lappend boxes [list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  if {[llength $boxes] && [guides_joined $boxes $areas]} {
+  set cut 0
+  foreach box $boxes {
+    foreach keepout $keepouts {
+      if {[keepout_cut [lrange $box 1 4] $keepout $cell] ne ""} {
+        set cut 1
+      }
+    }
+  }
+  if {$cut} {
+    incr recut
+  } elseif {[llength $boxes] && [guides_joined $boxes $areas]} {
     incr kept
     continue
   }
@@ -117,6 +176,27 @@ foreach net [$block getNets] {
   set y0 [grid_out $grid_y $y0 -1]
   set x1 [grid_out $grid_x $x1 1]
   set y1 [grid_out $grid_y $y1 1]
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    switch [keepout_cut [list $x0 $y0 $x1 $y1] $keepout $cell] {
+      y {
+        if {($x0 + $x1) / 2 - $kx0 <= $kx1 - ($x0 + $x1) / 2} {
+          set x0 [expr {max([$die xMin], $kx0 - $detour_cells * $cell)}]
+        } else {
+          set x1 [expr {min([$die xMax], $kx1 + $detour_cells * $cell)}]
+        }
+        incr detoured
+      }
+      x {
+        if {($y0 + $y1) / 2 - $ky0 <= $ky1 - ($y0 + $y1) / 2} {
+          set y0 [expr {max([$die yMin], $ky0 - $detour_cells * $cell)}]
+        } else {
+          set y1 [expr {min([$die yMax], $ky1 + $detour_cells * $cell)}]
+        }
+        incr detoured
+      }
+    }
+  }
   if {$x1 - $x0 + $y1 - $y0 > [dbu 40]} {
     incr long
   }
@@ -129,7 +209,8 @@ foreach net [$block getNets] {
   incr boxed
 }
 puts "nets to route: $unwired; $kept keep the detailed route's guides, $boxed get a box over their pins\
-  ($long of them longer than 40 um, half-perimeter)"
+  ($long of them longer than 40 um, half-perimeter); $recut had guides cut across by a keep-out,\
+  $detoured boxes widened round one"
 pin_column_guides
 set pin_obstructions [block_pin_columns]
 
