@@ -14,6 +14,8 @@
 # there: it is pessimistic for setup and optimistic for hold on this layout.
 #
 # The repairs, in order:
+# - the clock tree's delay buffers above port registers clocked late against the clock's mean
+#   arrival (run top-route-6: the emitter's lane 1 at 54.2 ps after it, against 46.9 ps);
 # - register clock pins over 60 ps of slew at SS: one buffer for each leaf's group of them, at the
 #   group's centre (three pins of u_l2_reader.u_reorder read 95.9 ps at SS and 86.0 ps at TT in run
 #   top-signoff-5; the next register read 49.9 ps);
@@ -59,6 +61,99 @@ proc report_summary {label file} {
 report_summary "first round routed, extracted" $build/reports/eco_second_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_second_drv_before.rpt
 step_done "timing before"
+
+# port registers clocked late: the clock tree's delay buffers above them
+# Sign-off holds each register on a port path within 5% of the period (46.9 ps) of the clock's
+# mean arrival at every corner. On the top's route on the slice's new views (run top-route-6), the
+# 204 registers under delaybuf_6_clk, the emitter's lane 1 among them, read 47.5 to 54.2 ps after the
+# mean at SS: the clock tree put two of its delay buffers (delaybuf_7_clk, delaybuf_6_clk, 32.6 ps)
+# before lane 1's clock gate and one before lane 0's. A delay buffer of the tree (delaybuf_*) comes
+# out when a port register below it is more than late_limit after the mean at SS and every register
+# below it stays within early_limit before the mean without it; its driver then drives its loads.
+# The setup and hold repairs below see the new arrivals.
+set late_limit 35.0
+set early_limit 35.0
+# register clock pins below a clock cell: through buffers, inverters and clock gates' clock inputs
+proc clock_cone_sinks {inst} {
+  set sinks {}
+  set todo [list $inst]
+  while {[llength $todo]} {
+    set cell [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        set master [[$load_inst getMaster] getName]
+        if {[regexp {^(BUF|INV|ICG)} $master]} {
+          if {[string match ICG* $master] && ![$load isClocked]} continue
+          lappend todo $load_inst
+        } elseif {[$load isClocked]} {
+          lappend sinks $load
+        }
+      }
+    }
+  }
+  return $sinks
+}
+proc arrival_ss {iterm} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk SS]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk SS]]
+}
+# the registers on a port path: ends of paths from the inputs, starts of paths to the outputs
+set port_registers {}
+foreach path [find_timing_paths -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint] {
+  dict set port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+}
+sta::worst_slack_cmd max
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set mean_ss [sta::time_sta_ui [dict get $clock_means SS]]
+puts [format "clk mean arrival at the registers: %.1f ps at SS; %d cells on port paths" $mean_ss \
+  [dict size $port_registers]]
+set removed_delay 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  sta::worst_slack_cmd max
+  set latest_port ""
+  set earliest ""
+  foreach sink [clock_cone_sinks $inst] {
+    set arrival [arrival_ss $sink]
+    if {$arrival eq ""} continue
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+    # the database's names escape the brackets that the timer's names do not
+    set register [string map {\\ {}} [[$sink getInst] getName]]
+    if {[dict exists $port_registers $register] && ($latest_port eq "" || $arrival > $latest_port)} {
+      set latest_port $arrival
+    }
+  }
+  if {$latest_port eq "" || $latest_port - $mean_ss <= $late_limit} continue
+  set name [$inst getName]
+  set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+  if {$earliest - $delay < $mean_ss - $early_limit} {
+    puts [format "%s kept: port register %+.1f ps, but its earliest register would be %+.1f ps" $name \
+      [expr {$latest_port - $mean_ss}] [expr {$earliest - $delay - $mean_ss}]]
+    continue
+  }
+  remove_buffers [get_cells $name]
+  incr removed_delay
+  puts [format "%s (%.1f ps) removed: its latest port register was %+.1f ps from the mean, its earliest register %+.1f ps" \
+    $name $delay [expr {$latest_port - $mean_ss}] [expr {$earliest - $mean_ss}]]
+}
+puts "clock delay buffers removed above late port registers: $removed_delay"
+step_done "late port registers"
 
 proc location_of {iterm} {
   set box [$iterm getBBox]
