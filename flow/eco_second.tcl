@@ -23,12 +23,14 @@
 #   slice's output pin among them, for all the net's loads (repair_design judges a net by its
 #   placement estimate, and passed these);
 # - repair_design, setup repair, and hold repair at both corners with the scan enable released
-#   from its case analysis, without -allow_setup_violations.
+#   from its case analysis, without -allow_setup_violations, and emit_ready's hold repaired with an
+#   allowance of 25 ps (eco_repair_hold in flow/eco_procs.tcl).
 # New and resized cells are legalised with the old cells locked. No wire is taken off here: the
 # route stage (flow/eco_route.tcl, FLOW_ECO_STAGE=5_3_eco) routes the whole top again.
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/eco_procs.tcl
 open_stage_corners $build/5_2_eco.odb
 set block [ord::get_db_block]
 file mkdir $build/reports
@@ -253,9 +255,9 @@ step_done "repair_design"
 report_summary "after repair_design" $build/reports/eco_second_design.rpt
 repair_timing -setup -setup_margin 5 -repair_tns 100
 step_done "repair_timing setup"
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 8
-set_case_analysis 0 [get_ports scan_en]
+# with emit_ready's hold repaired against an input budget 25 ps earlier than the SDC's
+# (flow/eco_procs.tcl, eco_repair_hold, says why: run top-signoff-7)
+eco_repair_hold
 step_done "repair_timing hold (functional and shift paths)"
 if {$buffered} {
   unset_dont_touch [get_cells eco_second_slew_*]

@@ -89,7 +89,7 @@ build/bvh_sort/5_2_eco.spef: build/bvh_sort/stamps/eco_extract.hash
 	FLOW_EXTRACT_SOURCE=5_2_eco $(FLOW_STAGE) bvh_sort 5_2_eco_extract flow/extract.tcl
 
 build/bvh_sort/stamps/eco_second.hash: FORCE_HASH build/bvh_sort/5_2_eco.odb build/bvh_sort/5_2_eco.spef
-	$(call flow_stamp,build/bvh_sort/5_2_eco.odb build/bvh_sort/5_2_eco.spef flow/eco_second.tcl flow/eco_route.tcl flow/pin_columns.tcl constraints/bvh_sort_func.sdc $(BACKEND_COMMON))
+	$(call flow_stamp,build/bvh_sort/5_2_eco.odb build/bvh_sort/5_2_eco.spef flow/eco_second.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/pin_columns.tcl constraints/bvh_sort_func.sdc $(BACKEND_COMMON))
 build/bvh_sort/5_3_eco.odb: build/bvh_sort/stamps/eco_second.hash
 	$(FLOW_STAGE) bvh_sort 5_3_eco flow/eco_second.tcl
 	FLOW_ECO_STAGE=5_3_eco $(FLOW_STAGE) bvh_sort 5_3_eco_route flow/eco_route.tcl
