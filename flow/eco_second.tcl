@@ -149,7 +149,12 @@ foreach inst [$block getInsts] {
       [expr {$latest_port - $mean_ss}] [expr {$earliest - $delay - $mean_ss}]]
     continue
   }
-  remove_buffers [get_cells $name]
+  # remove_buffers with an empty argument strips every buffer, the clock tree's too
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] != 1} {
+    error "delay buffer $name found [llength $cells] times in the timer"
+  }
+  remove_buffers $cells
   incr removed_delay
   puts [format "%s (%.1f ps) removed: its latest port register was %+.1f ps from the mean, its earliest register %+.1f ps" \
     $name $delay [expr {$latest_port - $mean_ss}] [expr {$earliest - $mean_ss}]]
