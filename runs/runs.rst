@@ -976,7 +976,8 @@ with it.
      - bvh_sort
      - first ECO round on top-route-6 and its route of the whole top (48 passes, 1 h 36 min, 28.9 GB); second round's
        repairs (its route not finished when recorded)
-     - -164.3 (first round, extracted); +5.4 estimated before its route; second round +1.8 estimated
+     - -164.3 (first round, extracted); +5.4 after its setup repair (none reported after its hold repair, which
+       allowed setup misses); second round +1.8 estimated
      - -6,395.6
      - -17.9 ps (first round, extracted); second round +8.0 ps estimated
      - 

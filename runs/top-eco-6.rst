@@ -15,6 +15,11 @@ First round (5_2_eco, 197.4 s, 5.2 GB)::
     repair_timing hold (functional and shift paths): 1262 hold buffers, +8.053 ps
     ECO: 1297 new, 134 resized, 0 moved and 0 removed instances; 7594 nets unwired for routing
 
+The +5.364 ps is the setup repair's own figure. The hold repair that followed ran with -allow_setup_violations, and
+the stage reported no setup figure after it, so no estimate of setup after the round exists for this run (the
+README's summary of this run gave +5.4 ps as the round's estimate; that was the setup repair's figure only). Run
+top-eco-7 drops the option and reports the estimate after the hold repair.
+
 Its route of the whole top (5_2_eco_route, 5,739.4 s, 28.9 GB; router 5,680 s): 109,907 nets, 107,890 on the
 detailed route's guides and 2,017 on a box over their pins; violations after each pass::
 
