@@ -923,22 +923,24 @@ Open items
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
 * The top's own logic is about 93,500 cells against the 36,000 first planned. The spine is now 90.72 um high (Design
   review, B5), and the top is routed in it without violation (run top-route-5).
-* The top after its second ECO round misses setup by 18.8 ps on 18 endpoints in the lane allocator and the emitter,
-  and hold by 19.5 ps (SS) and 12.7 ps (FF) on up to five emitter registers behind ``emit_ready``; no pin breaks
-  the slew limit (run top-signoff-7). After the first round it missed setup by 94.4 ps (run top-signoff-5). Flat
-  timing with the slices: setup -90.0 ps on the slice's own path and hold -73.9 ps at SS at
-  the input ``emit_ready`` and the L2 read-data inputs (run top-signoff-7). A third round, routing only the nets it
-  changes, estimated +10.1 ps of setup and +8.1 ps of hold and brought the early port register within 11.5 ps of its
-  group's mean clock arrival; its route did not run to the end (run top-eco-5).
+* The top, built again on the slice's new views and taken through both ECO rounds (run top-eco-7), misses setup by
+  23.1 ps on 17 lane allocator endpoints and hold by 40.7 ps (SS), 24.1 ps (TT) and 20.0 ps (FF) on 108 to 139
+  registers behind ``emit_ready`` and the L2 read-data inputs, and 13 pins break the slew limit at SS (run
+  top-signoff-9, SIGNOFF FAIL with 24 checks passing). On the old views it missed setup by 18.8 ps and hold by 19.5 ps
+  (run top-signoff-7). Flat timing with the slices: setup -56.9 ps on a path from the crossbar into a slice and hold
+  -90.2 ps at SS at the input ``emit_ready`` and the L2 read-data inputs (run top-signoff-9). A third round, routing
+  only the nets it changes, estimated +10.1 ps of setup and +8.1 ps of hold on the old views; its route did not run to
+  the end (run top-eco-5).
 * The slice's only open sign-off item is its size, 66,175 cells against 66,000 (run slice-signoff-7, SIGNOFF OPEN with
   26 checks passing). Its detailed route missed setup by 90.0 ps on one path group, with 22 pins over the slew limit
   and 8 register clock pins at 62.8 ps (run slice-signoff-3); the incremental ECO round and a route of its clock root
   net after it (runs slice-eco-5 and slice-eco-6) met slack (output setup +4.4 ps, hold +7.3 ps), the slew limits
   and port skew (45.7 ps at SS against 46.9 ps) in that run.
-* The slice's views are written with no driver on any port since commit 6402dcf (run slice-views-1); the top has not
-  yet been taken to sign-off on them, so its figures above come from the old views.
-* The top's static drop reads 0.62% (VDD) and 1.24% (VSS) with the strap pair over each slice column, and its layout
-  passes the sign-off command's drc, lvs and routing checks (runs top-signoff-5 and top-signoff-7).
+* The slice's views are written with no driver on any port since commit 6402dcf (run slice-views-1); the top's figures
+  above from run top-signoff-9 on come from those views.
+* The top's static drop reads 1.08% (VDD) and 0.66% (VSS) with the strap pair over each slice column (0.62% and 1.24%
+  on the old views), and its layout passes the sign-off command's drc, lvs and routing checks (runs top-signoff-5,
+  top-signoff-7 and top-signoff-9).
 * The port registers' 250 ps target (Design review, B3) is not met: the top's registers sit near 780 ps at SS, and a
   branch for the port registers alone came no earlier than 475 ps and cost 354 ps of setup at the emit lane gates,
   whose enables come from later registers (run top-cts-3).

@@ -983,3 +983,26 @@ with it.
      - 
      - 6 shorts left by the first round's route (two nets at an obstruction), for the second round to route again
      - 1,262 hold buffers in the first round, 115 in the second
+   * - top-eco-7
+     - eddff06 to b361c87
+     - bvh_sort
+     - both ECO rounds on top-route-6 again, with the guide detour round the keep-out and no setup misses allowed in
+       the first round's hold repair; both routes of the whole top (20 and 19 passes, 1 h 11 min and 1 h 12 min,
+       31.3 and 30.1 GB); final stage, GDS and views
+     - -23.1 (final stage); first round's route -58.7; second round -0.3 estimated
+     - -100.6
+     - -17.8 ps (final stage); first round's route -16.5 ps; second round +8.1 ps estimated
+     - 
+     - 0 violations after both routes, no antenna violation
+     - 336 hold buffers in the first round, 117 in the second
+   * - top-signoff-9
+     - bb3e8ca
+     - bvh_sort
+     - full ``signoff run --record`` on top-eco-7; own checks and flat timing
+     - -23.1 (sign-off), 17 endpoints; flat -56.9
+     - -100.6
+     - -40.7 ps at SS, -24.1 ps at TT, -20.0 ps at FF; flat -90.2 ps at SS
+     - 
+     - clean (drc, routing, lvs)
+     - FAIL: clocks (stale row only, removed) and electrical (13 slew pins, row added); open: size, slack, levels;
+       24 pass; port skew 44.3 ps; drop 1.08% / 0.66%; 456.1 mW

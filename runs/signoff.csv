@@ -4,19 +4,19 @@ bvh_sort,bench_bounds_cycles_interleaved,512
 bvh_sort,bench_pass_cycles,640
 bvh_sort,bench_shuffled_pass_cycles,636
 bvh_sort,bench_torus_pass_cycles,619
-bvh_sort,cell_area_um2,13779
+bvh_sort,cell_area_um2,13788.9
 bvh_sort,core_area_um2,238988
 bvh_sort,die_area_um2,243605
 bvh_sort,excepted_endpoints,1396
 bvh_sort,exceptions,16
-bvh_sort,hold_slack_ns,-0.019478
+bvh_sort,hold_slack_ns,-0.040745
 bvh_sort,max_delays_ns,0.9375
 bvh_sort,period_ns,0.9375
-bvh_sort,power_mw,456.102
-bvh_sort,setup_slack_ns,-0.018779
+bvh_sort,power_mw,456.088
+bvh_sort,setup_slack_ns,-0.023137
 bvh_sort,synth_cells,98309
 bvh_sort,timed_endpoints,53544
-bvh_sort,wire_length_um,951518
+bvh_sort,wire_length_um,952528
 sort_slice,bench_bounds_cycles_in_order,524
 sort_slice,bench_bounds_cycles_interleaved,512
 sort_slice,bench_pass_cycles,640

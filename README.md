@@ -9,7 +9,7 @@ registers on their own clock start a build and read its status. The design has t
 
 ![bvh_sort after routing](doc/images/bvh_sort_final.png)
 
-*bvh_sort after its second ECO round and detailed route (run top-eco-4): the slices in the four quadrants, the 90.72
+*bvh_sort after its second ECO round and detailed route (run top-eco-7, on the slice's new views): the slices in the four quadrants, the 90.72
 um spine between them with the two reorder buffer macros in its west part and the keep-out a third in from the east
 edge, and the L2 (south) and emitter (north) pin nets running straight down their own M7 tracks over the western
 slices.*
@@ -20,27 +20,38 @@ verdict in one invocation, on a clean worktree of commit e149adc (runs slice-sig
 stamp was written by hand and why.
 
 Since then the top has the strap-pair grid over the slice columns, its detailed route keeps each L2 and emitter pin
-net on its own pin's M7 track (commit b91077e, run top-route-5), and its ECO stage routes the whole top again after
-the repairs (commit 50de239, run top-eco-3). A second ECO round (flow/eco_second.tcl, commit 9ae313e) reads the
-extraction of the first round's route and times its own changes with a placement estimate of only the nets that it
-changes; the whole top is then routed again, with no violation (run top-eco-4). A full sign-off run on that layout
-(run top-signoff-7) passes drc, lvs, routing, ir, power, rtl, mutants and now electrical (no pin over a slew limit);
-electrical failed only on its pending row, which is removed since. Still open on the top:
+net on its own pin's M7 track (commit b91077e, run top-route-5), and two ECO rounds follow its route, each repairing
+against the extraction of the last route and routing the whole top again (flow/eco.tcl, flow/eco_second.tcl,
+flow/eco_route.tcl). The top has been built again on the slice's new views (below) and taken through both rounds
+(run top-eco-7, commits eddff06 to b361c87): the route stage now widens a guide box that the keep-out cuts across
+round its nearer side (two nets boxed straight over it had ended both routes of top-eco-6 on 6 shorts), the first
+round's hold repair no longer allows setup misses (it had put about 230 ps of hold buffers on an emit lane path), and
+the second round takes a clock tree delay buffer out above port registers clocked late and repairs emit_ready's hold
+with a 25 ps allowance. Both routes ran to no violation (1 h 11 min and 1 h 12 min, 31.3 and 30.1 GB); the first
+round's route read -58.7 ps and -16.5 ps (against -164.3 ps and -17.9 ps in top-eco-6), and the final stage reads
+setup -23.1 ps and hold -17.8 ps. A full sign-off run on that layout (run top-signoff-9, commit bb3e8ca) gives
+SIGNOFF FAIL with 24 checks passing: drc, lvs, routing, ir (1.08% and 0.66%), power (456.1 mW), rtl, mutants,
+coverage and gatesim pass, and clocks now passes (port skew 44.3 ps against 46.9 ps) and failed only on its pending
+row, since removed. Still open on the top:
 
-- slack: setup -18.8 ps at SS on 18 endpoints in the lane allocator and the emitter (-94.4 ps on 65 after the first
-  round); hold -19.5 ps at SS and -12.7 ps at FF on up to five emitter registers behind the input ``emit_ready``.
-  The round estimated +5.3 ps and +8.0 ps; its route of the whole top moved every net's parasitics;
-- clocks: 1 of 513 port registers 89.3 ps from its group's mean; the register clock pins are now within 60 ps;
+- slack: setup -23.1 ps at SS on 17 endpoints in the lane allocator; hold -40.7 ps at SS and -24.1 ps at TT on
+  108 and 122 endpoints behind ``emit_ready``, and -20.0 ps at FF on 139 L2 read-data port registers. The input
+  budgets count from the register clock pin that the SDC's at_mean_arrival picks in each session, and the sign-off
+  session picked one 646.3 ps early at SS while the port registers behind those inputs are clocked at up to 785.6
+  ps (design review B3);
+- electrical: 13 pins over the 320 ps slew limit at SS (worst 372.7 ps), made by the second round's route of the
+  whole top after the round had buffered the first route's 16 misses;
 - size (93,522 cells against 54,000) and levels (the slice is OPEN).
 
 - The slice is SIGNOFF OPEN with 26 checks passing (run slice-signoff-7, commit 6581b6d, its incremental ECO round
   with the clock root net routed again). Its one open item is size, 175 cells over its bound.
-- Own checks on top-eco-4 (run top-signoff-7): flat timing with the four slices misses setup by 90.0 ps (functional
-  mode, SS; the slice's own path to ``u_slice3/out_entry[139]``) and hold by 73.9 ps at SS and 38.4 ps at FF at the
-  input ``emit_ready`` and the L2 read-data inputs, where the port registers' late clock (design review B3) meets a
-  budget timed from the clock's mean arrival. The scan shift passes through all 20 chains. The
-  clock and target checks fail on the port registers (799.8 and 786.3 ps against 250, design review B3) and on the
-  slice-facing registers' spread (647.5 to 841.7 ps against 702.5 +- 46.9 ps).
+- Own checks on top-eco-7 (run top-signoff-9): flat timing with the four slices misses setup by 56.9 ps (functional
+  mode, SS; ``u_scatter_crossbar.in_valid[3]`` into ``u_slice1/push_valid_q[15]``, a path into the slice that each
+  level alone times against its budget) and hold by 90.2 ps at SS and 41.4 ps at FF at the input ``emit_ready`` and
+  the L2 read-data inputs, where the port registers' late clock (design review B3) meets a budget timed from the
+  clock's mean arrival. The scan shift passes through all 20 chains (76,338 flops). The clock and target checks fail
+  on the port registers (776.6 and 785.6 ps against 250, design review B3) and on the slice-facing registers' spread
+  (650.5 to 822.6 ps against 703.5 +- 46.9 ps).
 
 An incremental ECO round (flow/eco_third.tcl, flow/eco_retime.tcl, flow/eco_route_incremental.tcl; `make
 LEVEL-eco-incremental`) repairs against the extraction of a level's last route, times its repairs again in a session
@@ -67,13 +78,11 @@ little insertion (run slice-signoff-6).
 
 The views of both levels are now written with no driver on any port (commit 6402dcf): write_timing_model had counted
 the data inputs' driving cell into the slice's arcs, and the fast view was 2.5 to 12.7 ps short on every input's hold
-(run slice-views-1). The top is being built again on the new views; its figures below are those of the old views
-(top-signoff-7) unless a run on the new ones is named. On them so far: placement -85.6 ps (top-place-13), clock
-tree -14.6 ps and +9.7 ps (top-cts-9), global route -97.4 ps with 3,807 hold buffers and an overflow of 650
-(top-grt-10), and a detailed route with no violation in 1 h 8 min (top-route-6), extracted -139.7 ps and -5.7 ps.
-The first ECO round's route of the whole top ended with 6 shorts on two nets and read -164.3 ps and -17.9 ps,
-its hold buffers sitting on an emit lane path; the second round estimated +1.8 ps and +8.0 ps (top-eco-6). Its
-route, the final stage, views and sign-off on the new views had not finished when this was written.
+(run slice-views-1). The top has been built again on the new views: placement -85.6 ps (top-place-13), clock tree
+-14.6 ps and +9.7 ps (top-cts-9), global route -97.4 ps with 3,807 hold buffers and an overflow of 650 (top-grt-10),
+a detailed route with no violation in 1 h 8 min (top-route-6), extracted -139.7 ps and -5.7 ps, then the two ECO
+rounds of top-eco-7 and the sign-off run top-signoff-9 above. Figures of the top from runs before top-route-6 are on
+the old views.
 
 The records of each run are in runs/, the open items in signoff/pending.
 
@@ -103,22 +112,22 @@ The records of each run are in runs/, the open items in signoff/pending.
 | slice port registers' clock latency at SS, own script | within 47 ps of the mean (5%) | 431.5 to 481.3 ps, median 443.5 ps | slice-route-3 |
 | slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-route-3 (own checks) |
 | slice utilization | 46% | 46.3% placed, 49.3% routed (within the check's 4 points) | slice-place-6, slice-route-3 |
-| SLVT share | 35% at most | 9.7% (slice, routed), 22.9% (top, after its second ECO round) | slice-signoff-3, top-signoff-7 (own checks) |
+| SLVT share | 35% at most | 9.7% (slice, routed), 22.9% (top, after its second ECO round, on the old and the new views) | slice-signoff-3, top-signoff-7 and top-signoff-9 (own checks) |
 | top placed WNS at SS | -47 ps or better | -60.0 ps (TNS -409.7 ps) | top-place-9, commit 44dd9a4 |
 | top WNS / hold WNS after the tree | 0 | -21.3 ps (TNS -102.4 ps) / +9.7 ps | top-cts-5, commit 44dd9a4 |
-| top port registers' clock latency at SS, own script | 250 ps at most | L2 up to 799.8 ps, emitter up to 786.3 ps (665.4 to 716.6 and 662.9 to 734.7 ps in top-signoff-3); an early branch came no earlier than 475 ps | top-signoff-7 (own checks), top-cts-3 |
-| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 647.5 to 841.7 ps against 702.5 ps | top-signoff-7 (own checks) |
+| top port registers' clock latency at SS, own script | 250 ps at most | L2 716.2 to 776.6 ps, emitter 731.2 to 785.6 ps on the new views (799.8 and 786.3 ps in top-signoff-7); an early branch came no earlier than 475 ps | top-signoff-9 (own checks), top-cts-3 |
+| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 650.5 to 822.6 ps against 703.5 ps (647.5 to 841.7 ps against 702.5 ps in top-signoff-7) | top-signoff-9 (own checks) |
 | top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b); 681 in the detailed-route stage's own route of that layout (top-route-5) | top-grt-8, top-grt-9, top-route-5 |
 | top detailed route | no violation | 0 after 20 passes in 1 h 39 min, with each pin net on its own pin's M7 track (157 in top-route-3, at the pin columns and the clk and rst_n stubs) | top-route-5, commit b91077e |
 | top final timing, extracted (SS / FF) | 0 | setup -18.8 ps (TNS -158.6 ps), hold -11.2 ps after the second ECO round; -94.4 ps and -5.5 ps after the first (top-eco-3); -94.5 ps and -36.8 ps from the detailed route (top-route-5) | top-eco-4, commit 9ae313e |
-| top on the slice's new views: detailed route, then first ECO round routed | no violation; no miss | route: 0 violations after 38 passes (1 h 8 min, 25.5 GB), extracted -139.7 ps / -5.7 ps; first round: 1,262 hold buffers, routed with 6 shorts left, extracted -164.3 ps / -17.9 ps; second round estimated +1.8 ps / +8.0 ps, not yet routed | top-route-6, top-eco-6, commit 6581b6d |
+| top on the slice's new views: detailed route, then both ECO rounds routed | no violation; no miss | route: 0 violations after 38 passes (1 h 8 min, 25.5 GB), extracted -139.7 ps / -5.7 ps; first round: 336 hold buffers, 0 violations after 20 passes, extracted -58.7 ps / -16.5 ps; second round estimated -0.3 ps / +8.1 ps, 0 violations after 19 passes; final stage, extracted, setup -23.1 ps (TNS -100.6 ps), hold -17.8 ps (in top-eco-6, before the keep-out detour and with setup misses allowed in hold repair: 6 shorts left and -164.3 ps / -17.9 ps) | top-route-6, top-eco-7 (commits eddff06 to b361c87), top-eco-6 |
 | top ECO on the routed database | no miss | repairs to setup +5.4 ps and hold +8.0 ps (estimated, 1,817 hold buffers), then the whole top routed again: 0 violations after 20 passes in 1 h 29 min; extracted, setup -94.4 ps where four hold buffers sit on an emitter lane path | top-eco-3, commit 50de239 |
 | top second ECO round, on the first round's route | no miss | repairs against that route's extraction to setup +5.3 ps and hold +8.0 ps (estimated; 50 new, 21 resized and 11 removed cells), then the whole top routed again: 0 violations after 21 passes in 1 h 43 min, 30.6 GB; extracted, setup -18.8 ps on 18 endpoints and hold -11.2 ps | top-eco-4, commit 9ae313e |
-| flat timing, top with four slices, func (SS / FF) | 0 | setup -90.0 ps (TNS -2,191.5 ps), the slice's own path; hold -73.9 ps at SS, -38.4 ps at FF, at emit_ready and the L2 inputs; shift mode setup met, hold -62.7 ps at SS, -31.2 ps at FF; after the first round: -94.4 ps, -58.1 ps and -24.7 ps (top-signoff-5) | top-signoff-7 (own checks) |
-| top power and static drop | 1.5% drop | 456.1 mW with the slices; 0.62% (VDD, at the slices' centre columns) and 1.24% (VSS, beside the keep-out) on the strap-pair grid, the same after the second ECO round; 3.45% and 3.21% on the old grid (top-signoff-3) | top-signoff-5, commit 50de239; top-signoff-7 |
-| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-5, top-signoff-7 (own checks) |
+| flat timing, top with four slices, func (SS / FF) | 0 | setup -56.9 ps (TNS -777.1 ps), from the crossbar into u_slice1's push_valid_q; hold -90.2 ps at SS, -41.4 ps at FF, at emit_ready and the L2 inputs; shift mode setup met, hold -76.1 ps at SS, -35.7 ps at FF; on the old views: -90.0 ps, -73.9 ps and -38.4 ps (top-signoff-7) | top-signoff-9 (own checks) |
+| top power and static drop | 1.5% drop | 456.1 mW with the slices; 1.08% (VDD, at a clock delay buffer beside the keep-out) and 0.66% (VSS) on the new views (top-signoff-9); 0.62% and 1.24% after the old views' second ECO round (top-signoff-7); 3.45% and 3.21% on the old grid (top-signoff-3) | top-signoff-5, commit 50de239; top-signoff-7; top-signoff-9 |
+| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-5, top-signoff-7, top-signoff-9 (own checks) |
 | top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 93,522 by sign-off's count, routed | top-signoff-3 |
-| sign-off verdict | SIGNOFF PASS | slice OPEN, 26 pass, size only (slice-signoff-7, commit 6581b6d); slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc. On the top's first ECO layout, a full run: 23 pass, FAIL only on the stale drc and record rows, since removed (top-signoff-5); with the rows removed: OPEN, 24 pass (top-signoff-6, commit fdf839b). On the second round's layout, a full run: 24 pass, drc, lvs, routing, ir and electrical clean, FAIL only on the stale electrical row, since removed (top-signoff-7, commit 9ae313e); with the row removed, `signoff run --only electrical` passes (top-signoff-8); a full run with the row removed has not been run | slice-signoff-3, top-signoff-3, top-signoff-5 to top-signoff-8 |
+| sign-off verdict | SIGNOFF PASS | slice OPEN, 26 pass, size only (slice-signoff-7, commit 6581b6d); slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc. On the top's first ECO layout, a full run: 23 pass, FAIL only on the stale drc and record rows, since removed (top-signoff-5); with the rows removed: OPEN, 24 pass (top-signoff-6, commit fdf839b). On the second round's layout, a full run: 24 pass, drc, lvs, routing, ir and electrical clean, FAIL only on the stale electrical row, since removed (top-signoff-7, commit 9ae313e); with the row removed, `signoff run --only electrical` passes (top-signoff-8). On the slice's new views after both rounds (top-eco-7), a full run: 24 pass, FAIL on the stale clocks row (removed) and on electrical (13 slew pins, row added); open size, slack, levels (top-signoff-9, commit bb3e8ca) | slice-signoff-3, top-signoff-3, top-signoff-5 to top-signoff-9 |
 
 ## Needed tools
 
@@ -165,10 +174,18 @@ report, a review finding or a failing test, named in its commit message.
   paths missed by 16.6 ps before the round and by 16.2 ps after it, though the round estimated them met. A probe
   found both causes: the hold buffer on ``emit_ready`` counted 42.3 ps of an estimated port wire that the route does
   not have, and the ``beat[194]`` data arrive 26.3 ps later on nets the round did not change (run top-eco-4).
-- The hold misses at ``emit_ready`` are timed from the register clock pin nearest the clock's mean arrival, which
-  moves when the tree's arrivals move; in the final database it is behind a clock pin buffer of the first round.
-- One of the top's 513 port registers (``u_scatter_crossbar.g_destination[2].g_lane[1].entry[78]``) lies 89.3 ps
-  before its group's mean clock arrival at SS; no stage aims at one port register's clock arrival.
+- The input budgets at ``emit_ready`` and the L2 inputs are timed from the register clock pin nearest the clock's
+  mean arrival, which the SDC's at_mean_arrival picks in each session from that session's arrivals. The sign-off
+  session picked ``u_emit_stage.g_buffer[7].beat[141]`` (646.3 ps early arrival at SS) in run top-signoff-9, and
+  read hold 22.9 ps worse than the flow's final stage (-40.7 ps against -17.8 ps), on 108 to 139 endpoints at
+  emit_ready and the L2 read-data port registers. The second ECO round repairs emit_ready's hold with a 25 ps
+  allowance, too little here, and the L2 inputs with none. Naming one fixed reference pin in the SDC would make the
+  budget the same in every session; that changes the top's constraints and so reruns its clock tree and every stage
+  after it, and has not been done.
+- A port register clocked before its group's mean arrival got, in the incremental round, delay buffers in front of
+  its clock pin by name (``u_scatter_crossbar.g_destination[2].g_lane[1].entry[78]``, 89.3 ps early in run
+  top-signoff-7); on the top built on the new views, sign-off's clocks check passes (top-signoff-9). The second
+  round takes a clock tree delay buffer out above late port registers; no stage adds delay for early ones by rule.
 - The slice's ECO stage is run on its own (`make sort_slice-eco`); the final database comes from the detailed route,
   which misses setup by 90.0 ps on one path group and has 22 pins over the slew limit. The second round's repairs,
   run on a scratch copy against the slice's extraction, estimated +5.4 ps of setup and +10.0 ps of hold (run
@@ -183,8 +200,16 @@ report, a review finding or a failing test, named in its commit message.
   checks; the flow has no stage that looks for opens. The stage costs 44 minutes at the slice, since the router's
   first passes run over the whole die for one net.
 - A route stage that ends with violations writes its database all the same: the top's first ECO round on the new
-  views left 6 shorts (top-eco-6), which the second round's route of the whole top lays again. Nothing in the flow
-  stops on a route's last violations; sign-off's routing check is where they would show.
+  views left 6 shorts (top-eco-6), which the second round's route of the whole top laid again, to the same 6. Nothing
+  in the flow stops on a route's last violations; sign-off's routing check is where they would show.
+- The guide boxes of the top's ECO route go round the keep-out when it cuts across them (flow/eco_route.tcl, run
+  top-eco-7). The incremental round's route and the clock-root stage (flow/eco_route_incremental.tcl,
+  flow/eco_route_clock_root.tcl) make the same kind of box and do not yet; at the slice there is no keep-out, and at
+  the top neither stage is in the chain that the final stage reads.
+- Each ECO round's route of the whole top moves the parasitics of nets that the round did not touch: the second round
+  estimated -0.3 ps and +8.1 ps, and its route read -23.1 ps and -17.8 ps in the final stage, with 13 new pins over
+  the slew limit at sign-off (runs top-eco-7, top-signoff-9). The incremental round keeps the untouched wires but its
+  route passes over the whole die and has not run to the end at the top.
 - The top's placement stamp (mk/flow.mk) does not hash the slice's early views, which the top's placement reads, so a
   change to those views alone does not place the top again. After the views changed (commit 6402dcf) that stamp was
   removed by hand on this machine, so the top was placed again on them (top-place-13); a build from an empty folder
@@ -204,9 +229,10 @@ report, a review finding or a failing test, named in its commit message.
 - A build of the top from an empty folder runs its detailed route and then two ECO rounds that each route the whole
   top again (1 h 39 min, 1 h 29 min and 1 h 43 min in runs top-route-5, top-eco-3 and top-eco-4), before the
   incremental round: with the slice, more than one working day on this machine.
-- The port registers' 250 ps target of the design review (B3) is not met (799.8 and 786.3 ps at SS on top-eco-4),
-  and meeting it needs the emit stage's port enable on the early side in the RTL (run top-cts-3). Flat timing's hold
-  misses at ``emit_ready`` and the L2 inputs (73.9 ps at SS, run top-signoff-7) come from the same late clock.
+- The port registers' 250 ps target of the design review (B3) is not met (776.6 and 785.6 ps at SS on top-eco-7,
+  799.8 and 786.3 ps on top-eco-4), and meeting it needs the emit stage's port enable on the early side in the RTL
+  (run top-cts-3). Flat timing's hold misses at ``emit_ready`` and the L2 inputs (90.2 ps at SS, run top-signoff-9;
+  73.9 ps in top-signoff-7) come from the same late clock.
 - The bench catches 27 of 30 mutants on the top's configuration. Survivors 8, 22, 28 and control 90 have no test that
   fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. The pair-pile case added for draw 28
   catches nothing, and the bench does not see the allocator's credits. Run bench-7 tried 4,142 more inputs, none of
