@@ -1006,3 +1006,13 @@ with it.
      - clean (drc, routing, lvs)
      - FAIL: clocks (stale row only, removed) and electrical (13 slew pins, row added); open: size, slack, levels;
        24 pass; port skew 44.3 ps; drop 1.08% / 0.66%; 456.1 mW
+   * - top-signoff-10
+     - 276dc0e
+     - bvh_sort
+     - ``signoff run --only electrical,clocks`` on top-eco-7 with the pending rows of top-signoff-9
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PARTIAL: clocks pass (16 of 16); electrical open on its row

@@ -98,3 +98,13 @@ Next
   every clk input in the ECO hold repair that covers the difference seen here.
 - Repair the 13 slew pins and the last setup endpoints without a route of the whole top (the incremental round, whose
   route keeps the untouched wires, with its guide boxes taken round the keep-out as in flow/eco_route.tcl).
+
+Check of the pending rows (top-signoff-10)
+------------------------------------------
+With bvh_sort:clocks removed and bvh_sort:electrical added (commit 276dc0e), ``signoff run signoff/bvh_sort.toml
+--only electrical,clocks -j 5 --out build/signoff-check/bvh_sort`` on the same layout (12 min 34 s)::
+
+    PASS  clocks       16 of 16 items passed, 752 s
+    SIGNOFF PARTIAL bvh_sort (not signed off): 1 passed; open: electrical; not run: ...
+
+electrical is now open on its row with the same 13 pins. A full run with the new rows has not been run.
