@@ -41,7 +41,7 @@ First round (5_2_eco, 212.8 s, 5.3 GB)::
 
 The hold repair put 336 buffers where top-eco-6's put 1,262.
 
-Its route of the whole top (5_2_eco_route, 4,509.7 s with set-up, 31.3 GB): 109,921 nets, 107,960 on the detailed
+Its route of the whole top (5_2_eco_route, 4,247.6 s, 31.3 GB; the make command with the round and the extraction 4,509.7 s): 109,921 nets, 107,960 on the detailed
 route's guides and 1,961 on a box over their pins; 5 boxes widened round the keep-out. Violations after each pass::
 
     25364 2866 1991 91 13 13 7 7 7 7 7 7 7 7 7 7 7 7 5 0
