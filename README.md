@@ -147,7 +147,7 @@ The records of each run are in runs/, the open items in signoff/pending.
 | `make sort_slice-place`, `make bvh_sort-place` | synthesis, floorplan, scan, power grid and placement of a level (the top's takes the slice through its clock tree first, for the early views) |
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
 | `make LEVEL-eco` | extraction of the routed database and the ECO stage to build/LEVEL/5_2_eco.odb: repairs against the extracted parasitics, then at the top a route of its own (flow/eco_route.tcl), which the top's second round reads; the slice's incremental route needs about 36 GB (run slice-eco-2), so the slice's final stage reads its routed database |
-| `make bvh_sort-eco-second` | extraction of the first ECO round's route and the top's second round to build/bvh_sort/5_3_eco.odb (flow/eco_second.tcl): repairs against that extraction with only the changed nets estimated from placement, then the whole top routed again (flow/eco_route.tcl); the top's final stage reads it |
+| `make bvh_sort-eco-second` | extraction of the first ECO round's route and the top's second round to build/bvh_sort/5_3_eco.odb (flow/eco_second.tcl): a clock tree delay buffer taken out above port registers clocked late, repairs against that extraction with only the changed nets estimated from placement and emit_ready's hold repaired with a 25 ps allowance, then the whole top routed again (flow/eco_route.tcl, guide boxes taken round the keep-out); the top's final stage reads it |
 | `make LEVEL-eco-incremental-timed`, `make LEVEL-eco-incremental` | the incremental ECO round on the level's last route (the top's second round, 5_3_eco; the slice's route, 5_route) and its extraction: repairs, a timing session of their own on the legalised cells (build/LEVEL/5_4_eco_timed.odb), then the route of the changed nets and their neighbours' nets, every other wire kept (build/LEVEL/5_4_eco.odb); the top's final stage reads its second round |
 | `make LEVEL-eco-clock-root` | after the incremental round, the nets on the clock ports routed again, every other wire kept (build/LEVEL/5_5_clock.odb, flow/eco_route_clock_root.tcl); the slice's final stage reads it |
 | `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
@@ -178,7 +178,9 @@ report, a review finding or a failing test, named in its commit message.
   mean arrival, which the SDC's at_mean_arrival picks in each session from that session's arrivals. The sign-off
   session picked ``u_emit_stage.g_buffer[7].beat[141]`` (646.3 ps early arrival at SS) in run top-signoff-9, and
   read hold 22.9 ps worse than the flow's final stage (-40.7 ps against -17.8 ps), on 108 to 139 endpoints at
-  emit_ready and the L2 read-data port registers. The second ECO round repairs emit_ready's hold with a 25 ps
+  emit_ready and the L2 read-data port registers. A probe session of the flow's own timing on the same final
+  database picked ``u_emit_stage.g_port_lane[1].lane_data[12]`` and read ``drain_done`` at -17.8 ps (SS) and
+  ``u_l2_reader.bnd_data[155]`` at +5.2 ps (FF), where sign-off read -40.7 ps and -20.0 ps: 22.9 and 25.2 ps apart. The second ECO round repairs emit_ready's hold with a 25 ps
   allowance, too little here, and the L2 inputs with none. Naming one fixed reference pin in the SDC would make the
   budget the same in every session; that changes the top's constraints and so reruns its clock tree and every stage
   after it, and has not been done.
