@@ -39,7 +39,18 @@ module apb_master (
   logic [31:0] request_wdata;
   logic [31:0] reply_data;
   logic        reply_slverr;
+  realtime     reply_from;
   int          phase = PHASE_IDLE;
+
+  // Back-to-back reads of one address, one every second apb_clk cycle. Each
+  // read's value and the edge that began its last access cycle are kept.
+  bit          stream_on = 1'b0;
+  logic [7:0]  stream_addr = '0;
+  int          stream_count = 0;
+  logic [31:0] stream_data [$];
+  realtime     stream_from [$];
+  bit          streaming = 1'b0;
+  realtime     last_cycle_at;
 
   function automatic void fail(string text);
     fails++;
@@ -55,6 +66,22 @@ module apb_master (
     pwdata = '0;
   end
 
+  // A new setup phase right after an access, as APB3 allows.
+  function automatic void start_stream_read();
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= 1'b0;
+    paddr <= stream_addr;
+    streaming = 1'b1;
+    phase = PHASE_SETUP;
+  endfunction
+
+  function automatic void stream_clear();
+    stream_data.delete();
+    stream_from.delete();
+    stream_count = 0;
+  endfunction
+
   // The bus is driven like a register, so PREADY and PRDATA are taken as they
   // stood before the edge.
   always @(posedge apb_clk) begin
@@ -65,24 +92,37 @@ module apb_master (
       PHASE_SETUP: begin
         penable <= 1'b1;
         waits = 0;
+        last_cycle_at = $realtime;
         phase = PHASE_ACCESS;
       end
       PHASE_ACCESS: begin
         if (pready || waits >= MAX_WAITS) begin
           if (!pready)
-            fail($sformatf("PREADY stuck low on %s of %h", request_write ? "write" : "read", request_addr));
-          reply_data = prdata;
-          reply_slverr = pslverr;
+            fail($sformatf("PREADY stuck low on %s of %h", pwrite ? "write" : "read", paddr));
           accesses++;
-          psel <= 1'b0;
-          penable <= 1'b0;
-          phase = PHASE_IDLE;
-          request = 1'b0;
-          done = 1'b1;
+          if (streaming) begin
+            stream_data.push_back(prdata);
+            stream_from.push_back(last_cycle_at);
+            stream_count++;
+          end else begin
+            reply_data = prdata;
+            reply_slverr = pslverr;
+            reply_from = last_cycle_at;
+            request = 1'b0;
+            done = 1'b1;
+          end
+          if (stream_on && !(request && !done)) begin
+            start_stream_read();
+          end else begin
+            psel <= 1'b0;
+            penable <= 1'b0;
+            phase = PHASE_IDLE;
+          end
         end else begin
           if (checks_on && high_edges > RELEASE_EDGES + 1 && waits == 0)
-            fail($sformatf("wait state on %s of %h out of reset", request_write ? "write" : "read", request_addr));
+            fail($sformatf("wait state on %s of %h out of reset", pwrite ? "write" : "read", paddr));
           waits++;
+          last_cycle_at = $realtime;
         end
       end
       default: begin
@@ -92,7 +132,10 @@ module apb_master (
           pwrite <= request_write;
           paddr <= request_addr;
           pwdata <= request_wdata;
+          streaming = 1'b0;
           phase = PHASE_SETUP;
+        end else if (stream_on) begin
+          start_stream_read();
         end
       end
     endcase

@@ -29,6 +29,7 @@ module bvh_sort_tb;
   localparam real APB_RESET_NS = 40.0;
 
   localparam int MAX_REPORTS = 20;
+  localparam int HOLD_FOREVER = 1000000;
 
   // array bases (the second crosses a 4 KB boundary after 7 beats)
   localparam logic [39:0] BASE_A = 40'h80_1234_0000;
@@ -195,6 +196,12 @@ module bvh_sort_tb;
 
   longint cycle = 0;
   always @(posedge clk) cycle++;
+
+  // cases of 1 to 40 entries, each with its own bounds
+  string small_cases [12] = '{"n1", "n31", "n3", "random1", "signed_zero", "n33", "random5", "random2", "infinities",
+                              "random6", "random3", "random7"};
+  string tiny_cases [5] = '{"n1", "random5", "n3", "signed_zero", "infinities"};
+  logic [39:0] array_bases [4] = '{BASE_A, BASE_C, BASE_B, BASE_D};
 
   // failures
   int fails = 0;
@@ -844,6 +851,8 @@ module bvh_sort_tb;
   task automatic test_core_reset();
     int pass_cycles;
     case_t c;
+    int lost;
+    bit kept;
     longint start;
     longint keys_end;
     longint first_beat;
@@ -933,6 +942,83 @@ module bvh_sort_tb;
     if (!taken && u_axi.reads_started != 0)
       fail("START refused right after rst_n, but a build started");
     build_named("n3", 1, BASE_B, pass_cycles);
+
+    // rst_n 16 to 26 cycles after a build's last beat, while its status crosses into apb_clk
+    u_l2.set_timing(u_l2.ORDER_IN_ORDER, 4, 8, 100, 100);
+    lost = 0;
+    for (int i = 0; i < 22; i++) begin
+      load_case(small_cases[i % 12], i % 2, array_bases[i % 4], c);
+      reset_after_end(c, 16 + i % 11, kept);
+      if (!kept)
+        lost++;
+    end
+    $display("rst_n after a build's end: %0d of 22 builds failed their status read-back", lost);
+  endtask
+
+  // A core reset alone clears neither the build-end toggle nor the values it qualifies, so a build whose
+  // last beat was taken before rst_n fell must read as ended once the core is back.
+  task automatic reset_after_end(input case_t c, input int delay_cycles, output bit kept);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] stale_value;
+    longint deadline;
+    int lower;
+    int stale;
+    int first_stale;
+    string what;
+
+    what = $sformatf("%s, rst_n %0d cycles after its last beat", c.name, delay_cycles);
+    kept = 1'b0;
+    begin_build(c);
+    deadline = cycle + build_limit(c);
+    wait (u_emit.complete || cycle > deadline);
+    if (!u_emit.complete) begin
+      fail($sformatf("%s: no last beat within %0d cycles", what, build_limit(c)));
+      recover();
+      return;
+    end
+    clocks(delay_cycles);
+    #0.2;
+    core_reset();
+
+    deadline = cycle + 4000;
+    do
+      reg_read(REG_STATUS, status);
+    while (status[CORE_RESET] && cycle < deadline);
+    if (status[CORE_RESET]) begin
+      fail($sformatf("%s: CORE_RESET still reads 1 after 4,000 cycles", what));
+      recover();
+      return;
+    end
+
+    // status, bounds and PASS_CYCLES of this build
+    reg_read(REG_STATUS, status);
+    kept = status[3:0] == 4'b0010;
+    if (!kept)
+      fail($sformatf("%s: STATUS %h once CORE_RESET reads 0, expected DONE only", what, status));
+    stale = 0;
+    first_stale = -1;
+    for (int b = 0; b < 6; b++) begin
+      reg_read(REG_XLO + 8'(4 * b), data);
+      if (data !== c.bounds[b]) begin
+        stale++;
+        if (first_stale < 0) begin
+          first_stale = b;
+          stale_value = data;
+        end
+      end
+    end
+    if (stale != 0) begin
+      fail($sformatf("%s: %0d of 6 bounds are not this build's, bound %0d reads %h, expected %h", what, stale,
+                     first_stale, stale_value, c.bounds[first_stale]));
+      kept = 1'b0;
+    end
+    reg_read(REG_PASS_CYCLES, data);
+    lower = ((c.count < 1024 ? c.count : 1024) + 1) / 2;
+    if (int'(data) < lower || data[31:16] != 0) begin
+      fail($sformatf("%s: PASS_CYCLES %0d below %0d", what, data, lower));
+      kept = 1'b0;
+    end
   endtask
 
   // apb_rst_n alone: running build, handshake sweep, writes mid-build, both resets
@@ -1002,6 +1088,93 @@ module bvh_sort_tb;
     reg_expect(REG_ADDR_LO, 32'h0, "ADDR_LO after both resets");
     wait_core_back("both resets");
     build_named("n33", 1, BASE_D, pass_cycles);
+
+    // a build's end inside apb_rst_n, released 14 to 21 cycles after the last beat's emit_ready
+    u_l2.set_timing(u_l2.ORDER_IN_ORDER, 4, 8, 100, 100);
+    for (int k = 14; k <= 21; k++) begin
+      load_case(tiny_cases[k % 5], k % 2, array_bases[k % 4], c);
+      end_in_apb_reset(c, k);
+    end
+  endtask
+
+  // The last beat waits for emit_ready, and apb_rst_n falls about 45 ns before emit_ready rises, so the
+  // build ends inside the APB reset. One STATUS read follows as soon as the APB side is out of it.
+  //
+  // The build ends no earlier than the edge that takes its last beat, and busy falls 32 cycles later.
+  // Both flops of its synchronizer must then take the low level, so BUSY cannot read 0 before the second
+  // apb_clk edge after that 32nd cycle. The last beat is placed so that the 32nd cycle comes just after
+  // an apb_clk edge, which puts this bound about 53 cycles after the last beat. The read, waiting for
+  // PREADY (at most three apb_clk edges after apb_rst_n rises), takes its data a period before the bound
+  // for releases up to 21 cycles after emit_ready. A read that is not before the bound fails as undecided.
+  task automatic end_in_apb_reset(input case_t c, input int release_cycles);
+    logic [31:0] status;
+    logic refused;
+    longint deadline;
+    realtime apb_edge;
+    realtime reset_at;
+    realtime last_at;
+    realtime first_edge;
+    realtime busy_bound;
+    realtime read_from;
+    int beats;
+    string what;
+
+    what = $sformatf("%s, apb_rst_n released %0d cycles after emit_ready", c.name, release_cycles);
+    beats = (c.count + 1) / 2;
+    u_axi.expect_build(c.base, c.count);
+    u_l2.new_build();
+    u_emit.expect_build(c.name, c.count);
+    if (beats > 1)
+      u_emit.hold_ready(beats - 1, HOLD_FOREVER);
+    else
+      u_emit.hold_left = HOLD_FOREVER;
+    program_case(c);
+    start_write(refused);
+    if (refused)
+      fail($sformatf("%s: START answered with PSLVERR", what));
+
+    deadline = cycle + build_limit(c);
+    wait ((emit_valid && emit_last) || cycle > deadline);
+    if (!(emit_valid && emit_last)) begin
+      fail($sformatf("%s: no last beat within %0d cycles", what, build_limit(c)));
+      u_emit.hold_left = 0;
+      recover();
+      return;
+    end
+
+    // last beat taken at the 65th clk edge after an apb_clk edge
+    @(posedge apb_clk);
+    apb_edge = $realtime;
+    clocks(16);
+    #0.2;
+    apb_rst_n = 1'b0;
+    reset_at = $realtime;
+    clocks(47);
+    #0.2;
+    u_emit.hold_left = 0;
+    clocks(1 + release_cycles);
+    #0.2;
+    apb_rst_n = 1'b1;
+    reg_read(REG_STATUS, status);
+    read_from = u_apb.reply_from;
+
+    if (!u_emit.complete || u_emit.last_beat_at < reset_at) begin
+      fail($sformatf("%s: the last beat was not taken inside apb_rst_n", what));
+      wait_core_back(what);
+      return;
+    end
+    last_at = u_emit.last_beat_at;
+    first_edge = apb_edge + APB_PERIOD_NS * ($floor((last_at + 32.0 * clk_period_ns - apb_edge) / APB_PERIOD_NS) + 1);
+    busy_bound = first_edge + APB_PERIOD_NS;
+    $display("%s: STATUS %h read from %0.1f cycles after the last beat, BUSY may read 0 from %0.1f", what, status,
+             (read_from - last_at) / clk_period_ns, (busy_bound - last_at) / clk_period_ns);
+    if (read_from > busy_bound - APB_PERIOD_NS / 2.0)
+      fail($sformatf("%s: STATUS read from %0.1f cycles after the last beat, not before BUSY may fall at %0.1f",
+                     what, (read_from - last_at) / clk_period_ns, (busy_bound - last_at) / clk_period_ns));
+    else if (!status[BUSY])
+      fail($sformatf("%s: STATUS %h read from %0.1f cycles after the last beat, BUSY 0 before %0.1f", what, status,
+                     (read_from - last_at) / clk_period_ns, (busy_bound - last_at) / clk_period_ns));
+    wait_core_back(what);
   endtask
 
   // register map and refused STARTs
@@ -1119,6 +1292,72 @@ module bvh_sort_tb;
 
     // ERROR and DONE follow the last build
     build_named("n3", 0, BASE_C, pass_cycles);
+
+    // STATUS read back to back through whole builds
+    u_l2.set_timing(u_l2.ORDER_IN_ORDER, 4, 8, 100, 100);
+    foreach (tiny_cases[i]) begin
+      load_case(tiny_cases[i], i % 2, array_bases[3 - i % 4], c);
+      status_stream_build(c);
+    end
+  endtask
+
+  // The core lowers busy three apb_clk periods after its status toggle, so reads one every second
+  // apb_clk cycle must see BUSY with DONE at least once, and BUSY 0 never before DONE.
+  task automatic status_stream_build(input case_t c);
+    logic [31:0] status;
+    logic [31:0] first_done;
+    logic refused;
+    longint deadline;
+    realtime first_done_at;
+    int seen;
+    int pass_cycles;
+    bit done_seen;
+    bit both_seen;
+    bit idle_early;
+
+    u_axi.expect_build(c.base, c.count);
+    u_l2.new_build();
+    u_emit.expect_build(c.name, c.count);
+    program_case(c);
+    u_apb.stream_clear();
+    u_apb.stream_addr = REG_STATUS;
+    u_apb.stream_on = 1'b1;
+    start_write(refused);
+    if (refused)
+      fail($sformatf("%s: START answered with PSLVERR", c.name));
+
+    seen = 0;
+    done_seen = 1'b0;
+    both_seen = 1'b0;
+    idle_early = 1'b0;
+    deadline = cycle + build_limit(c);
+    while (u_apb.stream_on && cycle < deadline) begin
+      @(posedge apb_clk);
+      for (; seen < u_apb.stream_count; seen++) begin
+        status = u_apb.stream_data[seen];
+        if (seen == 0 && (!status[BUSY] || status[DONE]))
+          fail($sformatf("%s: STATUS %h just after START, expected BUSY and not DONE", c.name, status));
+        else if (!done_seen && !status[BUSY] && !status[DONE] && !idle_early) begin
+          fail($sformatf("%s: STATUS %h at %0.1f ns, read %0d after START, BUSY 0 before DONE", c.name, status,
+                         u_apb.stream_from[seen], seen));
+          idle_early = 1'b1;
+        end
+        if (status[DONE] && !done_seen) begin
+          done_seen = 1'b1;
+          first_done = status;
+          first_done_at = u_apb.stream_from[seen];
+        end
+        if (status[DONE] && status[BUSY])
+          both_seen = 1'b1;
+        if (status[DONE] && !status[BUSY])
+          u_apb.stream_on = 1'b0;
+      end
+    end
+    u_apb.stream_on = 1'b0;
+    if (done_seen && !both_seen)
+      fail($sformatf("%s: no STATUS read showed BUSY with DONE, the first with DONE read %h at %0.1f ns", c.name,
+                     first_done, first_done_at));
+    finish_build(c, pass_cycles);
   endtask
 
   // special values

@@ -44,6 +44,7 @@ module emit_checker (
   int     mismatches = 0;
   longint first_beat_cycle = -1;
   longint last_beat_cycle = -1;
+  realtime last_beat_at = 0;
   longint cycle = 0;
 
   // previous cycle
@@ -143,6 +144,7 @@ module emit_checker (
     if (first_beat_cycle < 0)
       first_beat_cycle = cycle;
     last_beat_cycle = cycle;
+    last_beat_at = $realtime;
     first = beats == 0;
     lane1_valid = entries + 1 < expected_count;
     last_expected = entries + 2 >= expected_count;
