@@ -559,8 +559,11 @@ A core reset alone (``rst_n`` with ``apb_rst_n`` high) ends the running build. `
 stays valid until accepted, every outstanding beat is accepted and dropped, and the core's internal reset is held after
 ``rst_n`` rises until no address is pending and no beat is outstanding. The APB registers keep their values, and DONE,
 ERROR, PASS_CYCLES and the bounds keep those of the last completed build. The build-end toggle and the status values it
-qualifies are therefore cleared only by both resets together. STATUS.CORE_RESET reads 1 while the core's internal reset
-is held, and a START then gets PSLVERR.
+qualifies are therefore cleared only by both resets together. The APB side goes on capturing on the toggle during a
+core reset alone, so a build that ended just before the reset still shows DONE. Once it has seen its own reset during a
+core reset, it follows the toggle without capturing until three apb_clk cycles after CORE_RESET falls, so the
+toggle's clear is never taken for a build end. STATUS.CORE_RESET reads 1 while the core's internal reset is held, and a
+START then gets PSLVERR.
 
 An APB reset alone clears the APB registers and the APB-side status copies to 0 and holds PREADY at 0. A running build
 completes unaffected, and BUSY reads the synchronized core busy again once the reset ends. A build end that falls during

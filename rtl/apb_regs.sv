@@ -189,8 +189,23 @@ module apb_regs (
   end
 
   // status capture on the done toggle
-  // During either reset we follow the toggle without taking the data, so the
-  // toggle's own reset in the core is never seen as a build end.
+  // The core clears its toggle and the values only when both resets meet. From an APB reset seen during a core
+  // reset until three cycles after the core leaves reset, we follow the toggle without taking the data, so that
+  // clear never counts as a build end. A core reset alone keeps them, so a build that ended just before it is
+  // still captured.
+  logic [1:0] both_hold;
+  logic       both_follow;
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_sync_n && core_held) begin
+      both_hold <= 2'd3;
+    end else if (!core_held && (both_hold != 2'd0)) begin
+      both_hold <= both_hold - 2'd1;
+    end
+  end
+
+  assign both_follow = both_hold != 2'd0;
+
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_sync_n) begin
       toggle_seen <= toggle_sync;
@@ -199,7 +214,7 @@ module apb_regs (
       pass_cycles <= '0;
       bounds <= '0;
     end else begin
-      if (core_held) begin
+      if (both_follow) begin
         toggle_seen <= toggle_sync;
       end else if (toggle_pending) begin
         toggle_seen <= toggle_sync;

@@ -6,6 +6,7 @@
 module bounds_tree (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_both_n,
   input  logic         clear,
   input  logic         bnd_valid,
   input  logic [255:0] bnd_data,
@@ -65,9 +66,10 @@ module bounds_tree (
   end
 
   // fold into the running bounds
+  // STATUS reports these bounds, so like the status toggle they are cleared only by both resets together.
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 3; axis++) begin
-      if (!rst_n || clear) begin
+      if (!rst_both_n || clear) begin
         bound_lo[axis] <= LO_START;
         bound_hi[axis] <= HI_START;
       end else if (pair_valid) begin

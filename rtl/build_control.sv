@@ -7,6 +7,7 @@ module build_control
 (
   input  logic                                          clk,
   input  logic                                          rst_n,
+  input  logic                                          rst_both_n,
 
   // request from the APB side
   input  logic                                          apb_ready_n,
@@ -64,6 +65,7 @@ module build_control
   localparam int SETTLE_CYCLES = 4;
   localparam int BOUNDS_WAIT = 8;
   localparam int ABORT_QUIET = 64;
+  localparam int BUSY_TAIL = 32;
   localparam int WAIT_BITS = 7;
   localparam int DELIVER_BITS = $clog2(SLICES * LANES + 1);
   localparam logic [PASS_BITS-1:0] PASSES_SHORT = PASS_BITS'(passes_for(30));
@@ -203,7 +205,12 @@ module build_control
   end
 
   // sequence
+  // Busy falls BUSY_TAIL cycles after the status toggle. The two cross on separate synchronizers, so without the
+  // gap the APB side could read BUSY 0 before DONE 1.
+  localparam int TAIL_BITS = $clog2(BUSY_TAIL + 1);
+
   logic [PASS_BITS-1:0] pass_index;
+  logic [TAIL_BITS-1:0] busy_tail;
   logic last_pass;
 
   assign last_pass = (pass_index + PASS_BITS'(1)) == pass_total;
@@ -231,8 +238,7 @@ module build_control
       pass_index <= '0;
       read_done_seen <= 1'b0;
       wait_count <= '0;
-      status_toggle <= 1'b0;
-      status_error <= 1'b0;
+      busy_tail <= '0;
     end else begin
       cmd_bounds <= 1'b0;
       cmd_keys <= 1'b0;
@@ -252,12 +258,19 @@ module build_control
       if (read_done) begin
         read_done_seen <= 1'b1;
       end
+      if (busy_tail == TAIL_BITS'(BUSY_TAIL)) begin
+        core_busy <= 1'b0;
+        busy_tail <= '0;
+      end else if (busy_tail != '0) begin
+        busy_tail <= busy_tail + 1'b1;
+      end
 
       unique case (state)
         STATE_IDLE: begin
           if (take) begin
             state <= STATE_BOUNDS;
             core_busy <= 1'b1;
+            busy_tail <= '0;
             cmd_bounds <= 1'b1;
             bounds_clear <= 1'b1;
             read_done_seen <= 1'b0;
@@ -360,10 +373,8 @@ module build_control
 
         STATE_FINISH: begin
           state <= STATE_IDLE;
-          core_busy <= 1'b0;
+          busy_tail <= TAIL_BITS'(1);
           pass_mode <= MODE_IDLE;
-          status_error <= l2_error;
-          status_toggle <= !status_toggle;
         end
 
         default: begin
@@ -397,10 +408,16 @@ module build_control
     end
   end
 
+  // build-end status
+  // A core reset alone keeps the toggle and its values, so that a build end just before it is still captured.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_both_n) begin
+      status_toggle <= 1'b0;
+      status_error <= 1'b0;
       status_pass_cycles <= '0;
-    end else if (state == STATE_FINISH) begin
+    end else if (rst_n && (state == STATE_FINISH)) begin
+      status_toggle <= !status_toggle;
+      status_error <= l2_error;
       status_pass_cycles <= worst_pass;
     end
   end

@@ -97,7 +97,7 @@ module bvh_sort
 
   assign core_rst_n = core_reset_sync_n && core_released;
 
-  // L2 tracking is cleared only when both resets are asserted together
+  // L2 tracking and the build-end status are cleared only when both resets are asserted together
   always_ff @(posedge clk) begin
     rst_both_n <= core_reset_sync_n || apb_reset_core_n;
   end
@@ -175,6 +175,7 @@ module bvh_sort
   build_control u_build_control (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .rst_both_n         (rst_both_n),
     .apb_ready_n        (apb_reset_core_n),
     .cmd_req            (cmd_req),
     .cmd_addr           (cmd_addr),
@@ -268,18 +269,19 @@ module bvh_sort
   logic [31:0] hi_z;
 
   bounds_tree u_bounds_tree (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .clear     (bounds_clear),
-    .bnd_valid (bnd_valid),
-    .bnd_data  (bnd_data),
-    .bnd_pair  (bnd_pair),
-    .lo_x      (lo_x),
-    .hi_x      (hi_x),
-    .lo_y      (lo_y),
-    .hi_y      (hi_y),
-    .lo_z      (lo_z),
-    .hi_z      (hi_z)
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .rst_both_n (rst_both_n),
+    .clear      (bounds_clear),
+    .bnd_valid  (bnd_valid),
+    .bnd_data   (bnd_data),
+    .bnd_pair   (bnd_pair),
+    .lo_x       (lo_x),
+    .hi_x       (hi_x),
+    .lo_y       (lo_y),
+    .hi_y       (hi_y),
+    .lo_z       (lo_z),
+    .hi_z       (hi_z)
   );
 
   assign status_bounds = {hi_z, lo_z, hi_y, lo_y, hi_x, lo_x};
