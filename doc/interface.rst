@@ -222,10 +222,11 @@ buffer. The bounds read takes beats in any return order. The key read restores a
 Each beat has room reserved before its address is issued, so ``l2_rready`` is 1 whenever a beat is outstanding and
 the L2 is not held off. When nothing is outstanding its value is free.
 
-Any beat with ``l2_rresp`` other than OKAY, in either read, sets ERROR. The reader then issues no new address. An
-address already presented stays valid until accepted, the outstanding beats are accepted and dropped, and the build
-ends with no output at all (no emit beat). The data of an errored beat is never used. A beat on an ID with nothing
-outstanding, or ``l2_rlast`` on the wrong beat, breaks the protocol, and the outcome is not specified.
+Any beat with ``l2_rresp`` other than OKAY, in either read, sets ERROR. The reader then issues no new address, and no
+address is first presented later than the first clk edge after the errored beat is accepted. An address already
+presented stays valid until accepted, the outstanding beats are accepted and dropped, and the build ends with no
+output at all (no emit beat). The data of an errored beat is never used. A beat on an ID with nothing outstanding,
+or ``l2_rlast`` on the wrong beat, breaks the protocol, and the outcome is not specified.
 
 Output stream
 -------------
@@ -252,7 +253,15 @@ A build sends ceil(N/2) beats with ``emit_last`` on the last. Bit 97 is set in e
 Lane 1 of the last beat is not valid when N is odd. An invalid lane has bit 96 at 0, and its other bits carry no
 meaning. For N = 1 the single beat has lane 0 valid with bit 97 set, lane 1 invalid, and ``emit_last``. Equal keys keep
 index order. ``emit_valid`` and ``emit_data`` hold until ``emit_ready`` (AXI-Stream rules), except at a core reset.
-The build ends, and DONE rises, only after the last beat has been accepted.
+
+``emit_valid`` may drop between the beats of a build. With ``emit_ready`` held at 1, a 4,096-entry build has 27 idle
+cycles over its 2,048 beats, 3 after its first 6 beats and 6 near the end of each slice's entries. No drain has more
+than 29 idle cycles or more than 8 in a row. Gaps longer than 6 cycles come only when the last slice in use holds fewer
+than 34 entries.
+
+The build ends, and its status toggle flips, at the second clk edge after its last beat is accepted. DONE rises once
+that toggle has crossed into apb_clk. A core reset that falls before that edge counts as a core reset during a build
+(Requests that meet).
 
 Registers
 ---------
@@ -359,10 +368,12 @@ Starting a build
 ----------------
 
 Write ADDR_LO, ADDR_HI, COUNT, ID_BASE and CONFIG, then write 1 to CTRL. The APB side copies the settings into a
-command register, and the core copies that when it takes the request. Poll STATUS until DONE or CORE_RESET reads 1,
-then check ERROR. A START is accepted exactly when COUNT is 1 to 4,096 and a STATUS read at the same time would show
-BUSY 0 and CORE_RESET 0. An accepted START clears DONE at once and sets BUSY. BUSY stays 1 until DONE is 1, unless a
-core reset ends the build or the build ends during an APB reset. A START right after reset, with COUNT still 0, gets PSLVERR.
+command register, and the core copies that when it takes the request. Poll STATUS until BUSY reads 0. DONE 1 then
+means that the build completed, ERROR tells whether it had an L2 error response, and the next START may follow. DONE 0
+means that a core reset ended the build or that an APB reset cleared or missed its status. A START is accepted exactly
+when COUNT is 1 to 4,096 and a STATUS read at the same time would show BUSY 0 and CORE_RESET 0. An accepted START
+clears DONE at once and sets BUSY. BUSY stays 1 until DONE is 1, unless a core reset ends the build or the build ends
+during an APB reset. A START right after reset, with COUNT still 0, gets PSLVERR.
 
 Requests that meet
 ------------------
@@ -396,7 +407,8 @@ Where two requests can meet on one register or resource, the outcome is as follo
        reads the truth once the reset ends.
    * - core reset during a build
      - the build ends without ``emit_last`` and DONE stays 0. ERROR, PASS_CYCLES and the bounds keep the last completed
-       build's values. CORE_RESET reads 1 from within 3 apb_clk cycles.
+       build's values. A STATUS read whose access phase starts 3 apb_clk cycles or more after ``rst_n`` falls shows
+       CORE_RESET 1.
    * - core reset with L2 reads outstanding
      - a presented address stays valid until accepted, every outstanding beat is accepted (``l2_rready`` 1) and dropped,
        and the core stays in reset until none remain. No new address is issued.
@@ -413,7 +425,10 @@ Where two requests can meet on one register or resource, the outcome is as follo
        A shorter overlap may or may not count as together.
    * - error response in the bounds read or the key read
      - ERROR is set, reads stop, every outstanding beat is drained, no emit beat is sent, and DONE and ERROR rise
-       together
+       together. The build ends, with its status toggle, at most 83 clk cycles after the last outstanding beat is
+       accepted (13 after an error in the bounds read), because after an error in the key read the core waits for
+       its key path to stay quiet for 64 cycles. DONE and ERROR follow up to 3 apb_clk cycles later, once the toggle
+       has crossed its 2-flop synchronizer.
    * - more than one error response in a build
      - the same as one
    * - odd N
@@ -452,6 +467,9 @@ Resets at the ports
      - accesses complete, START gets PSLVERR
      - ``apb_pready`` 0
      - ``apb_pready`` 0
+
+Because the outputs come from flops, an ``emit_*`` beat presented when ``rst_n`` falls may still be taken at the next
+clk edge. The reset ends the build all the same, and DONE stays 0 even when that beat carried ``emit_last``.
 
 The minimum lengths are 64 clk cycles and 6 apb_clk cycles (60 ns) for ``rst_n`` and 4 apb_clk cycles (40 ns) for
 ``apb_rst_n``, with both clocks running.

@@ -71,9 +71,16 @@ Software writes the array's base address, the count N, an ID base and the key wi
    Each slice's histogram counts digit 0 as the entries arrive.
 4. Passes. Pass k (k = 0 to P-1) sorts on digit ``key[6k +: 6]``. P is 5 for 30-bit keys and 11 for 63-bit keys. The key
    is zero-extended, so the last 63-bit digit reads bits 64 and 65 as 0.
-5. Drain. ``emit_stage`` reads slice 0 in local order, then slices 1, 2 and 3, two entries a cycle, and packs them into
-   output beats with ``emit_last`` on the final one.
+5. Drain. ``emit_stage`` reads slice 0 in local order, then slices 1, 2 and 3, and packs the entries into output beats
+   with ``emit_last`` on the final one. It sends one beat of two entries a cycle, apart from the few idle cycles given
+   in the interface document (Output stream).
 6. Done. The status, the worst pass and the bounds cross to the APB side, and STATUS.DONE rises.
+
+The bounds read presents its first address at the sixth or seventh clk edge after the apb_clk edge that accepts START,
+depending on when the request's synchronizer samples it. The key read presents its first address at the 197th clk edge
+after the bounds read's last beat is accepted, or 53 edges earlier for each axis with X <= 0 (see Keys), because the
+divider is skipped there. The length of a pass is free beyond the Throughput budget, which applies to the mesh
+workload. Other key patterns can take longer passes, and PASS_CYCLES reports the worst pass of each build.
 
 The core copies all settings when it takes the start request, so later register writes and an APB reset alone do not
 change a running build. A START while a build runs gets PSLVERR and has no effect.
@@ -365,12 +372,12 @@ interleaved.
    * - passes, at most 640 each
      - 3,200
      - 7,040
-   * - drain, one beat a cycle
-     - 2,048
-     - 2,048
+   * - drain, 2,048 beats and their idle cycles
+     - 2,075
+     - 2,075
    * - total
      - about 11,400 (10.7 us)
-     - about 15,200 (14.3 us)
+     - about 15,300 (14.3 us)
 
 Units
 -----
@@ -498,6 +505,10 @@ Clocks
      - 10 ns
      - 10 ns
      - asynchronous to ``clk``
+
+In mode ``func`` the design supports a ``clk`` period from 0.9375 ns to 10 ns with ``apb_clk`` at 10 ns. The minimum
+reset lengths (Resets) are counted in both clocks at any of these periods, and the busy margin of Crossings is
+smallest at the shortest ``clk`` period.
 
 Uncertainty is 30 ps for setup and 8 ps for hold. Mode ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0, mode ``shift``
 has both at 1.
@@ -896,8 +907,11 @@ Variants of the models gave counterexamples for the following faults:
 Integration notes
 -----------------
 
-* ``clk`` must be the L2 interface's clock. The L2 port has no crossing inside the block.
-* Both clocks must run during either reset. ``rst_n`` needs 60 ns (64 clk and 6 apb_clk cycles), ``apb_rst_n`` 40 ns.
+* ``clk`` must be the L2 interface's clock, at a period that Clocks supports. The L2 port has no crossing inside the
+  block.
+* Both clocks must run during either reset. ``rst_n`` needs 64 clk and 6 apb_clk cycles (60 ns at the nominal clocks),
+  ``apb_rst_n`` 4 apb_clk cycles (40 ns). Both resets together need an overlap of at least 4 clk cycles at any ``clk``
+  period, which at a 10 ns ``clk`` is the whole 40 ns minimum of ``apb_rst_n``.
 * Assert ``rst_n`` and ``apb_rst_n`` together only with a reset of the L2 port, because that clears the block's record of
   outstanding beats. A core reset alone waits for the L2 to accept a presented address and return the outstanding beats
   before the core leaves reset.
