@@ -931,13 +931,17 @@ Integration notes
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1823553, the last change under rtl/. From there on, a change to the RTL needs a reason from
-a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit 1823553. It has changed once since, at commit 27feaa5, for three bench scenarios that
+failed on it (run bench-8): the build-end status was lost to a core reset alone, and busy fell on the same edge as the
+status toggle. Any further change to the RTL needs a reason from a report, a review finding or a failing test, named
+in its commit.
 
 Open items
 ----------
 
 * The sphere workload's worst pass is 640 cycles on the RTL, exactly the limit, so any added latency on the scatter path misses it.
+* The top's layout figures below are of the RTL at commit 1823553. The RTL change at commit 27feaa5 touches only the
+  top's control and APB logic, so the slice's layout is unchanged, and the top is being laid out again from synthesis.
 * The top's own logic is about 93,500 cells against the 36,000 first planned. The spine is now 90.72 um high (Design
   review, B5), and the top is routed in it without violation (run top-route-5).
 * The top, built again on the slice's new views and taken through both ECO rounds (run top-eco-7), misses setup by

@@ -1016,3 +1016,35 @@ with it.
      - 
      - 
      - PARTIAL: clocks pass (16 of 16); electrical open on its row
+   * - bench-8
+     - 27feaa5
+     - bvh_sort RTL
+     - three scenarios on the build-end status crossing, failing on the RTL at 1823553 and passing on the mended RTL;
+       ``--only lock,design,bench,mutants``, ``make xsim``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 runs pass (3 failed before the mend: 22 of 22, 5 of 5 and 8 of 8 builds); mutants 26 of 30, control 18 of
+       20; pass_cycles 640
+   * - top-place-14
+     - 27feaa5
+     - bvh_sort
+     - synthesis and placement on the changed RTL, on the rebuilt slice's early views
+     - -44.6
+     - -262.6
+     - 
+     - 
+     - 
+     - 96,183 cells, SLVT 18.9%, 79.0%
+   * - top-cts-10
+     - 27feaa5
+     - bvh_sort
+     - clock tree on top-place-14
+     - -27.1
+     - -87.9
+     - +9.9 ps, 708 hold buffers
+     - 
+     - 
+     - 

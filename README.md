@@ -9,13 +9,22 @@ registers on their own clock start a build and read its status. The design has t
 
 ![bvh_sort after routing](doc/images/bvh_sort_final.png)
 
-*bvh_sort after its second ECO round and detailed route (run top-eco-7, on the slice's new views): the slices in the four quadrants, the 90.72
+*bvh_sort after its second ECO round and detailed route (run top-eco-7, on the slice's new views, RTL at commit
+1823553): the slices in the four quadrants, the 90.72
 um spine between them with the two reorder buffer macros in its west part and the keep-out a third in from the east
 edge, and the L2 (south) and emitter (north) pin nets running straight down their own M7 tracks over the western
 slices.*
 
-**Status: not signed off.** The RTL is frozen at commit 1823553 (see below). `make signoff` has run both levels to a
-verdict in one invocation, on a clean worktree of commit e149adc (runs slice-signoff-3 and top-signoff-3, both OPEN,
+**Status: not signed off.** The RTL changed at commit 27feaa5, in the top's build control, APB registers and bounds
+tree only, for three bench scenarios that failed on it (RTL freeze, below). No layout of the changed RTL has been
+routed or signed off yet. This machine started with an empty build folder: the slice, whose RTL did not change, has
+been rebuilt from it SLICE_PROGRESS (run slice-route-5), and the top has been synthesized, placed and clocked on the
+changed RTL (runs top-place-14 and top-cts-10: setup -44.6 ps placed, -27.1 ps and hold +9.9 ps after the tree). The
+top's global route and every later stage read the routed slice's views and have not run yet. Everything below about
+the top's layout, from `make signoff` at commit e149adc to run top-signoff-9, is of the RTL at commit 1823553, and so
+is the picture above.
+
+On that RTL, `make signoff` has run both levels to a verdict in one invocation, on a clean worktree of commit e149adc (runs slice-signoff-3 and top-signoff-3, both OPEN,
 24 and 21 checks passing). Its build folder was seeded with earlier stage results, and the run record says which
 stamp was written by hand and why.
 
@@ -88,12 +97,14 @@ The records of each run are in runs/, the open items in signoff/pending.
 
 ## Targets and results
 
+The layout rows are of the RTL at commit 1823553, except where a row names commit 27feaa5.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-3, commit 4c944ac |
+| pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-3, commit 4c944ac; the same on the RTL at 27feaa5 (bench-8) |
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
-| mutants caught | 85% | 27 of 30 (90.0%), control 95% on the top's configuration | bench-7, commit 3368030 |
+| mutants caught | 85% | 26 of 30 (86.7%), control 18 of 20 (90%) on the top's configuration, on the RTL at 27feaa5; 27 of 30 and 19 of 20 before it (bench-7) | bench-8, commit 27feaa5 |
 | line and branch coverage (top's bench) | 90% | 100% and 99.8% | slice-signoff-1 (own checks), commit 29b222e |
 | no unknown control output after reset, Icarus four-state | none | none in 3,000 cycles | slice-signoff-1 (own checks), commit 29b222e |
 | slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | +0.1 ps | slice-place-6, commit ec8bb17 |
@@ -113,8 +124,8 @@ The records of each run are in runs/, the open items in signoff/pending.
 | slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-route-3 (own checks) |
 | slice utilization | 46% | 46.3% placed, 49.3% routed (within the check's 4 points) | slice-place-6, slice-route-3 |
 | SLVT share | 35% at most | 9.7% (slice, routed), 22.9% (top, after its second ECO round, on the old and the new views) | slice-signoff-3, top-signoff-7 and top-signoff-9 (own checks) |
-| top placed WNS at SS | -47 ps or better | -60.0 ps (TNS -409.7 ps) | top-place-9, commit 44dd9a4 |
-| top WNS / hold WNS after the tree | 0 | -21.3 ps (TNS -102.4 ps) / +9.7 ps | top-cts-5, commit 44dd9a4 |
+| top placed WNS at SS | -47 ps or better | -44.6 ps (TNS -262.6 ps) on the RTL at 27feaa5; -60.0 ps (TNS -409.7 ps) on the RTL at 1823553 | top-place-14, commit 27feaa5; top-place-9, commit 44dd9a4 |
+| top WNS / hold WNS after the tree | 0 | -27.1 ps (TNS -87.9 ps) / +9.9 ps on the RTL at 27feaa5, at an L2 input port register (design review B3); -21.3 ps (TNS -102.4 ps) / +9.7 ps on the RTL at 1823553 | top-cts-10, commit 27feaa5; top-cts-5, commit 44dd9a4 |
 | top port registers' clock latency at SS, own script | 250 ps at most | L2 716.2 to 776.6 ps, emitter 731.2 to 785.6 ps on the new views (799.8 and 786.3 ps in top-signoff-7); an early branch came no earlier than 475 ps | top-signoff-9 (own checks), top-cts-3 |
 | slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 650.5 to 822.6 ps against 703.5 ps (647.5 to 841.7 ps against 702.5 ps in top-signoff-7) | top-signoff-9 (own checks) |
 | top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b); 681 in the detailed-route stage's own route of that layout (top-route-5) | top-grt-8, top-grt-9, top-route-5 |
@@ -161,11 +172,18 @@ The documents are in doc/: the specification, the interface, and the design revi
 
 ## RTL freeze
 
-The RTL is frozen at commit 1823553, the last change under rtl/. A later change to the RTL needs a reason from a
-report, a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit 1823553 and has changed once since, at commit 27feaa5, for three bench scenarios that
+failed on it (run bench-8): a core reset alone just after a build's end lost the build's status, and busy fell on the
+same clk edge as the status toggle, so STATUS could read BUSY 0 before DONE 1. Any further change to the RTL needs a
+reason from a report, a review finding or a failing test, named in its commit message.
 
 ## Known gaps
 
+- After both resets the APB side follows the status toggle without capturing only where it has seen its own reset
+  during a core reset. At the nominal clocks it sees every overlap that the core counts as both resets together. At a
+  slow clk (towards the 10 ns that the specification allows) an overlap shorter than the specified 4 clk cycles can
+  clear the toggle in the core while the APB side does not see both, and DONE may then rise with cleared values. This
+  comes from reasoning over the synchronizer delays and has not been simulated.
 - The top's first ECO round times its own changes badly: the nets it adds have no parasitics in its session
   (EST-0027), and a clock gate's new buffer clocked emitter lane registers 42.6 ps earlier (run top-eco-3). The
   second round reads the extraction of that route and estimates only the nets it changes; it estimated +5.3 ps of
@@ -235,8 +253,11 @@ report, a review finding or a failing test, named in its commit message.
   799.8 and 786.3 ps on top-eco-4), and meeting it needs the emit stage's port enable on the early side in the RTL
   (run top-cts-3). Flat timing's hold misses at ``emit_ready`` and the L2 inputs (90.2 ps at SS, run top-signoff-9;
   73.9 ps in top-signoff-7) come from the same late clock.
-- The bench catches 27 of 30 mutants on the top's configuration. Survivors 8, 22, 28 and control 90 have no test that
-  fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. The pair-pile case added for draw 28
+- The bench catches 26 of 30 mutants on the top's configuration (run bench-8). Survivors 8, 22, 28 and control 90
+  have no test that fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. Survivor 27 leaves a
+  credit one too high when a bank returns a credit in the cycle a pair is granted into it, which like draw 28 shows
+  only if a write queue takes a ninth entry, and no test catches it yet. Control survivor 95 drops the busy tail's
+  clear when a request is taken, which cannot happen while the tail runs (runs/bench-8.rst). The pair-pile case added for draw 28
   catches nothing, and the bench does not see the allocator's credits. Run bench-7 tried 4,142 more inputs, none of
   which overspent more than one credit. A model of one bank overflows only if slice 0 leaves that bank unread for long
   stretches and the grants into it follow a precise rhythm, and no input was found that does so.
