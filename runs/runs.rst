@@ -1048,3 +1048,13 @@ with it.
      - 
      - 
      - 
+   * - slice-route-5
+     - 27feaa5
+     - sort_slice
+     - rebuilt from an empty build folder on a new machine, through its global route, and its detailed route
+     - -8.0
+     - -18.4
+     - +14.4 ps
+     - 
+     - 
+     - every figure as slice-route-4
