@@ -705,6 +705,10 @@ module bvh_sort_tb;
     // which pair meets a bank's last credit follows the grant rotation, whose phase the builds before would move.
     build_named("pair_pile", 0, BASE_A, pass_cycles);
 
+    // Runs of 16 entries into one bank of each destination in all five passes. A pair into a bank that returns a
+    // credit in the same cycle must still cost it two, or the bank's write queue takes a ninth entry.
+    build_named("pass_pile", 1, BASE_B, pass_cycles);
+
     build_named("equal4096", 0, BASE_A, pass_cycles);
     build_named("n4095", 1, BASE_C, pass_cycles);
     build_named("n3", 0, BASE_B, pass_cycles);

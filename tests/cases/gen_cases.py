@@ -211,6 +211,43 @@ def pair_pile():
     return points
 
 
+def pile_digit(position):
+    """bank_pile's digit at a position: x, y and z of 0 to 3 in turn, each digit once in every 64 positions."""
+    x, y, z = position % 4, (position // 4) % 4, (position // 16) % 4
+    return (z & 1) | (y & 1) << 1 | (x & 1) << 2 | (z >> 1) << 3 | (y >> 1) << 4 | (x >> 1) << 5
+
+
+def pass_pile(passes=5):
+    """The bench's bank_pile in every pass, where that case piles onto the banks in pass 0 only.
+
+    Each pass reads the entries in the order that the passes before it leave, and the entry at position p of
+    that order takes digit pile_digit(p). So in every pass each slice holds 16 entries of each digit, each digit
+    starts at a multiple of 8, and a source's k-th entry of a digit lands in bank k % 8 of its destination: every
+    source sends runs of 16 entries into one bank of each destination, and the two entries of a granted pair
+    share their bank. Each bank takes ten such runs, at different phases of the grant rotation and of its slice's
+    reads. Digit k of a key takes bits 2k and 2k + 1 of the three coordinates. The last point at 1,023 sets the
+    bounds, so the grid maps every coordinate up to 1,022 onto itself and 1,023, its top, onto 1,022, which moves
+    17 other points by one cell.
+    """
+    count = 4096
+    order = list(range(count))
+    digits = [[0] * passes for _ in range(count)]
+    for k in range(passes):
+        for position, entry in enumerate(order):
+            digits[entry][k] = pile_digit(position)
+        order.sort(key=lambda entry: digits[entry][k])
+
+    points = []
+    for entry in range(count):
+        grid = [0, 0, 0]
+        for k, digit in enumerate(digits[entry]):
+            for axis, low in enumerate((2, 1, 0)):
+                grid[axis] |= ((digit >> low) & 1) << (2 * k) | ((digit >> (low + 3)) & 1) << (2 * k + 1)
+        points.append(tuple(fp32(float(value)) for value in grid))
+    points[-1] = (fp32(1023.0),) * 3
+    return points
+
+
 def case_list():
     rng = SplitMix64(0xB0B5)
     sphere = uv_sphere()
@@ -236,6 +273,7 @@ def case_list():
         count = 1 + rng.below(64)
         cases.append((f"random{index}", random_bits(rng, count), bool(rng.below(2)), rng.next() & 0xFFFF_FFFF))
     cases.append(("pair_pile", pair_pile(), False, 0x0052_0000))
+    cases.append(("pass_pile", pass_pile(), False, 0x0054_0000))
     return cases
 
 
