@@ -1058,3 +1058,13 @@ with it.
      - 
      - 
      - every figure as slice-route-4
+   * - bench-9
+     - f981f86
+     - bvh_sort RTL
+     - the pass_pile case for draw 27; ``--only lock,design,bench,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 11 runs pass, 31.9 s of CPU; mutants 27 of 30, control 18 of 20; pass_pile PASS_CYCLES 1,175

@@ -104,7 +104,7 @@ The layout rows are of the RTL at commit 1823553, except where a row names commi
 | pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-3, commit 4c944ac; the same on the RTL at 27feaa5 (bench-8) |
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
-| mutants caught | 85% | 26 of 30 (86.7%), control 18 of 20 (90%) on the top's configuration, on the RTL at 27feaa5; 27 of 30 and 19 of 20 before it (bench-7) | bench-8, commit 27feaa5 |
+| mutants caught | 85% | 27 of 30 (90.0%), control 18 of 20 (90%) on the top's configuration, on the RTL at 27feaa5 with the pass_pile case; 26 of 30 without it (bench-8); 27 of 30 and 19 of 20 on the RTL at 1823553 (bench-7) | bench-9 |
 | line and branch coverage (top's bench) | 90% | 100% and 99.8% | slice-signoff-1 (own checks), commit 29b222e |
 | no unknown control output after reset, Icarus four-state | none | none in 3,000 cycles | slice-signoff-1 (own checks), commit 29b222e |
 | slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | +0.1 ps | slice-place-6, commit ec8bb17 |
@@ -253,11 +253,10 @@ reason from a report, a review finding or a failing test, named in its commit me
   799.8 and 786.3 ps on top-eco-4), and meeting it needs the emit stage's port enable on the early side in the RTL
   (run top-cts-3). Flat timing's hold misses at ``emit_ready`` and the L2 inputs (90.2 ps at SS, run top-signoff-9;
   73.9 ps in top-signoff-7) come from the same late clock.
-- The bench catches 26 of 30 mutants on the top's configuration (run bench-8). Survivors 8, 22, 28 and control 90
-  have no test that fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. Survivor 27 leaves a
-  credit one too high when a bank returns a credit in the cycle a pair is granted into it, which like draw 28 shows
-  only if a write queue takes a ninth entry, and no test catches it yet. Control survivor 95 drops the busy tail's
-  clear when a request is taken, which cannot happen while the tail runs (runs/bench-8.rst). The pair-pile case added for draw 28
+- The bench catches 27 of 30 mutants on the top's configuration (run bench-9). Survivors 8, 22, 28 and control 90
+  have no test that fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. Control survivor 95
+  drops the busy tail's clear when a request is taken, which cannot happen while the tail runs (runs/bench-8.rst);
+  that was reasoned from the RTL, not proved. The pair-pile case added for draw 28
   catches nothing, and the bench does not see the allocator's credits. Run bench-7 tried 4,142 more inputs, none of
   which overspent more than one credit. A model of one bank overflows only if slice 0 leaves that bank unread for long
   stretches and the grants into it follow a precise rhythm, and no input was found that does so.
