@@ -47,3 +47,8 @@ signoff/bvh_sort.toml --only lock,design,bench,mutants -j 3`` and ``make bench``
 Draw 27 is caught by ``counts``: 27 of 30 (90.0%) and 18 of 20 in control logic (90%). The eleven runs pass, simulate
 354 us and took 31.9 s of CPU together (counts 5.7 s), against 40 s allowed. The survivors 8, 22, 28, 90 and 95 stand
 as given in bench-4, bench-5 and bench-8.
+
+``signoff run signoff/bvh_sort.toml --only coverage,gatesim -j 3`` at commit 77cbcb7 (the same RTL and bench):
+coverage passes with 100% of lines (1,579 of 1,579) and 99.8% of branches (511 of 512), the one branch missed being
+the pass timer's saturation in build_control, as before the RTL change. gatesim could not run there, since that
+worktree's build folder held no netlist, and it failed for that reason.

@@ -29,8 +29,18 @@ threads (runs top-place-14 and top-cts-10), the bench and mutant runs of bench-8
    * - global route and repair
      - setup -8.0 ps (TNS -18.4 ps), hold +14.4 ps, 3,427 hold buffers; 1,635.6 s (slice-route-4)
      - the same; 1,830.6 s
-   * - detailed route, violations after passes 0 and 1
-     - 29,968 and 5,329 (slice-route-4)
+   * - detailed route, violations after passes 0 to 7
+     - 29,968, 5,329, 3,869, 99, 8, 4, 4, 0 (slice-route-4)
      - the same
-
-The later stages were still running when this record was written.
+   * - detailed route, time and memory
+     - 1 h 58 min (7,107 s), 35.3 GB (slice-route-4)
+     - 1 h 40 min (6,029.8 s), 34.4 GB, beside the top's placement and clock tree and a CI run
+   * - incremental round, timed database
+     - extracted -90.0 ps and +7.2 ps before the round; +2.7 ps and +9.7 ps on the legalised cells, +12.4 ps and +9.7 ps
+       after the repairs again (slice-eco-5)
+     - the same; extraction 57.3 s, round 234.7 s, timing session 222.5 s
+   * - incremental round, route
+     - first try 6,055 and 1,200 violations after passes 0 and 1, then stopped in pass 2 on DRT-1231 at
+       ``g_bank[1].u_bank.g_slot[5].word[31]``'s scan input, and the make file's retry with that net unwired
+       (slice-eco-5)
+     - the same stop on the same pin after the same counts; the retry was running when this record was written
