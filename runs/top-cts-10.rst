@@ -37,3 +37,32 @@ register, clocked ahead of the reference pin that the SDC's at_mean_arrival chos
 
 The top's global route and every later stage read the routed slice's views, which this machine did not yet have when
 this record was written, so the top stops here for now.
+
+Reference pin of the input budgets
+----------------------------------
+
+A probe session on 4_cts.odb (not committed) read the SDC as the flow's stages do, before any parasitics, then made
+the placement estimate and called at_mean_arrival again, with SS and FF loaded and, in two more sessions, with one
+corner each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - pin picked by the SDC, read without parasitics
+     - pin picked again after the placement estimate
+   * - SS and FF
+     - ``u_prefix_scan.lower_2[189]``
+     - ``u_lane_allocator.head[286]``
+   * - SS
+     - ``u_prefix_scan.lower_2[189]``
+     - ``u_lane_allocator.head[29]``
+   * - FF
+     - ``u_prefix_scan.before_2[36]``
+     - ``u_lane_allocator.g_queue[11].store_count[4]``
+
+With the estimate, the means are 713.6 ps (SS) and 407.1 ps (FF); ``lower_2[189]`` is clocked at 718.2 ps and
+405.8 ps, ``head[286]`` at 714.0 ps and 407.0 ps. At this stage the pins lie within 5 ps of each other. Sign-off
+reads its SDC on extracted parasitics, one corner a session, so the flow's budgets at the input ports can count from
+another pin than sign-off's. How much of the 22.9 ps between the flow's final stage and sign-off in top-signoff-9
+this accounts for after routing has not been measured.

@@ -199,9 +199,13 @@ reason from a report, a review finding or a failing test, named in its commit me
   emit_ready and the L2 read-data port registers. A probe session of the flow's own timing on the same final
   database picked ``u_emit_stage.g_port_lane[1].lane_data[12]`` and read ``drain_done`` at -17.8 ps (SS) and
   ``u_l2_reader.bnd_data[155]`` at +5.2 ps (FF), where sign-off read -40.7 ps and -20.0 ps: 22.9 and 25.2 ps apart. The second ECO round repairs emit_ready's hold with a 25 ps
-  allowance, too little here, and the L2 inputs with none. Naming one fixed reference pin in the SDC would make the
-  budget the same in every session; that changes the top's constraints and so reruns its clock tree and every stage
-  after it, and has not been done.
+  allowance, too little here, and the L2 inputs with none. Every flow stage reads the SDC before its parasitics, so
+  at_mean_arrival picks the pin from arrivals without wire delay, while sign-off reads its SDC on extracted
+  parasitics. On the top's clock-tree database (run top-cts-10, a probe session) the SDC read before the placement
+  estimate picked ``u_prefix_scan.lower_2[189]``, and at_mean_arrival called again after the estimate picked
+  ``u_lane_allocator.head[286]``; one-corner sessions picked other pins again, as sign-off's do. Reading the SDC
+  after the parasitics in the flow's timing sessions is the next change. It touches stages that the slice shares and
+  has not been made. A fixed reference pin would not serve, since sign-off counts the budgets from the mean arrival.
 - A port register clocked before its group's mean arrival got, in the incremental round, delay buffers in front of
   its clock pin by name (``u_scatter_crossbar.g_destination[2].g_lane[1].entry[78]``, 89.3 ps early in run
   top-signoff-7); on the top built on the new views, sign-off's clocks check passes (top-signoff-9). The second
