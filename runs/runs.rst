@@ -1051,13 +1051,14 @@ with it.
    * - slice-route-5
      - 27feaa5
      - sort_slice
-     - rebuilt from an empty build folder on a new machine, through its global route, and its detailed route
-     - -8.0
-     - -18.4
-     - +14.4 ps
+     - rebuilt from an empty build folder on a new machine through its incremental round, clock root route, final
+       stage, GDS and views
+     - +0.8
+     - 0.0
+     - +7.3 ps
      - 
-     - 
-     - every figure as slice-route-4
+     - 0
+     - every figure as slice-route-4, slice-eco-5 and slice-eco-6
    * - bench-9
      - f981f86
      - bvh_sort RTL

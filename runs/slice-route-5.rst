@@ -43,4 +43,16 @@ threads (runs top-place-14 and top-cts-10), the bench and mutant runs of bench-8
      - first try 6,055 and 1,200 violations after passes 0 and 1, then stopped in pass 2 on DRT-1231 at
        ``g_bank[1].u_bank.g_slot[5].word[31]``'s scan input, and the make file's retry with that net unwired
        (slice-eco-5)
-     - the same stop on the same pin after the same counts; the retry was running when this record was written
+     - the same stop on the same pin after the same counts (first try 3,108.7 s); the retry's passes 0 to 6 gave
+       6,055, 1,197, 1,045, 27, 1, 1 and 0 violations, as in slice-eco-5, in 3,419.2 s (35.0 GB), beside one bench and
+       mutant run and one coverage run
+   * - clock root nets routed again
+     - 0 violations after 5 passes, 44 min, 34.8 GB; final stage, extracted, setup +0.8 ps and hold +7.3 ps
+       (slice-eco-6)
+     - the same counts (467, 456, 456, 8, 0), 2,858.4 s (48 min), 34.7 GB; final stage, extracted, setup +0.8 ps and
+       hold +7.3 ps; final stage 107.2 s, GDS and the three one-corner views 2 min
+
+So the slice's layout on this machine repeats the one that slice-signoff-7 judged (SIGNOFF OPEN, size the only open
+item), figure for figure through its final stage. The whole chain took 5 h 20 min (18:30 to 23:50 on one day). A
+sign-off run of the slack, clocks and electrical checks on it was started at the end and is recorded only if it
+finished (slice-signoff-8).
