@@ -1069,3 +1069,13 @@ with it.
      - 
      - 
      - 11 runs pass, 31.9 s of CPU; mutants 27 of 30, control 18 of 20; pass_pile PASS_CYCLES 1,175
+   * - slice-signoff-8
+     - 6581b6d
+     - sort_slice
+     - ``signoff run --only slack,clocks,electrical`` on slice-route-5's layout
+     - +4.4
+     - 
+     - +7.3 ps at FF
+     - 
+     - 
+     - PARTIAL: 3 pass; port skew 45.7 ps, clock slew 49.4 ps, as slice-signoff-7

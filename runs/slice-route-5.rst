@@ -53,6 +53,5 @@ threads (runs top-place-14 and top-cts-10), the bench and mutant runs of bench-8
        hold +7.3 ps; final stage 107.2 s, GDS and the three one-corner views 2 min
 
 So the slice's layout on this machine repeats the one that slice-signoff-7 judged (SIGNOFF OPEN, size the only open
-item), figure for figure through its final stage. The whole chain took 5 h 20 min (18:30 to 23:50 on one day). A
-sign-off run of the slack, clocks and electrical checks on it was started at the end and is recorded only if it
-finished (slice-signoff-8).
+item), figure for figure through its final stage. The whole chain took 5 h 20 min (18:30 to 23:50 on one day). Sign-off's
+slack, clocks and electrical checks pass on it with slice-signoff-7's figures (run slice-signoff-8).

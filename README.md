@@ -19,7 +19,8 @@ slices.*
 tree only, for three bench scenarios that failed on it (RTL freeze, below). No layout of the changed RTL has been
 routed or signed off yet. This machine started with an empty build folder: the slice, whose RTL did not change, has
 been rebuilt from it through its final stage, GDS and views with every figure of its earlier runs (run
-slice-route-5; extracted, setup +0.8 ps and hold +7.3 ps), and the top has been synthesized, placed and clocked on the
+slice-route-5; extracted, setup +0.8 ps and hold +7.3 ps; sign-off's slack, clocks and electrical checks pass
+on it, run slice-signoff-8), and the top has been synthesized, placed and clocked on the
 changed RTL (runs top-place-14 and top-cts-10: setup -44.6 ps placed, -27.1 ps and hold +9.9 ps after the tree). The
 top's global route and every later stage read the routed slice's views and have not run yet. Everything below about
 the top's layout, from `make signoff` at commit e149adc to run top-signoff-9, is of the RTL at commit 1823553, and so
