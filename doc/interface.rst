@@ -254,10 +254,11 @@ Lane 1 of the last beat is not valid when N is odd. An invalid lane has bit 96 a
 meaning. For N = 1 the single beat has lane 0 valid with bit 97 set, lane 1 invalid, and ``emit_last``. Equal keys keep
 index order. ``emit_valid`` and ``emit_data`` hold until ``emit_ready`` (AXI-Stream rules), except at a core reset.
 
-``emit_valid`` may drop between the beats of a build. With ``emit_ready`` held at 1, a 4,096-entry build has 27 idle
-cycles over its 2,048 beats, 3 after its first 6 beats and 6 near the end of each slice's entries. No drain has more
-than 29 idle cycles or more than 8 in a row. Gaps longer than 6 cycles come only when the last slice in use holds fewer
-than 34 entries.
+``emit_valid`` may drop between the beats of a build. The following figures hold with ``emit_ready`` held at 1 for the
+whole drain. A 4,096-entry build then has 27 idle cycles over its 2,048 beats, 3 after its first 6 beats and 6 near the
+end of each slice's entries. No such drain has more than 29 idle cycles or more than 8 in a row, and gaps longer than 6
+cycles come only when the last slice in use holds fewer than 34 entries. Once ``emit_ready`` has been 0 during a drain,
+the number and length of the drain's idle cycles are free.
 
 The build ends, and its status toggle flips, at the second clk edge after its last beat is accepted. DONE rises once
 that toggle has crossed into apb_clk. A core reset that falls before that edge counts as a core reset during a build
@@ -400,8 +401,8 @@ Where two requests can meet on one register or resource, the outcome is as follo
    * - APB reset during a build
      - PREADY 0 during the reset, registers and status copies cleared to 0. The build completes and emits as usual.
        BUSY reads 1 after the reset while the core is busy. If the build ends at least 3 apb_clk cycles after the reset
-       ends, DONE, ERROR, PASS_CYCLES and the bounds are captured as usual. If it ends during the reset, nothing is
-       captured and DONE stays 0. In between, either happens.
+       ends, DONE, ERROR, PASS_CYCLES and the bounds are captured as usual. If it ends before the last apb_clk edge of
+       the reset, nothing is captured and DONE stays 0. In between, either happens.
    * - APB reset during a start handshake
      - the build either starts, with the settings the core copied, or does not. The order is free. Either way BUSY
        reads the truth once the reset ends.
@@ -422,7 +423,9 @@ Where two requests can meet on one register or resource, the outcome is as follo
        resets together
    * - both resets together (overlap of 4 clk cycles or more)
      - everything is cleared, the L2 read tracking too, and ``l2_arvalid`` and ``l2_rready`` are 0 during the reset.
-       A shorter overlap may or may not count as together.
+       ``rst_n`` and ``apb_rst_n`` must either overlap by at least 4 clk cycles, with a reset of the L2 port, or be at
+       least 4 clk cycles apart, one rising at least 4 clk cycles before the other falls. Resets closer than that, in
+       either way, are outside the interface: the block may take them as both resets together or as one alone.
    * - error response in the bounds read or the key read
      - ERROR is set, reads stop, every outstanding beat is drained, no emit beat is sent, and DONE and ERROR rise
        together. The build ends, with its status toggle, at most 83 clk cycles after the last outstanding beat is

@@ -577,8 +577,9 @@ toggle's clear is never taken for a build end. STATUS.CORE_RESET reads 1 while t
 START then gets PSLVERR.
 
 An APB reset alone clears the APB registers and the APB-side status copies to 0 and holds PREADY at 0. A running build
-completes unaffected, and BUSY reads the synchronized core busy again once the reset ends. A build end that falls during
-the APB reset is not captured, so DONE stays 0 for that build. The core ignores start requests while it sees the APB
+completes unaffected, and BUSY reads the synchronized core busy again once the reset ends. A build end that falls before
+the last apb_clk edge of the APB reset is not captured, so DONE stays 0 for that build. One that falls after that edge
+may still be captured, with that build's own values, once the reset ends. The core ignores start requests while it sees the APB
 domain in reset.
 
 Both resets together (an overlap of at least four clk cycles) also clear the L2 read tracking, so the L2 port must be
@@ -910,8 +911,10 @@ Integration notes
 * ``clk`` must be the L2 interface's clock, at a period that Clocks supports. The L2 port has no crossing inside the
   block.
 * Both clocks must run during either reset. ``rst_n`` needs 64 clk and 6 apb_clk cycles (60 ns at the nominal clocks),
-  ``apb_rst_n`` 4 apb_clk cycles (40 ns). Both resets together need an overlap of at least 4 clk cycles at any ``clk``
-  period, which at a 10 ns ``clk`` is the whole 40 ns minimum of ``apb_rst_n``.
+  ``apb_rst_n`` 4 apb_clk cycles (40 ns). ``rst_n`` and ``apb_rst_n`` must either overlap by at least 4 clk cycles, at
+  any ``clk`` period (at a 10 ns ``clk`` the whole 40 ns minimum of ``apb_rst_n``), or be at least 4 clk cycles apart,
+  one rising at least 4 clk cycles before the other falls. Each reset is synchronized into clk and releases two clk
+  edges after its pin rises, so resets closer than that may be taken as both together or as one alone.
 * Assert ``rst_n`` and ``apb_rst_n`` together only with a reset of the L2 port, because that clears the block's record of
   outstanding beats. A core reset alone waits for the L2 to accept a presented address and return the outstanding beats
   before the core leaves reset.
@@ -931,10 +934,8 @@ Integration notes
 RTL freeze
 ----------
 
-The RTL was frozen at commit 1823553. It has changed once since, at commit 27feaa5, for three bench scenarios that
-failed on it (run bench-8): the build-end status was lost to a core reset alone, and busy fell on the same edge as the
-status toggle. Any further change to the RTL needs a reason from a report, a review finding or a failing test, named
-in its commit.
+The RTL was frozen at commit 1823553 and changed at commit 27feaa5 (run bench-8). Any further change to the RTL needs a
+reason from a report, a review finding or a failing test, named in its commit.
 
 Open items
 ----------

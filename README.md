@@ -174,18 +174,18 @@ The documents are in doc/: the specification, the interface, and the design revi
 
 ## RTL freeze
 
-The RTL was frozen at commit 1823553 and has changed once since, at commit 27feaa5, for three bench scenarios that
-failed on it (run bench-8): a core reset alone just after a build's end lost the build's status, and busy fell on the
-same clk edge as the status toggle, so STATUS could read BUSY 0 before DONE 1. Any further change to the RTL needs a
-reason from a report, a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit 1823553 and changed at commit 27feaa5 (run bench-8). Any further change to the RTL needs
+a reason from a report, a review finding or a failing test, named in its commit message.
 
 ## Known gaps
 
-- After both resets the APB side follows the status toggle without capturing only where it has seen its own reset
-  during a core reset. At the nominal clocks it sees every overlap that the core counts as both resets together. At a
-  slow clk (towards the 10 ns that the specification allows) an overlap shorter than the specified 4 clk cycles can
-  clear the toggle in the core while the APB side does not see both, and DONE may then rise with cleared values. This
-  comes from reasoning over the synchronizer delays and has not been simulated.
+- The interface requires the two resets to overlap by at least 4 clk cycles or to lie at least 4 clk cycles apart.
+  Closer resets are outside it: the core forms both resets together from its two reset synchronizers, which release
+  two clk edges after their pins rise, while the APB side follows the status toggle without capturing only where it
+  has seen its own reset during a core reset. At a slow clk (towards 10 ns) such resets can clear the toggle in the
+  core without the APB side seeing both, and DONE may then rise with cleared values; and a core reset taken as both
+  together drops the L2 read tracking with beats outstanding. The bench drives no such resets; this comes from
+  reasoning over the synchronizer delays.
 - The top's first ECO round times its own changes badly: the nets it adds have no parasitics in its session
   (EST-0027), and a clock gate's new buffer clocked emitter lane registers 42.6 ps earlier (run top-eco-3). The
   second round reads the extraction of that route and estimates only the nets it changes; it estimated +5.3 ps of
