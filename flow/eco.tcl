@@ -38,12 +38,15 @@ foreach net [$block getNets] {
 }
 puts "before the ECO: [dict size $before_insts] instances, [dict size $before_nets] signal nets"
 
+# The SDC is read after the parasitics, as sign-off reads it: its port budgets count from the
+# register clock pin that at_mean_arrival picks from this session's arrivals, and without the
+# extraction it picks from arrivals without wire delay (run top-cts-10).
 set_wire_models
+read_spef -corner SS $build/5_route.spef
+read_spef -corner FF $build/5_route.spef
 set ::clock_tree_built 1
 read_constraints constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
-read_spef -corner SS $build/5_route.spef
-read_spef -corner FF $build/5_route.spef
 platform_dont_use
 keep_primary_vt
 

@@ -22,9 +22,9 @@
 # - nets with a pin over the slew limit in the extraction: a strong buffer beside the driver, a
 #   slice's output pin among them, for all the net's loads (repair_design judges a net by its
 #   placement estimate, and passed these);
-# - repair_design, setup repair, and hold repair at both corners with the scan enable released
-#   from its case analysis, without -allow_setup_violations, and emit_ready's hold repaired with an
-#   allowance of 25 ps (eco_repair_hold in flow/eco_procs.tcl).
+# - repair_design from 20% under the slew limit, setup repair, and hold repair at both corners with
+#   the scan enable released from its case analysis, without -allow_setup_violations, and the
+#   hold of emit_ready and the L2 read channel's inputs repaired with an allowance of 25 ps.
 # New and resized cells are legalised with the old cells locked. No wire is taken off here: the
 # route stage (flow/eco_route.tcl, FLOW_ECO_STAGE=5_3_eco) routes the whole top again.
 
@@ -42,13 +42,16 @@ foreach inst [$block getInsts] {
 }
 puts "before the second round: [dict size $before_insts] instances"
 
+# The SDC is read after the parasitics, as sign-off reads it: its port budgets count from the
+# register clock pin that at_mean_arrival picks from this session's arrivals, and without the
+# extraction it picks from arrivals without wire delay (run top-cts-10).
 set_wire_models
-set ::clock_tree_built 1
-read_constraints constraints/${level}_func.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_spef -corner SS $build/5_2_eco.spef
 read_spef -corner FF $build/5_2_eco.spef
+set ::clock_tree_built 1
+read_constraints constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
 platform_dont_use
 keep_primary_vt
 
@@ -255,15 +258,32 @@ if {$buffered} {
 report_check_types -max_slew -violators
 step_done "extracted slew"
 
-repair_design -slew_margin 10 -cap_margin 10
+# The route that follows takes every wire off and routes the whole top again, and the 16 slew
+# misses that this round buffered were followed by 13 new ones over the 320 ps limit at SS, up to
+# 372.7 ps (place9530/A, run top-signoff-9). Nets are therefore repaired from 20% under the limit.
+repair_design -slew_margin 20 -cap_margin 10
 step_done "repair_design"
 report_summary "after repair_design" $build/reports/eco_second_design.rpt
 repair_timing -setup -setup_margin 5 -repair_tns 100
 step_done "repair_timing setup"
-# with emit_ready's hold repaired against an input budget 25 ps earlier than the SDC's
-# (flow/eco_procs.tcl, eco_repair_hold, says why: run top-signoff-7)
-eco_repair_hold
-step_done "repair_timing hold (functional and shift paths)"
+# Hold at both corners with the scan enable free, and with the inputs from outside the block
+# repaired against a minimum input delay 25 ps below the SDC's, against the reference pin that the
+# SDC picked in this session, then put back. Sign-off picks its reference pin again in each
+# session, one corner a session, and read hold 22.9 ps worse than the flow's final stage at
+# emit_ready and the L2 inputs: -40.7 ps at SS and -20.0 ps at FF on l2_rdata[155] (run
+# top-signoff-9). emit_ready already had this allowance (flow/eco_procs.tcl); here the L2 read
+# channel's inputs get it too.
+set hold_allowance 25.0
+set hold_inputs [get_ports {emit_ready l2_arready l2_rvalid l2_rdata* l2_rid* l2_rresp* l2_rlast}]
+proc hold_inputs_min_delay {inputs value} {
+  set_input_delay -clock clk -reference_pin [eco_reference_pin clk] -min $value $inputs
+}
+unset_case_analysis [get_ports scan_en]
+hold_inputs_min_delay $hold_inputs [expr {-$hold_allowance}]
+repair_timing -hold -hold_margin 8
+hold_inputs_min_delay $hold_inputs 0
+set_case_analysis 0 [get_ports scan_en]
+step_done "repair_timing hold (functional and shift paths, inputs with their allowance)"
 if {$buffered} {
   unset_dont_touch [get_cells eco_second_slew_*]
 }
