@@ -1079,3 +1079,13 @@ with it.
      - 
      - 
      - PARTIAL: 3 pass; port skew 45.7 ps, clock slew 49.4 ps, as slice-signoff-7
+   * - slice-signoff-9
+     - 3477f71
+     - sort_slice
+     - full ``signoff run --record`` on slice-route-5's final database; own checks
+     - +4.4 (sign-off)
+     - 0
+     - +7.3 ps at FF
+     - 
+     - drc, routing, lvs pass
+     - OPEN, 26 pass, size only, every figure as slice-signoff-7; scan shift, clock groups and targets pass

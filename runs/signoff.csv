@@ -18,7 +18,7 @@ bvh_sort,synth_cells,98309
 bvh_sort,timed_endpoints,53544
 bvh_sort,wire_length_um,952528
 sort_slice,bench_bounds_cycles_in_order,524
-sort_slice,bench_bounds_cycles_interleaved,512
+sort_slice,bench_bounds_cycles_interleaved,559
 sort_slice,bench_pass_cycles,640
 sort_slice,bench_shuffled_pass_cycles,636
 sort_slice,bench_torus_pass_cycles,619
