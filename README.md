@@ -160,8 +160,8 @@ The layout rows are of the RTL at commit 1823553, except where a row names commi
 | `make sort_slice-place`, `make bvh_sort-place` | synthesis, floorplan, scan, power grid and placement of a level (the top's takes the slice through its clock tree first, for the early views) |
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
 | `make LEVEL-eco` | extraction of the routed database and the ECO stage to build/LEVEL/5_2_eco.odb: repairs against the extracted parasitics, then at the top a route of its own (flow/eco_route.tcl), which the top's second round reads; the slice's incremental route needs about 36 GB (run slice-eco-2), so the slice's final stage reads its routed database |
-| `make bvh_sort-eco-second` | extraction of the first ECO round's route and the top's second round to build/bvh_sort/5_3_eco.odb (flow/eco_second.tcl): a clock tree delay buffer taken out above port registers clocked late, repairs against that extraction with only the changed nets estimated from placement and emit_ready's hold repaired with a 25 ps allowance, then the whole top routed again (flow/eco_route.tcl, guide boxes taken round the keep-out); the top's final stage reads it |
-| `make LEVEL-eco-incremental-timed`, `make LEVEL-eco-incremental` | the incremental ECO round on the level's last route (the top's second round, 5_3_eco; the slice's route, 5_route) and its extraction: repairs, a timing session of their own on the legalised cells (build/LEVEL/5_4_eco_timed.odb), then the route of the changed nets and their neighbours' nets, every other wire kept (build/LEVEL/5_4_eco.odb); the top's final stage reads its second round |
+| `make bvh_sort-eco-second` | extraction of the first ECO round's route and the top's second round to build/bvh_sort/5_3_eco.odb (flow/eco_second.tcl): a clock tree delay buffer taken out above port registers clocked late, repairs against that extraction with only the changed nets estimated from placement, slew repaired from 20% under the limit, and the hold of emit_ready and the L2 read inputs repaired with a 25 ps allowance, then the whole top routed again (flow/eco_route.tcl, guide boxes taken round the keep-out); the top's final stage reads it |
+| `make LEVEL-eco-incremental-timed`, `make LEVEL-eco-incremental` | the incremental ECO round on the level's last route (the top's second round, 5_3_eco; the slice's route, 5_route) and its extraction: repairs, a timing session of their own on the legalised cells (build/LEVEL/5_4_eco_timed.odb), then the route of the changed nets and their neighbours' nets, every other wire kept (build/LEVEL/5_4_eco.odb); the top's final stage reads its second round, and the top's incremental round, outside the build that `make` and CI run, last ran at commit 3bb710a (run top-eco-5) |
 | `make LEVEL-eco-clock-root` | after the incremental round, the nets on the clock ports routed again, every other wire kept (build/LEVEL/5_5_clock.odb, flow/eco_route_clock_root.tcl); the slice's final stage reads it |
 | `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
 | `make` | both levels to GDS with their hand-off sets in build/handoff (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
@@ -200,14 +200,16 @@ a reason from a report, a review finding or a failing test, named in its commit 
   read hold 22.9 ps worse than the flow's final stage (-40.7 ps against -17.8 ps), on 108 to 139 endpoints at
   emit_ready and the L2 read-data port registers. A probe session of the flow's own timing on the same final
   database picked ``u_emit_stage.g_port_lane[1].lane_data[12]`` and read ``drain_done`` at -17.8 ps (SS) and
-  ``u_l2_reader.bnd_data[155]`` at +5.2 ps (FF), where sign-off read -40.7 ps and -20.0 ps: 22.9 and 25.2 ps apart. The second ECO round repairs emit_ready's hold with a 25 ps
-  allowance, too little here, and the L2 inputs with none. Every flow stage reads the SDC before its parasitics, so
-  at_mean_arrival picks the pin from arrivals without wire delay, while sign-off reads its SDC on extracted
+  ``u_l2_reader.bnd_data[155]`` at +5.2 ps (FF), where sign-off read -40.7 ps and -20.0 ps: 22.9 and 25.2 ps apart. The second ECO round repairs the hold of emit_ready and, since
+  commit 3477f71, of the L2 read inputs with a 25 ps allowance. A stage that reads the SDC before its parasitics
+  lets at_mean_arrival pick the pin from arrivals without wire delay, while sign-off reads its SDC on extracted
   parasitics. On the top's clock-tree database (run top-cts-10, a probe session) the SDC read before the placement
   estimate picked ``u_prefix_scan.lower_2[189]``, and at_mean_arrival called again after the estimate picked
-  ``u_lane_allocator.head[286]``; one-corner sessions picked other pins again, as sign-off's do. Reading the SDC
-  after the parasitics in the flow's timing sessions is the next change. It touches stages that the slice shares and
-  has not been made. A fixed reference pin would not serve, since sign-off counts the budgets from the mean arrival.
+  ``u_lane_allocator.head[286]``; one-corner sessions picked other pins again, as sign-off's do. The top's two ECO
+  rounds read the SDC after the extraction since commit 3477f71; the other stages, the slice's incremental round and
+  the final stage (flow/finish.tcl, shared with the slice) still read it first. A session with SS and FF loaded still
+  picks one pin for both corners, where sign-off picks one a corner. A fixed reference pin would not serve, since
+  sign-off counts the budgets from the mean arrival.
 - A port register clocked before its group's mean arrival got, in the incremental round, delay buffers in front of
   its clock pin by name (``u_scatter_crossbar.g_destination[2].g_lane[1].entry[78]``, 89.3 ps early in run
   top-signoff-7); on the top built on the new views, sign-off's clocks check passes (top-signoff-9). The second
