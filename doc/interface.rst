@@ -425,7 +425,7 @@ Where two requests can meet on one register or resource, the outcome is as follo
      - everything is cleared, the L2 read tracking too, and ``l2_arvalid`` and ``l2_rready`` are 0 during the reset.
        ``rst_n`` and ``apb_rst_n`` must either overlap by at least 4 clk cycles, with a reset of the L2 port, or be at
        least 4 clk cycles apart, one rising at least 4 clk cycles before the other falls. Resets closer than that, in
-       either way, are outside the interface: the block may take them as both resets together or as one alone.
+       either way, are outside the interface, and the outcome is then free.
    * - error response in the bounds read or the key read
      - ERROR is set, reads stop, every outstanding beat is drained, no emit beat is sent, and DONE and ERROR rise
        together. The build ends, with its status toggle, at most 83 clk cycles after the last outstanding beat is

@@ -914,7 +914,7 @@ Integration notes
   ``apb_rst_n`` 4 apb_clk cycles (40 ns). ``rst_n`` and ``apb_rst_n`` must either overlap by at least 4 clk cycles, at
   any ``clk`` period (at a 10 ns ``clk`` the whole 40 ns minimum of ``apb_rst_n``), or be at least 4 clk cycles apart,
   one rising at least 4 clk cycles before the other falls. Each reset is synchronized into clk and releases two clk
-  edges after its pin rises, so resets closer than that may be taken as both together or as one alone.
+  edges after its pin rises, and the outcome of closer resets is free.
 * Assert ``rst_n`` and ``apb_rst_n`` together only with a reset of the L2 port, because that clears the block's record of
   outstanding beats. A core reset alone waits for the L2 to accept a presented address and return the outstanding beats
   before the core leaves reset.
