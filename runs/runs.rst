@@ -1089,3 +1089,65 @@ with it.
      - 
      - drc, routing, lvs pass
      - OPEN, 26 pass, size only, every figure as slice-signoff-7; scan shift, clock groups and targets pass
+   * - top-grt-11, top-route-7
+     - 8dd496f
+     - bvh_sort
+     - global and detailed route of top-cts-10 (RTL at 27feaa5) on the routed slice's views; record top-route-7
+     - -80.1 (extracted)
+     - -1,722.4
+     - -40.0 ps extracted; +20.0 ps, 3,943 hold buffers at global route
+     - 707
+     - 0
+     - 19 passes, 1 h 23 min, 26.9 GB; 116 pins over the slew limit
+   * - top-eco-8
+     - 3477f71
+     - bvh_sort
+     - both ECO rounds on top-route-7, each routed over the whole top; final stage, GDS, views
+     - -14.2 (flow)
+     - -56.5
+     - +6.7 ps
+     - 
+     - 0
+     - first round 1,059 hold buffers, its route left 3 shorts; second round 251 new cells, route 0 violations after
+       44 passes (1 h 15 min, 33.5 GB)
+   * - top-signoff-11
+     - 3477f71
+     - bvh_sort
+     - full ``signoff run --record`` on top-eco-8; own checks and flat timing
+     - -12.3 (sign-off)
+     - -42.3
+     - +6.7 ps at FF
+     - 
+     - drc, routing, lvs pass
+     - FAIL on the stale electrical row (0 slew pins); open size, slack (7 endpoints), levels; 25 pass; flat -55.2 ps
+       / -4.9 ps
+   * - top-eco-9
+     - 815ca1a
+     - bvh_sort
+     - Vt swap of 7 buffers on top-eco-8's second-round route (flow/eco_vt_swap.tcl); final stage, GDS, views
+     - +10.4 (swap session)
+     - 0.0
+     - +6.7 ps
+     - 
+     - 
+     - every wire kept; the flow's final stage reads -14.2 ps on a scan input (SDC read before the extraction)
+   * - top-signoff-12
+     - 815ca1a
+     - bvh_sort
+     - full ``signoff run --record`` on top-eco-9; own checks and flat timing
+     - +10.0 (sign-off)
+     - 0
+     - +6.7 ps at FF
+     - 
+     - drc, routing, lvs pass
+     - FAIL only on the stale slack and electrical rows (removed); open size, levels; 25 pass
+   * - top-signoff-13
+     - f853b11
+     - bvh_sort
+     - ``signoff run --only slack,electrical`` on top-eco-9 with the rows removed
+     - +10.0 (sign-off)
+     - 
+     - +6.7 ps at FF
+     - 
+     - 
+     - PARTIAL: 2 pass (slack 42 items, electrical 13)

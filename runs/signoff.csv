@@ -1,22 +1,22 @@
 name,figure,value
 bvh_sort,bench_bounds_cycles_in_order,524
-bvh_sort,bench_bounds_cycles_interleaved,512
+bvh_sort,bench_bounds_cycles_interleaved,559
 bvh_sort,bench_pass_cycles,640
 bvh_sort,bench_shuffled_pass_cycles,636
 bvh_sort,bench_torus_pass_cycles,619
-bvh_sort,cell_area_um2,13788.9
+bvh_sort,cell_area_um2,13448.8
 bvh_sort,core_area_um2,238988
 bvh_sort,die_area_um2,243605
 bvh_sort,excepted_endpoints,1396
 bvh_sort,exceptions,16
-bvh_sort,hold_slack_ns,-0.040745
+bvh_sort,hold_slack_ns,0.006689
 bvh_sort,max_delays_ns,0.9375
 bvh_sort,period_ns,0.9375
-bvh_sort,power_mw,456.088
-bvh_sort,setup_slack_ns,-0.023137
-bvh_sort,synth_cells,98309
-bvh_sort,timed_endpoints,53544
-bvh_sort,wire_length_um,952528
+bvh_sort,power_mw,455.674
+bvh_sort,setup_slack_ns,0.009987
+bvh_sort,synth_cells,94367
+bvh_sort,timed_endpoints,53576
+bvh_sort,wire_length_um,917407
 sort_slice,bench_bounds_cycles_in_order,524
 sort_slice,bench_bounds_cycles_interleaved,559
 sort_slice,bench_pass_cycles,640

@@ -55,4 +55,18 @@ The round's worst setup path after its hold repair is an L2 input::
 
 The capture register is clocked 52.5 ps before the reference pin, and the hold buffers that the 25 ps allowance put
 on the L2 read inputs take from the same path's setup: the setup repair had reached +6.9 ps before the hold repair.
-The allowance thus trades the L2 inputs' hold at sign-off for their setup; which of the two sign-off reads is below.
+The allowance thus trades the L2 inputs' setup for their hold at sign-off. Sign-off on this layout (run
+top-signoff-11) found hold met at every corner and setup missed on 7 endpoints, of which the five that its report
+lists run inside the lane allocator (applied_two to fit_two). The L2 read inputs' own setup slack there was not
+reported.
+
+Its route of the whole top (5_3_eco_route, 4,527.8 s, 33.5 GB peak) ended with no violation after 44 passes: 28,028
+after the first, 3,444, 2,678, 149, 53, then 30 to 28 to pass 19, 7 from pass 20 to 42, 1, 0. The stage's route
+report (reports/route_drc_5_3_eco.rpt) is empty, so the first round's 3 shorts are gone. Wire 917,406 um.
+
+Final stage (6_final, 131.4 s), reading the second round's database: setup -14.2 ps (TNS -56.5 ps), hold +6.7 ps, in
+the flow's own timing, which reads the SDC before the extraction (flow/finish.tcl). GDS and views (slow, typical,
+fast: 53.6, 51.7 and 46.5 s) followed; the cell report counts 12,254 SDFHx1 flops, 4 sort_slice and 2
+fakeram7_64x256. The stage logs of the final stage and views were later overwritten by run top-eco-9, which reran
+them; the figures here are as the stages printed them in this run.
+

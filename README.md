@@ -9,97 +9,51 @@ registers on their own clock start a build and read its status. The design has t
 
 ![bvh_sort after routing](doc/images/bvh_sort_final.png)
 
-*bvh_sort after its second ECO round and detailed route (run top-eco-7, on the slice's new views, RTL at commit
-1823553): the slices in the four quadrants, the 90.72
-um spine between them with the two reorder buffer macros in its west part and the keep-out a third in from the east
-edge, and the L2 (south) and emitter (north) pin nets running straight down their own M7 tracks over the western
-slices.*
+*bvh_sort after its two ECO rounds, detailed route and Vt swap (run top-eco-9, RTL at commit 27feaa5): the slices in
+the four quadrants, the 90.72 um spine between them with the two reorder buffer macros in its west part and the
+keep-out a third in from the east edge, and the L2 (south) and emitter (north) pin nets running straight down their
+own M7 tracks over the western slices.*
 
-**Status: not signed off.** The RTL changed at commit 27feaa5, in the top's build control, APB registers and bounds
-tree only, for three bench scenarios that failed on it (RTL freeze, below). No layout of the changed RTL has been
-routed or signed off yet. This machine started with an empty build folder: the slice, whose RTL did not change, has
-been rebuilt from it through its final stage, GDS and views with every figure of its earlier runs (run
-slice-route-5; extracted, setup +0.8 ps and hold +7.3 ps; sign-off's slack, clocks and electrical checks pass
-on it, run slice-signoff-8), and the top has been synthesized, placed and clocked on the
-changed RTL (runs top-place-14 and top-cts-10: setup -44.6 ps placed, -27.1 ps and hold +9.9 ps after the tree). The
-top's global route and every later stage read the routed slice's views and have not run yet. Everything below about
-the top's layout, from `make signoff` at commit e149adc to run top-signoff-9, is of the RTL at commit 1823553, and so
-is the picture above.
+**Status: not signed off.** Both levels are laid out on the RTL at commit 27feaa5 (RTL freeze, below), and each has
+had a full sign-off run on that layout. Every check that judges the layout passes at both levels; what stays open is
+the cell count of each level, and at the top the slice's verdict that the levels check reads.
 
-On that RTL, `make signoff` has run both levels to a verdict in one invocation, on a clean worktree of commit e149adc (runs slice-signoff-3 and top-signoff-3, both OPEN,
-24 and 21 checks passing). Its build folder was seeded with earlier stage results, and the run record says which
-stamp was written by hand and why.
+- The slice is **SIGNOFF OPEN**, 26 checks passing, size the only open item (66,175 cells against 66,000): run
+  slice-signoff-9 on its layout of run slice-route-5. Setup +4.4 ps, hold +7.3 ps, port skew 45.7 ps against 46.9
+  ps; drc, lvs and routing clean.
+- The top's full run (top-signoff-12, on the layout of run top-eco-9) printed **SIGNOFF FAIL**, 25 checks passing,
+  failing only on its slack and electrical pending rows, under which nothing failed any more; those rows are removed,
+  and `signoff run --only slack,electrical` with the rows as they now stand passes both, 42 and 13 items (run top-signoff-13). A full
+  run with the new rows has not been run. Setup +10.0 ps at SS (``scan_in[5]`` into the slice), hold +6.7 ps at FF,
+  no pin over the slew or capacitance limit, port skew 41.0 ps against 46.9 ps; drc, lvs, routing, ir (0.64% and
+  0.74%), power (455.7 mW), equivalence, gate-level simulation, crossings, mutants (27 of 30) and coverage pass. Open:
+  size (89,811 of the top's own cells against 54,000) and levels (the slice is OPEN).
 
-Since then the top has the strap-pair grid over the slice columns, its detailed route keeps each L2 and emitter pin
-net on its own pin's M7 track (commit b91077e, run top-route-5), and two ECO rounds follow its route, each repairing
-against the extraction of the last route and routing the whole top again (flow/eco.tcl, flow/eco_second.tcl,
-flow/eco_route.tcl). The top has been built again on the slice's new views (below) and taken through both rounds
-(run top-eco-7, commits eddff06 to b361c87): the route stage now widens a guide box that the keep-out cuts across
-round its nearer side (two nets boxed straight over it had ended both routes of top-eco-6 on 6 shorts), the first
-round's hold repair no longer allows setup misses (it had put about 230 ps of hold buffers on an emit lane path), and
-the second round takes a clock tree delay buffer out above port registers clocked late and repairs emit_ready's hold
-with a 25 ps allowance. Both routes ran to no violation (1 h 11 min and 1 h 12 min, 31.3 and 30.1 GB); the first
-round's route read -58.7 ps and -16.5 ps (against -164.3 ps and -17.9 ps in top-eco-6), and the final stage reads
-setup -23.1 ps and hold -17.8 ps. A full sign-off run on that layout (run top-signoff-9, commit bb3e8ca) gives
-SIGNOFF FAIL with 24 checks passing: drc, lvs, routing, ir (1.08% and 0.66%), power (456.1 mW), rtl, mutants,
-coverage and gatesim pass, and clocks now passes (port skew 44.3 ps against 46.9 ps) and failed only on its pending
-row, since removed. Still open on the top:
+The top was laid out again from synthesis for the RTL change (runs top-place-14, top-cts-10, top-route-7, top-eco-8,
+top-eco-9): placement, clock tree, global and detailed route, two ECO rounds that each repair against the extraction
+of the last route and route the whole top again (flow/eco.tcl, flow/eco_second.tcl, flow/eco_route.tcl), and a Vt
+swap on the second round's route (flow/eco_vt_swap.tcl, mk/top_vt_swap.mk), which the final stage reads. Sign-off of
+the second round's route (run top-signoff-11) found setup -12.3 ps at SS on 7 register-to-register endpoints inside
+the lane allocator, with hold met at every corner (+6.7 ps) and no pin over the slew limit. The swap changes seven
+buffers on those paths from R to SL, which share outline and pins, so every wire and the extraction stay; its
+session times as sign-off does and read the same -12.3 ps before the swaps and +10.4 ps after, hold unchanged.
 
-- slack: setup -23.1 ps at SS on 17 endpoints in the lane allocator; hold -40.7 ps at SS and -24.1 ps at TT on
-  108 and 122 endpoints behind ``emit_ready``, and -20.0 ps at FF on 139 L2 read-data port registers. The input
-  budgets count from the register clock pin that the SDC's at_mean_arrival picks in each session, and the sign-off
-  session picked one 646.3 ps early at SS while the port registers behind those inputs are clocked at up to 785.6
-  ps (design review B3);
-- electrical: 13 pins over the 320 ps slew limit at SS (worst 372.7 ps), made by the second round's route of the
-  whole top after the round had buffered the first route's 16 misses;
-- size (93,522 cells against 54,000) and levels (the slice is OPEN).
+Own checks on the final layout (run top-signoff-12): the scan shift passes through all 20 chains (76,346 flops).
+Flat timing of the top with its four slices misses setup by 55.2 ps in functional mode at SS on ``scan_in[5]``
+through u_slice1's scan input into a queue word, a path that each level alone times against its budget, and by 8.0 ps
+at ``emit_data[95]``, and hold by 4.9 ps at SS and 1.8 ps at FF at the L2 read-data inputs; shift mode meets both.
+The clock and target checks fail on the port registers (777.4 and 742.0 ps against 250, design review B3) and on the
+slice-facing registers' spread (649.4 to 779.2 ps against 715.5 +- 46.9 ps).
 
-- The slice is SIGNOFF OPEN with 26 checks passing (run slice-signoff-7, commit 6581b6d, its incremental ECO round
-  with the clock root net routed again). Its one open item is size, 175 cells over its bound.
-- Own checks on top-eco-7 (run top-signoff-9): flat timing with the four slices misses setup by 56.9 ps (functional
-  mode, SS; ``u_scatter_crossbar.in_valid[3]`` into ``u_slice1/push_valid_q[15]``, a path into the slice that each
-  level alone times against its budget) and hold by 90.2 ps at SS and 41.4 ps at FF at the input ``emit_ready`` and
-  the L2 read-data inputs, where the port registers' late clock (design review B3) meets a budget timed from the
-  clock's mean arrival. The scan shift passes through all 20 chains (76,338 flops). The clock and target checks fail
-  on the port registers (776.6 and 785.6 ps against 250, design review B3) and on the slice-facing registers' spread
-  (650.5 to 822.6 ps against 703.5 +- 46.9 ps).
-
-An incremental ECO round (flow/eco_third.tcl, flow/eco_retime.tcl, flow/eco_route_incremental.tcl; `make
-LEVEL-eco-incremental`) repairs against the extraction of a level's last route, times its repairs again in a session
-of their own on the legalised cells with the changed nets estimated and every other net extracted, and then routes
-only the nets that it changed and their neighbours' nets. At the top (third round, run top-eco-5) it estimated setup
-+10.1 ps and hold +8.1 ps, with the early port register's clock brought to 689.4 ps against the group's mean of 700.9
-ps; its route was stopped in its second pass by a machine restart, with 2,218 violations after the first. At the slice
-(run slice-eco-4) it estimated setup +12.4 ps and hold +9.7 ps against -90.0 ps and +7.2 ps extracted, and was not
-routed there.
-
-The slice has been rebuilt from an empty build folder through its detailed route, and the top through its clock
-tree, at commit 0ec3644 (runs slice-route-4, top-place-12 and top-cts-8): every figure of the earlier runs came out
-the same, and so did the slice's incremental round up to its timed database (run slice-eco-5). That round's route
-stopped in its third pass on a pin without an access point, the same pin as in slice-eco-2, and its retry routed it
-to no violation. On that route (5_4_eco) a full sign-off run (slice-signoff-5) found the clock root net ``clk`` open:
-the round's router had changed its kept wire and reported no violation. The round now ends with a stage that takes
-the wires off the nets on the clock ports and routes them again, every other wire kept (flow/eco_route_clock_root.tcl,
-5_5_clock; run slice-eco-6, 44 min, 34.8 GB), and the slice's final stage reads it: extracted, setup +0.8 ps and hold
-+7.3 ps. A full sign-off run on that layout (run slice-signoff-7) gives **SIGNOFF OPEN for the slice, 26 checks
-passing, size the only open item** (66,175 cells against 66,000): slack (output setup +4.4 ps at SS, hold +7.3 ps
-at FF), routing, lvs, drc, electrical and clocks pass. Port skew, which missed at SS while ``clk`` was open (50.2 ps
-in slice-signoff-4), reads 45.7 ps against 46.9 ps, since the open root net had given the whole tree about 50 ps too
-little insertion (run slice-signoff-6).
-
-The views of both levels are now written with no driver on any port (commit 6402dcf): write_timing_model had counted
-the data inputs' driving cell into the slice's arcs, and the fast view was 2.5 to 12.7 ps short on every input's hold
-(run slice-views-1). The top has been built again on the new views: placement -85.6 ps (top-place-13), clock tree
--14.6 ps and +9.7 ps (top-cts-9), global route -97.4 ps with 3,807 hold buffers and an overflow of 650 (top-grt-10),
-a detailed route with no violation in 1 h 8 min (top-route-6), extracted -139.7 ps and -5.7 ps, then the two ECO
-rounds of top-eco-7 and the sign-off run top-signoff-9 above. Figures of the top from runs before top-route-6 are on
-the old views.
-
-The records of each run are in runs/, the open items in signoff/pending.
+On the RTL at commit 1823553, `make signoff` ran both levels to a verdict in one invocation, on a clean worktree of
+commit e149adc (runs slice-signoff-3 and top-signoff-3). The records of each run are in runs/, the open items in
+signoff/pending; the layouts of that RTL, which no longer stand, and their runs (to top-signoff-10) are recorded
+there too.
 
 ## Targets and results
 
-The layout rows are of the RTL at commit 1823553, except where a row names commit 27feaa5.
+The slice's RTL did not change at commit 27feaa5, so its rows hold for both RTLs; the top's layout rows are of the
+RTL at commit 27feaa5.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -125,22 +79,22 @@ The layout rows are of the RTL at commit 1823553, except where a row names commi
 | slice port registers' clock latency at SS, own script | within 47 ps of the mean (5%) | 431.5 to 481.3 ps, median 443.5 ps | slice-route-3 |
 | slice scan shift, own script | every chain | 4 chains of 4,005 to 4,006 flops, flush passes | slice-route-3 (own checks) |
 | slice utilization | 46% | 46.3% placed, 49.3% routed (within the check's 4 points) | slice-place-6, slice-route-3 |
-| SLVT share | 35% at most | 9.7% (slice, routed), 22.9% (top, after its second ECO round, on the old and the new views) | slice-signoff-3, top-signoff-7 and top-signoff-9 (own checks) |
-| top placed WNS at SS | -47 ps or better | -44.6 ps (TNS -262.6 ps) on the RTL at 27feaa5; -60.0 ps (TNS -409.7 ps) on the RTL at 1823553 | top-place-14, commit 27feaa5; top-place-9, commit 44dd9a4 |
-| top WNS / hold WNS after the tree | 0 | -27.1 ps (TNS -87.9 ps) / +9.9 ps on the RTL at 27feaa5, at an L2 input port register (design review B3); -21.3 ps (TNS -102.4 ps) / +9.7 ps on the RTL at 1823553 | top-cts-10, commit 27feaa5; top-cts-5, commit 44dd9a4 |
-| top port registers' clock latency at SS, own script | 250 ps at most | L2 716.2 to 776.6 ps, emitter 731.2 to 785.6 ps on the new views (799.8 and 786.3 ps in top-signoff-7); an early branch came no earlier than 475 ps | top-signoff-9 (own checks), top-cts-3 |
-| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 650.5 to 822.6 ps against 703.5 ps (647.5 to 841.7 ps against 702.5 ps in top-signoff-7) | top-signoff-9 (own checks) |
-| top global route | no overflow | 610 with the pins six tracks apart and 2 um long (top-grt-8, commit e149adc); 554 with the new grid (top-grt-9, commit 67e404b); 681 in the detailed-route stage's own route of that layout (top-route-5) | top-grt-8, top-grt-9, top-route-5 |
-| top detailed route | no violation | 0 after 20 passes in 1 h 39 min, with each pin net on its own pin's M7 track (157 in top-route-3, at the pin columns and the clk and rst_n stubs) | top-route-5, commit b91077e |
-| top final timing, extracted (SS / FF) | 0 | setup -18.8 ps (TNS -158.6 ps), hold -11.2 ps after the second ECO round; -94.4 ps and -5.5 ps after the first (top-eco-3); -94.5 ps and -36.8 ps from the detailed route (top-route-5) | top-eco-4, commit 9ae313e |
-| top on the slice's new views: detailed route, then both ECO rounds routed | no violation; no miss | route: 0 violations after 38 passes (1 h 8 min, 25.5 GB), extracted -139.7 ps / -5.7 ps; first round: 336 hold buffers, 0 violations after 20 passes, extracted -58.7 ps / -16.5 ps; second round estimated -0.3 ps / +8.1 ps, 0 violations after 19 passes; final stage, extracted, setup -23.1 ps (TNS -100.6 ps), hold -17.8 ps (in top-eco-6, before the keep-out detour and with setup misses allowed in hold repair: 6 shorts left and -164.3 ps / -17.9 ps) | top-route-6, top-eco-7 (commits eddff06 to b361c87), top-eco-6 |
-| top ECO on the routed database | no miss | repairs to setup +5.4 ps and hold +8.0 ps (estimated, 1,817 hold buffers), then the whole top routed again: 0 violations after 20 passes in 1 h 29 min; extracted, setup -94.4 ps where four hold buffers sit on an emitter lane path | top-eco-3, commit 50de239 |
-| top second ECO round, on the first round's route | no miss | repairs against that route's extraction to setup +5.3 ps and hold +8.0 ps (estimated; 50 new, 21 resized and 11 removed cells), then the whole top routed again: 0 violations after 21 passes in 1 h 43 min, 30.6 GB; extracted, setup -18.8 ps on 18 endpoints and hold -11.2 ps | top-eco-4, commit 9ae313e |
-| flat timing, top with four slices, func (SS / FF) | 0 | setup -56.9 ps (TNS -777.1 ps), from the crossbar into u_slice1's push_valid_q; hold -90.2 ps at SS, -41.4 ps at FF, at emit_ready and the L2 inputs; shift mode setup met, hold -76.1 ps at SS, -35.7 ps at FF; on the old views: -90.0 ps, -73.9 ps and -38.4 ps (top-signoff-7) | top-signoff-9 (own checks) |
-| top power and static drop | 1.5% drop | 456.1 mW with the slices; 1.08% (VDD, at a clock delay buffer beside the keep-out) and 0.66% (VSS) on the new views (top-signoff-9); 0.62% and 1.24% after the old views' second ECO round (top-signoff-7); 3.45% and 3.21% on the old grid (top-signoff-3) | top-signoff-5, commit 50de239; top-signoff-7; top-signoff-9 |
-| top scan shift, own script | every chain | 20 chains, 76,338 flops (16 through the slices), flush passes | top-signoff-5, top-signoff-7, top-signoff-9 (own checks) |
-| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 93,522 by sign-off's count, routed | top-signoff-3 |
-| sign-off verdict | SIGNOFF PASS | slice OPEN, 26 pass, size only (slice-signoff-7, commit 6581b6d); slice OPEN, 24 pass (slice-signoff-3); top OPEN, 21 pass, every miss in signoff/pending (top-signoff-3); one `make signoff` on commit e149adc. On the top's first ECO layout, a full run: 23 pass, FAIL only on the stale drc and record rows, since removed (top-signoff-5); with the rows removed: OPEN, 24 pass (top-signoff-6, commit fdf839b). On the second round's layout, a full run: 24 pass, drc, lvs, routing, ir and electrical clean, FAIL only on the stale electrical row, since removed (top-signoff-7, commit 9ae313e); with the row removed, `signoff run --only electrical` passes (top-signoff-8). On the slice's new views after both rounds (top-eco-7), a full run: 24 pass, FAIL on the stale clocks row (removed) and on electrical (13 slew pins, row added); open size, slack, levels (top-signoff-9, commit bb3e8ca) | slice-signoff-3, top-signoff-3, top-signoff-5 to top-signoff-9 |
+| SLVT share | 35% at most | 9.7% (slice, routed); 17.8% of the top's 104,837 placed cells after both ECO rounds (top-signoff-11), seven more buffers after the Vt swap (top-eco-9) | slice-signoff-3, top-signoff-11 (own checks) |
+| top placed WNS at SS | -47 ps or better | -44.6 ps (TNS -262.6 ps) | top-place-14, commit 27feaa5 |
+| top WNS / hold WNS after the tree | 0 | -27.1 ps (TNS -87.9 ps) / +9.9 ps, at an L2 input port register (design review B3) | top-cts-10, commit 27feaa5 |
+| top port registers' clock latency at SS, own script | 250 ps at most | L2 711.3 to 777.4 ps, emitter 714.8 to 742.0 ps; an early branch came no earlier than 475 ps (top-cts-3) | top-signoff-11 (own checks) |
+| slice-facing registers against the slices' pins plus insertion, SS | within 46.9 ps of the slices' pin plus insertion | 649.4 to 779.2 ps against 715.5 ps | top-signoff-11 (own checks) |
+| top global route | no overflow | 707, with 3,943 hold buffers (setup -21.8 ps, hold +20.0 ps estimated); 897 in the detailed-route stage's own route | top-route-7 (top-grt-11), commit 8dd496f |
+| top detailed route | no violation | 0 after 19 passes in 1 h 23 min (26.9 GB), each L2 and emitter pin net on its own pin's M7 track; extracted, setup -80.1 ps and hold -40.0 ps | top-route-7 |
+| top first ECO round, routed | no violation | 1,059 hold buffers and 1,109 new cells in all; its route of the whole top (1 h 20 min, 32.1 GB) ended with 3 shorts on emit_data[127] and [130], which the second round's route laid again without them | top-eco-8, commit 3477f71 |
+| top second ECO round, routed | no violation; no miss | extracted first route -6.4 ps / +1.7 ps; repairs estimated -17.8 ps / +8.1 ps (the L2 inputs' hold allowance costs their setup); route of the whole top 0 violations after 44 passes (1 h 15 min, 33.5 GB); sign-off on it: setup -12.3 ps on 7 lane allocator endpoints, hold +6.7 ps, 0 slew pins | top-eco-8, top-signoff-11 |
+| top Vt swap on the routed database | no miss | 7 buffers R to SL on the lane allocator's worst paths, every wire kept: setup -12.3 ps to +10.4 ps, hold +6.7 ps unchanged, in a session that times as sign-off does | top-eco-9, commit 815ca1a |
+| top final timing, sign-off (SS / FF) | 0 | setup +10.0 ps at SS (``scan_in[5]`` into ``u_slice1``), hold +28.1 ps at SS, +18.0 ps at TT, +6.7 ps at FF; 0 pins over the slew and capacitance limits; port skew 41.0 ps (0 of 513 port registers over 46.9 ps) | top-signoff-12 |
+| flat timing, top with four slices, func (SS / FF) | 0 | setup -55.2 ps (TNS -63.3 ps), ``scan_in[5]`` through u_slice1's scan input into a queue word, timed in functional mode; -8.0 ps at ``emit_data[95]``; hold -4.9 ps at SS and -1.8 ps at FF at the L2 read-data inputs; shift mode met (hold +6.5 ps and +3.7 ps) | top-signoff-12 (own checks) |
+| top power and static drop | 1.5% drop | 455.7 mW with the slices; static drop 0.64% (VDD) and 0.74% (VSS) | top-signoff-12 |
+| top scan shift, own script | every chain | 20 chains, 76,346 flops (16 through the slices), flush passes | top-signoff-11, top-signoff-12 (own checks) |
+| top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 89,811 by sign-off's count, routed | top-signoff-11 |
+| sign-off verdict | SIGNOFF PASS | slice OPEN, 26 pass, size only (slice-signoff-9). Top, full run: FAIL only on its stale slack and electrical rows, 25 pass, open size and levels (top-signoff-12); with those rows removed, `signoff run --only slack,electrical` passes both (top-signoff-13); before the Vt swap: FAIL on the stale electrical row, open slack (-12.3 ps), size and levels (top-signoff-11). On the RTL at 1823553, one `make signoff` on commit e149adc: slice OPEN, 24 pass; top OPEN, 21 pass (slice-signoff-3, top-signoff-3) | slice-signoff-9, top-signoff-11 to top-signoff-13 |
 
 ## Needed tools
 
@@ -160,8 +114,9 @@ The layout rows are of the RTL at commit 1823553, except where a row names commi
 | `make sort_slice-place`, `make bvh_sort-place` | synthesis, floorplan, scan, power grid and placement of a level (the top's takes the slice through its clock tree first, for the early views) |
 | `make LEVEL-cts`, `LEVEL-grt`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` | clock tree, global route, detailed route, final database with SPEF, GDS |
 | `make LEVEL-eco` | extraction of the routed database and the ECO stage to build/LEVEL/5_2_eco.odb: repairs against the extracted parasitics, then at the top a route of its own (flow/eco_route.tcl), which the top's second round reads; the slice's incremental route needs about 36 GB (run slice-eco-2), so the slice's final stage reads its routed database |
-| `make bvh_sort-eco-second` | extraction of the first ECO round's route and the top's second round to build/bvh_sort/5_3_eco.odb (flow/eco_second.tcl): a clock tree delay buffer taken out above port registers clocked late, repairs against that extraction with only the changed nets estimated from placement, slew repaired from 20% under the limit, and the hold of emit_ready and the L2 read inputs repaired with a 25 ps allowance, then the whole top routed again (flow/eco_route.tcl, guide boxes taken round the keep-out); the top's final stage reads it |
-| `make LEVEL-eco-incremental-timed`, `make LEVEL-eco-incremental` | the incremental ECO round on the level's last route (the top's second round, 5_3_eco; the slice's route, 5_route) and its extraction: repairs, a timing session of their own on the legalised cells (build/LEVEL/5_4_eco_timed.odb), then the route of the changed nets and their neighbours' nets, every other wire kept (build/LEVEL/5_4_eco.odb); the top's final stage reads its second round, and the top's incremental round, outside the build that `make` and CI run, last ran at commit 3bb710a (run top-eco-5) |
+| `make bvh_sort-eco-second` | extraction of the first ECO round's route and the top's second round to build/bvh_sort/5_3_eco.odb (flow/eco_second.tcl): a clock tree delay buffer taken out above port registers clocked late, repairs against that extraction with only the changed nets estimated from placement, slew repaired from 20% under the limit, and the hold of emit_ready and the L2 read inputs repaired with a 25 ps allowance, then the whole top routed again (flow/eco_route.tcl, guide boxes taken round the keep-out) |
+| `make bvh_sort-vt-swap` | the Vt swap on the second round's route to build/bvh_sort/5_3_vt.odb (flow/eco_vt_swap.tcl, mk/top_vt_swap.mk): R cells on the worst setup paths swapped to their SL twins, which share outline and pins, until every endpoint meets 10 ps, every wire kept; the top's final stage reads it |
+| `make LEVEL-eco-incremental-timed`, `make LEVEL-eco-incremental` | the incremental ECO round on the level's last route (the top's second round, 5_3_eco; the slice's route, 5_route) and its extraction: repairs, a timing session of their own on the legalised cells (build/LEVEL/5_4_eco_timed.odb), then the route of the changed nets and their neighbours' nets, every other wire kept (build/LEVEL/5_4_eco.odb); the top's final stage reads the Vt swap on its second round, and the top's incremental round, outside the build that `make` and CI run, last ran at commit 3bb710a (run top-eco-5) |
 | `make LEVEL-eco-clock-root` | after the incremental round, the nets on the clock ports routed again, every other wire kept (build/LEVEL/5_5_clock.odb, flow/eco_route_clock_root.tcl); the slice's final stage reads it |
 | `make sort_slice-early-views` | views of the slice's clock-tree database, on which the top is synthesized, placed and clocked while the slice is routed; the top's global route and later stages read the routed slice's views |
 | `make` | both levels to GDS with their hand-off sets in build/handoff (GDS, LEF, Liberty by corner, netlist, SPEF, SDC) |
@@ -206,8 +161,10 @@ a reason from a report, a review finding or a failing test, named in its commit 
   parasitics. On the top's clock-tree database (run top-cts-10, a probe session) the SDC read before the placement
   estimate picked ``u_prefix_scan.lower_2[189]``, and at_mean_arrival called again after the estimate picked
   ``u_lane_allocator.head[286]``; one-corner sessions picked other pins again, as sign-off's do. The top's two ECO
-  rounds read the SDC after the extraction since commit 3477f71; the other stages, the slice's incremental round and
-  the final stage (flow/finish.tcl, shared with the slice) still read it first. A session with SS and FF loaded still
+  rounds read the SDC after the extraction since commit 3477f71, and so does the Vt swap; the other stages, the
+  slice's incremental round and the final stage (flow/finish.tcl, shared with the slice) still read it first. On the
+  top's final layout the final stage so reads setup -14.2 ps on ``scan_in[5]`` into ``u_slice1/scan_in[1]``, a path
+  that sign-off, with the SDC read on the extraction, reads at +10.0 ps (runs top-eco-9, top-signoff-12). A session with SS and FF loaded still
   picks one pin for both corners, where sign-off picks one a corner. A fixed reference pin would not serve, since
   sign-off counts the budgets from the mean arrival.
 - A port register clocked before its group's mean arrival got, in the incremental round, delay buffers in front of
@@ -228,7 +185,9 @@ a reason from a report, a review finding or a failing test, named in its commit 
   checks; the flow has no stage that looks for opens. The stage costs 44 minutes at the slice, since the router's
   first passes run over the whole die for one net.
 - A route stage that ends with violations writes its database all the same: the top's first ECO round on the new
-  views left 6 shorts (top-eco-6), which the second round's route of the whole top laid again, to the same 6. Nothing
+  views left 6 shorts (top-eco-6), which the second round's route of the whole top laid again, to the same 6; on the
+  changed RTL its route left 3 shorts on ``emit_data[127]`` and ``emit_data[130]`` at an M6 obstruction (top-eco-8),
+  which the second round's route laid again with none. Nothing
   in the flow stops on a route's last violations; sign-off's routing check is where they would show.
 - The guide boxes of the top's ECO route go round the keep-out when it cuts across them (flow/eco_route.tcl, run
   top-eco-7). The incremental round's route and the clock-root stage (flow/eco_route_incremental.tcl,
@@ -236,7 +195,9 @@ a reason from a report, a review finding or a failing test, named in its commit 
   the top neither stage is in the chain that the final stage reads.
 - Each ECO round's route of the whole top moves the parasitics of nets that the round did not touch: the second round
   estimated -0.3 ps and +8.1 ps, and its route read -23.1 ps and -17.8 ps in the final stage, with 13 new pins over
-  the slew limit at sign-off (runs top-eco-7, top-signoff-9). The incremental round keeps the untouched wires but its
+  the slew limit at sign-off (runs top-eco-7, top-signoff-9); on the changed RTL it estimated -17.8 ps and +8.1 ps,
+  and sign-off read -12.3 ps and +6.7 ps with no slew pin (top-eco-8, top-signoff-11). The Vt swap that follows keeps
+  every wire, and only cells whose SL twin exists, off clock nets and other than registers, can be swapped. The incremental round keeps the untouched wires but its
   route passes over the whole die and has not run to the end at the top.
 - The top's placement stamp (mk/flow.mk) does not hash the slice's early views, which the top's placement reads, so a
   change to those views alone does not place the top again. After the views changed (commit 6402dcf) that stamp was
@@ -255,12 +216,17 @@ a reason from a report, a review finding or a failing test, named in its commit 
   and slice-eco-5); the make file then reruns the whole route stage with that net unwired. No check of the pins'
   access points before the route's first pass exists yet.
 - A build of the top from an empty folder runs its detailed route and then two ECO rounds that each route the whole
-  top again (1 h 39 min, 1 h 29 min and 1 h 43 min in runs top-route-5, top-eco-3 and top-eco-4), before the
-  incremental round: with the slice, more than one working day on this machine.
-- The port registers' 250 ps target of the design review (B3) is not met (776.6 and 785.6 ps at SS on top-eco-7,
-  799.8 and 786.3 ps on top-eco-4), and meeting it needs the emit stage's port enable on the early side in the RTL
-  (run top-cts-3). Flat timing's hold misses at ``emit_ready`` and the L2 inputs (90.2 ps at SS, run top-signoff-9;
-  73.9 ps in top-signoff-7) come from the same late clock.
+  top again (1 h 23 min, 1 h 20 min and 1 h 15 min in runs top-route-7 and top-eco-8): with the slice, more than one
+  working day on this machine.
+- mk/top_vt_swap.mk gives the top's final stage its source by overriding the stamp and recipe of mk/backend.mk, so
+  every make invocation prints 14 warnings about overriding recipes and group membership; and the comments in
+  mk/backend.mk still name the second round (5_3_eco) as the top's final source. Both stand because every level's
+  GDS stamp reads mk/backend.mk, and an edit there would stream the slice's GDS again, with new timestamps, apart
+  from the GDS that its sign-off read (slice-signoff-9).
+- The port registers' 250 ps target of the design review (B3) is not met (777.4 and 742.0 ps at SS on the layout of
+  the changed RTL, run top-signoff-11), and meeting it needs the emit stage's port enable on the early side in the RTL
+  (run top-cts-3). Flat timing's hold misses at the L2 inputs (4.9 ps at SS, run top-signoff-11; 90.2 ps at SS with
+  emit_ready in top-signoff-9) come from the same late clock.
 - The bench catches 27 of 30 mutants on the top's configuration (run bench-9). Survivors 8, 22, 28 and control 90
   have no test that fails on them, for the reasons in runs/bench-4.rst and runs/bench-5.rst. Control survivor 95
   drops the busy tail's clear when a request is taken, which cannot happen while the tail runs (runs/bench-8.rst);
@@ -276,6 +242,11 @@ a reason from a report, a review finding or a failing test, named in its commit 
   rebuilt; a clean build redoes them. The slice's stages through its detailed route, and the top's through its clock
   tree, have been rebuilt from an empty folder with the same figures (runs slice-route-4, top-place-12, top-cts-8).
   `make signoff` from an empty build folder, about ten hours, has not been run.
+- Flat timing of the top with its slices times ``scan_in[5]`` in functional mode through u_slice1's scan input into a
+  queue word and reads -55.2 ps (run top-signoff-12); sign-off at the top reads the same input +10.0 ps against the
+  slice pin's budget, and the slice times its scan input against its own. With ``scan_en`` at 0 the scan input is not
+  selected, but the constraints carry no exception for it, and none may be added without a proof or a bench
+  assertion; none has been written.
 - The pin-column guides replace CUGR's guides of the 583 L2 and emitter pin nets over the slices and check that each
   net's new guides join its pins; the M7 obstructions beside the pin tracks are made after the global route, because
   CUGR counts a pin as an obstacle on its own track and then found no capacity at the pins (run top-signoff-4).
