@@ -42,7 +42,6 @@ Final stage (6_final, 168.7 s, 3.7 GB), reading 5_3_vt: setup -14.2 ps (TNS -14.
 timing. Its one setup miss is ``scan_in[5]`` into ``u_slice1/scan_in[1]``, an input whose budget counts from the pin
 that at_mean_arrival picks in a session that reads the SDC before the extraction (flow/finish.tcl); the same path read
 -14.2 ps in top-eco-8's final stage. Sign-off, which reads its SDC on the extraction, reads it at +10.0 ps, its worst
-setup path once the lane allocator's paths are mended (top-signoff-12). The cell report counts 48
-BUFx2 and 17 BUFx3 of the SL flavour. GDS (the slice's GDS not streamed again: mk/backend.mk unchanged), views at SS,
+setup path once the lane allocator's paths are mended (top-signoff-12). GDS (the slice's GDS not streamed again: mk/backend.mk unchanged), views at SS,
 TT and FF (74.3, 52.5 and 53.4 s), final picture (7.2 s). The picture is doc/images/bvh_sort_final.png; the swap report and the final summary are in runs/reports
 (top-eco-9_vt_swap.rpt, top-eco-9_final_summary.rpt).
