@@ -1151,3 +1151,13 @@ with it.
      - 
      - 
      - PARTIAL: 2 pass (slack 42 items, electrical 13)
+   * - bench-10
+     - 69a1c8b
+     - bvh_sort RTL
+     - probe on a scratch copy: the bench's axi run with the busy tail at 1 and at 32 cycles
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bounds_cycles_interleaved 512 and 559: the busy tail of commit 27feaa5 moved the figure

@@ -62,8 +62,8 @@ equals top-signoff-11's; the wire length is the same to the micrometre, as the s
 
 bench_bounds_cycles_interleaved, 512 in the record before this layout, is 559 here and in slice-signoff-9 and
 top-signoff-11. The logs of run bench-8, which ran the same bench (commit 2b22840) on both RTLs, read 512 on the RTL
-at commit 1823553 and 559 on the RTL at commit 27feaa5, so the RTL change moved it; how it does was not traced. The
-interface sets no limit on it.
+at commit 1823553 and 559 on the RTL at commit 27feaa5, so the RTL change moved it; a probe (run bench-10) puts it on the
+32-cycle busy tail. The interface sets no limit on it.
 
 Check of the pending rows (top-signoff-13)
 ------------------------------------------
