@@ -1161,3 +1161,13 @@ with it.
      - 
      - 
      - bounds_cycles_interleaved 512 and 559: the busy tail of commit 27feaa5 moved the figure
+   * - top-signoff-14
+     - 69a1c8b
+     - bvh_sort
+     - full ``signoff run`` on top-eco-9 with the current pending rows, figures compared with the record
+     - +10.0 (sign-off)
+     - 0
+     - +6.7 ps at FF
+     - 
+     - drc, routing, lvs pass
+     - OPEN, 28 pass, open size and levels only; record 20 of 20

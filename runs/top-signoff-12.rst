@@ -75,8 +75,7 @@ slack,electrical -j 4 --out build/signoff-check/bvh_sort`` on the same layout (3
     figures: period_ns=0.9375 setup_slack_ns=0.009987 hold_slack_ns=0.006689
     SIGNOFF PARTIAL bvh_sort (not signed off): 2 passed; not run: lock, design, ...
 
-A full run with the new rows has not been run; by the full run above and this one, it would read OPEN on size and
-levels, but that is inferred, not a run's verdict.
+The full run with the new rows followed as top-signoff-14: OPEN, 28 pass, size and levels open.
 
 Own checks on the same final database
 -------------------------------------

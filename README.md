@@ -21,13 +21,13 @@ the cell count of each level, and at the top the slice's verdict that the levels
 - The slice is **SIGNOFF OPEN**, 26 checks passing, size the only open item (66,175 cells against 66,000): run
   slice-signoff-9 on its layout of run slice-route-5. Setup +4.4 ps, hold +7.3 ps, port skew 45.7 ps against 46.9
   ps; drc, lvs and routing clean.
-- The top's full run (top-signoff-12, on the layout of run top-eco-9) printed **SIGNOFF FAIL**, 25 checks passing,
-  failing only on its slack and electrical pending rows, under which nothing failed any more; those rows are removed,
-  and `signoff run --only slack,electrical` with the rows as they now stand passes both, 42 and 13 items (run top-signoff-13). A full
-  run with the new rows has not been run. Setup +10.0 ps at SS (``scan_in[5]`` into the slice), hold +6.7 ps at FF,
-  no pin over the slew or capacitance limit, port skew 41.0 ps against 46.9 ps; drc, lvs, routing, ir (0.64% and
-  0.74%), power (455.7 mW), equivalence, gate-level simulation, crossings, mutants (27 of 30) and coverage pass. Open:
-  size (89,811 of the top's own cells against 54,000) and levels (the slice is OPEN).
+- The top is **SIGNOFF OPEN**, 28 checks passing, size and levels the only open items: run top-signoff-14 on the
+  layout of run top-eco-9, with every figure as recorded (record check 20 of 20). Setup +10.0 ps at SS (``scan_in[5]``
+  into the slice), hold +6.7 ps at FF, no pin over the slew or capacitance limit, port skew 41.0 ps against 46.9 ps;
+  drc, lvs, routing, ir (0.64% and 0.74%), power (455.7 mW), equivalence, gate-level simulation, crossings, mutants
+  (27 of 30) and coverage pass. Open: size (89,811 of the top's own cells against 54,000) and levels (the slice is
+  OPEN). The run before it (top-signoff-12, the same layout) failed only on its slack and electrical pending rows,
+  under which nothing failed; they are removed.
 
 The top was laid out again from synthesis for the RTL change (runs top-place-14, top-cts-10, top-route-7, top-eco-8,
 top-eco-9): placement, clock tree, global and detailed route, two ECO rounds that each repair against the extraction
@@ -89,12 +89,12 @@ RTL at commit 27feaa5.
 | top first ECO round, routed | no violation | 1,059 hold buffers and 1,109 new cells in all; its route of the whole top (1 h 20 min, 32.1 GB) ended with 3 shorts on emit_data[127] and [130], which the second round's route laid again without them | top-eco-8, commit 3477f71 |
 | top second ECO round, routed | no violation; no miss | extracted first route -6.4 ps / +1.7 ps; repairs estimated -17.8 ps / +8.1 ps (the L2 inputs' hold allowance costs their setup); route of the whole top 0 violations after 44 passes (1 h 15 min, 33.5 GB); sign-off on it: setup -12.3 ps on 7 lane allocator endpoints, hold +6.7 ps, 0 slew pins | top-eco-8, top-signoff-11 |
 | top Vt swap on the routed database | no miss | 7 buffers R to SL on the lane allocator's worst paths, every wire kept: setup -12.3 ps to +10.4 ps, hold +6.7 ps unchanged, in a session that times as sign-off does | top-eco-9, commit 815ca1a |
-| top final timing, sign-off (SS / FF) | 0 | setup +10.0 ps at SS (``scan_in[5]`` into ``u_slice1``), hold +28.1 ps at SS, +18.0 ps at TT, +6.7 ps at FF; 0 pins over the slew and capacitance limits; port skew 41.0 ps (0 of 513 port registers over 46.9 ps) | top-signoff-12 |
+| top final timing, sign-off (SS / FF) | 0 | setup +10.0 ps at SS (``scan_in[5]`` into ``u_slice1``), hold +28.1 ps at SS, +18.0 ps at TT, +6.7 ps at FF; 0 pins over the slew and capacitance limits; port skew 41.0 ps (0 of 513 port registers over 46.9 ps) | top-signoff-12, top-signoff-14 |
 | flat timing, top with four slices, func (SS / FF) | 0 | setup -55.2 ps (TNS -63.3 ps), ``scan_in[5]`` through u_slice1's scan input into a queue word, timed in functional mode; -8.0 ps at ``emit_data[95]``; hold -4.9 ps at SS and -1.8 ps at FF at the L2 read-data inputs; shift mode met (hold +6.5 ps and +3.7 ps) | top-signoff-12 (own checks) |
 | top power and static drop | 1.5% drop | 455.7 mW with the slices; static drop 0.64% (VDD) and 0.74% (VSS) | top-signoff-12 |
 | top scan shift, own script | every chain | 20 chains, 76,346 flops (16 through the slices), flush passes | top-signoff-11, top-signoff-12 (own checks) |
 | top's own cells | 18,000 (estimate), 36,000 planned, 54,000 allowed | 89,811 by sign-off's count, routed | top-signoff-11 |
-| sign-off verdict | SIGNOFF PASS | slice OPEN, 26 pass, size only (slice-signoff-9). Top, full run: FAIL only on its stale slack and electrical rows, 25 pass, open size and levels (top-signoff-12); with those rows removed, `signoff run --only slack,electrical` passes both (top-signoff-13); before the Vt swap: FAIL on the stale electrical row, open slack (-12.3 ps), size and levels (top-signoff-11). On the RTL at 1823553, one `make signoff` on commit e149adc: slice OPEN, 24 pass; top OPEN, 21 pass (slice-signoff-3, top-signoff-3) | slice-signoff-9, top-signoff-11 to top-signoff-13 |
+| sign-off verdict | SIGNOFF PASS | slice OPEN, 26 pass, size only (slice-signoff-9). Top OPEN, 28 pass, size and levels only (top-signoff-14); the run before it with stale slack and electrical rows: FAIL on those rows only, 25 pass (top-signoff-12); before the Vt swap: FAIL on the stale electrical row, open slack (-12.3 ps), size and levels (top-signoff-11). On the RTL at 1823553, one `make signoff` on commit e149adc: slice OPEN, 24 pass; top OPEN, 21 pass (slice-signoff-3, top-signoff-3) | slice-signoff-9, top-signoff-11 to top-signoff-14 |
 
 ## Needed tools
 
