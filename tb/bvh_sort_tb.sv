@@ -563,6 +563,17 @@ module bvh_sort_tb;
     apb_clocks(4);
   endtask
 
+  // The three workload builds drain with emit_ready at 1, so each drain must have been judged against the
+  // output stream's idle-cycle figures.
+  task automatic expect_drain_judged(input string name);
+    if (name == "sphere30")
+      $display("FIGURE drain_idle_cycles %0d", u_emit.drain_idle);
+    else
+      $display("%s: %0d idle cycles in the drain", name, u_emit.drain_idle);
+    if (!u_emit.drain_judged)
+      fail($sformatf("%s: drain not judged against the output stream's idle-cycle figures", name));
+  endtask
+
   // workload: sphere, torus and shuffled sphere
   task automatic test_workload();
     int pass_cycles;
@@ -571,10 +582,13 @@ module bvh_sort_tb;
     $display("FIGURE pass_cycles %0d", pass_cycles);
     if (pass_cycles > 640)
       fail($sformatf("sphere30: PASS_CYCLES %0d, over the 640 cycles a pass may take", pass_cycles));
+    expect_drain_judged("sphere30");
     build_named("torus30", 1, BASE_C, pass_cycles);
     $display("FIGURE torus_pass_cycles %0d", pass_cycles);
+    expect_drain_judged("torus30");
     build_named("sphere30_shuffled", 0, BASE_B, pass_cycles);
     $display("FIGURE shuffled_pass_cycles %0d", pass_cycles);
+    expect_drain_judged("sphere30_shuffled");
   endtask
 
   // Bank pile: 4,096 entries on a grid of 0.0 to 3.0 in each axis, one entry at (1022, 1022, 1022). The
@@ -1481,7 +1495,8 @@ module bvh_sort_tb;
     power_on();
     run_test(test_name);
     clocks(50);
-    $display("%s: %0d failures, %0d APB accesses, %0.1f us", test_name, total_fails(), u_apb.accesses, $realtime / 1000.0);
+    $display("%s: %0d failures, %0d APB accesses, %0d drains judged against the idle-cycle figures, %0.1f us",
+             test_name, total_fails(), u_apb.accesses, u_emit.drains_judged, $realtime / 1000.0);
     if (total_fails() == 0)
       $display("BENCH PASS");
     else

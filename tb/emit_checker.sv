@@ -12,6 +12,8 @@ module emit_checker (
 
   localparam int MAX_REPORTS = 12;
   localparam int MAX_ENTRIES = 4096;
+  localparam int SLICE_ENTRIES = 1024;
+  localparam int SLICE_BEATS = SLICE_ENTRIES / 2;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -47,6 +49,16 @@ module emit_checker (
   realtime last_beat_at = 0;
   longint cycle = 0;
 
+  // idle cycles of the drain: from the first beat to the last, with each gap's length and the beats before it
+  bit ready_dropped = 0;
+  int drain_idle = 0;
+  int idle_run = 0;
+  int longest_gap = 0;
+  int gap_length [$];
+  int gap_after [$];
+  bit drain_judged = 0;
+  int drains_judged = 0;
+
   // previous cycle
   bit           held_q = 0;
   logic [255:0] data_q;
@@ -67,6 +79,50 @@ module emit_checker (
     mismatches = 0;
     first_beat_cycle = -1;
     last_beat_cycle = -1;
+    ready_dropped = 1'b0;
+    drain_idle = 0;
+    idle_run = 0;
+    longest_gap = 0;
+    gap_length.delete();
+    gap_after.delete();
+    drain_judged = 1'b0;
+  endfunction
+
+  // The idle-cycle figures of the interface's output stream, for a drain with emit_ready at 1 from the build's
+  // expectation to its last beat. Slice s holds min(1024, max(0, N - 1024 s)) entries (specification, Positions
+  // and halves), so the last slice in use holds N - 1024 * floor((N - 1) / 1024).
+  function automatic void judge_drain();
+    int last_share;
+    string gaps;
+    last_share = expected_count - SLICE_ENTRIES * ((expected_count - 1) / SLICE_ENTRIES);
+    gaps = "";
+    foreach (gap_length[g])
+      if (g < 8)
+        gaps = {gaps, $sformatf(" %0d after beat %0d", gap_length[g], gap_after[g])};
+    if (gap_length.size() > 8)
+      gaps = {gaps, $sformatf(" and %0d more", gap_length.size() - 8)};
+    if (drain_idle > 29)
+      fail($sformatf("%s: %0d idle cycles in the drain, more than 29 (gaps:%s)", expected_name, drain_idle, gaps));
+    if (longest_gap > 8)
+      fail($sformatf("%s: %0d idle cycles in a row in the drain, more than 8 (gaps:%s)", expected_name, longest_gap, gaps));
+    if (longest_gap > 6 && last_share >= 34)
+      fail($sformatf("%s: a gap of %0d idle cycles with %0d entries in the last slice in use (gaps:%s)",
+                     expected_name, longest_gap, last_share, gaps));
+    // A 4,096-entry build: 27 idle cycles, 3 after its first 6 beats and 6 within the last 8 beats of each
+    // slice's 512, and no other gap.
+    if (expected_count == MAX_ENTRIES) begin
+      bit as_stated;
+      as_stated = drain_idle == 27 && gap_length.size() == 5;
+      if (as_stated)
+        as_stated = gap_length[0] == 3 && gap_after[0] == 6;
+      for (int s = 1; s <= 4 && as_stated; s++)
+        as_stated = gap_length[s] == 6 && gap_after[s] >= s * SLICE_BEATS - 8 && gap_after[s] < s * SLICE_BEATS;
+      if (!as_stated)
+        fail($sformatf("%s: %0d idle cycles in the drain, expected 27: 3 after beat 6 and 6 within the last 8 beats of each slice (gaps:%s)",
+                       expected_name, drain_idle, gaps));
+    end
+    drain_judged = 1'b1;
+    drains_judged++;
   endfunction
 
   function automatic void expect_build(string name, int count, bit optional_output = 1'b0);
@@ -165,6 +221,8 @@ module emit_checker (
     if (emit_last || last_expected) begin
       complete = 1'b1;
       active = 1'b0;
+      if (!ready_dropped)
+        judge_drain();
     end
   endfunction
 
@@ -190,6 +248,22 @@ module emit_checker (
           fail("emit_valid dropped before emit_ready");
         else if (emit_data != data_q || emit_last != last_q)
           fail("emit_data or emit_last changed while waiting for emit_ready");
+      end
+
+      // idle cycles between the first and the last beat
+      if (active && rst_n) begin
+        if (!emit_ready)
+          ready_dropped = 1'b1;
+        if (first_beat_cycle >= 0 && !emit_valid) begin
+          drain_idle++;
+          idle_run++;
+          if (idle_run > longest_gap)
+            longest_gap = idle_run;
+        end else if (idle_run > 0) begin
+          gap_length.push_back(idle_run);
+          gap_after.push_back(beats);
+          idle_run = 0;
+        end
       end
 
       if (emit_valid && emit_ready && rst_n)
