@@ -1171,3 +1171,13 @@ with it.
      - 
      - drc, routing, lvs pass
      - OPEN, 28 pass, open size and levels only; record 20 of 20
+   * - bench-11
+     - 7d20df6
+     - bvh_sort RTL
+     - the drain's idle cycles in the emit checker; ``make bench`` on scratch copies with three bad inputs; ``--only lock,design,bench,mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0 of 11 runs fail as committed; the queue-level fault fails 3 of 11 (0 idle cycles against 27); mutants 27 of 30, control 18 of 20

@@ -1,6 +1,7 @@
 name,figure,value
 bvh_sort,bench_bounds_cycles_in_order,524
 bvh_sort,bench_bounds_cycles_interleaved,559
+bvh_sort,bench_drain_idle_cycles,27
 bvh_sort,bench_pass_cycles,640
 bvh_sort,bench_shuffled_pass_cycles,636
 bvh_sort,bench_torus_pass_cycles,619
@@ -19,6 +20,7 @@ bvh_sort,timed_endpoints,53576
 bvh_sort,wire_length_um,917407
 sort_slice,bench_bounds_cycles_in_order,524
 sort_slice,bench_bounds_cycles_interleaved,559
+sort_slice,bench_drain_idle_cycles,27
 sort_slice,bench_pass_cycles,640
 sort_slice,bench_shuffled_pass_cycles,636
 sort_slice,bench_torus_pass_cycles,619

@@ -60,7 +60,8 @@ RTL at commit 27feaa5.
 | pass on the 4,096-triangle sphere, 30-bit keys | 640 cycles | 640 | bench-3, commit 4c944ac; the same on the RTL at 27feaa5 (bench-8) |
 | same, in the cycle model | 640 cycles | 601 | model-1, commit e509eb2 |
 | turnaround, last write to first read | 24 cycles | 19 (cycle model) | model-1 |
-| mutants caught | 85% | 27 of 30 (90.0%), control 18 of 20 (90%) on the top's configuration, on the RTL at 27feaa5 with the pass_pile case; 26 of 30 without it (bench-8); 27 of 30 and 19 of 20 on the RTL at 1823553 (bench-7) | bench-9 |
+| drain idle cycles, 4,096 entries, ``emit_ready`` at 1 | 27 (interface, Output stream) | 27 in each of the nine 4,096-entry builds | bench-11, commit 7d20df6 |
+| mutants caught | 85% | 27 of 30 (90.0%), control 18 of 20 (90%) on the top's configuration, on the RTL at 27feaa5 with the pass_pile case (bench-9; the same at commit 7d20df6, bench-11); 26 of 30 without it (bench-8); 27 of 30 and 19 of 20 on the RTL at 1823553 (bench-7) | bench-9 |
 | line and branch coverage (top's bench) | 90% | 100% and 99.8% | slice-signoff-1 (own checks), commit 29b222e |
 | no unknown control output after reset, Icarus four-state | none | none in 3,000 cycles | slice-signoff-1 (own checks), commit 29b222e |
 | slice placed WNS at SS, scan, OCV and uncertainty | -47 ps or better | +0.1 ps | slice-place-6, commit ec8bb17 |
@@ -234,6 +235,12 @@ a reason from a report, a review finding or a failing test, named in its commit 
   catches nothing, and the bench does not see the allocator's credits. Run bench-7 tried 4,142 more inputs, none of
   which overspent more than one credit. A model of one bank overflows only if slice 0 leaves that bank unread for long
   stretches and the grants into it follow a precise rhythm, and no input was found that does so.
+- A fault in how the emit stage paces its grants on the slices' store levels can leave every entry and its order
+  intact and change only when the beats come, as a store level of 32 plus the free count does in the scatter queues
+  (run bench-11). The bench sees such faults only through the interface's idle-cycle figures for a drain (testbench
+  plan, Drain idle cycles): exactly 27 for a 4,096-entry build, and only the upper bounds for smaller ones. It judges
+  a drain only where ``emit_ready`` stayed 1 from START to the last beat (103 drains in run bench-11), and it reads
+  "near the end of each slice's entries" as the slice's last 8 beats.
 - The slice's own mutant draw leaves survivor 14 (the queue store's busy term) and control survivor 105 (the DRAIN
   index). Neither changes the top's outputs, for the reasons in runs/bench-6.rst, so the bench has no test for them.
 - Several build stamps hash flow/common.tcl and mk/flow.mk, so an edit to either rebuilds both levels from
